@@ -132,6 +132,7 @@ build/tlb_slice/final.odb: build/tlb_slice/eco.odb
 	cp build/tlb_slice/eco.odb $(call orfs_results,tlb_slice)/5_route.odb
 	$(call orfs,tlb_slice) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	for kind in gds v spef sdc; do cp $(call orfs_results,tlb_slice)/6_final.$$kind build/tlb_slice/final.$$kind; done
+	python3 flow/lib/gds_fixed_date.py build/tlb_slice/final.gds
 	cp $(call orfs_results,tlb_slice)/6_final.odb $@
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice eco-slice final-slice image-slice

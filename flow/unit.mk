@@ -126,6 +126,7 @@ build/tlb_unit/final.odb: build/tlb_unit/eco.odb
 	cp build/tlb_unit/eco.odb $(UNIT_RESULTS)/5_route.odb
 	$(unit_orfs) $(unit_final_views) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	for kind in gds v spef sdc; do cp $(UNIT_RESULTS)/6_final.$$kind build/tlb_unit/final.$$kind; done
+	python3 flow/lib/gds_fixed_date.py build/tlb_unit/final.gds
 	cp $(UNIT_RESULTS)/6_final.odb $@
 
 # congestion map of the placed top, from a global route of its own

@@ -229,3 +229,191 @@ proc scan_stitch {chains report} {
   puts "scan: $total flops in $chains chains of [join $lengths {, }]"
   return $lengths
 }
+
+# Connect one chain in the given order, from scan_in[chain] to scan_out[chain]
+# through a buffer beside the last flop.
+proc scan_connect_chain {chain order} {
+  set block [ord::get_db_block]
+  set net [port_net "scan_in\[$chain\]"]
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+
+  set out_net [scan_out_net $chain]
+  set buffer_name "scan_out_buffer_$chain"
+  set buffer [$block findInst $buffer_name]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $buffer_name]
+  }
+  lassign [flop_centre [lindex $order end]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] disconnect
+  [$buffer findITerm Y] connect $out_net
+}
+
+# Flops of one clock leaf in a short path from the point given: each next
+# flop is the nearest one left.
+proc order_leaf {flops x y} {
+  set order {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach flop $flops {
+      lassign [flop_centre $flop] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend order $flop
+    lassign [flop_centre $flop] x y
+    set flops [lreplace $flops $best $best]
+  }
+  return $order
+}
+
+# Restitch every chain after the clock tree, leaf by leaf, so that a flop's
+# scan neighbour is on its own clock leaf wherever possible. Stitched by
+# location alone, neighbours sat on different leaves and the scan inputs took
+# about 3,200 hold buffers in a slice.
+#
+# The flops are cut into as many regions as there are chains, with equal
+# counts, along the axis given: x gives stripes west to east (pins on the
+# north edge), y gives strips south to north (pins on the east edge). Whole
+# leaves go to a region where the counts allow. Each chain leaves its pin
+# edge along one half of its region and returns along the other, leaf after
+# leaf in bands that alternate direction.
+proc scan_restitch_by_leaf {first chains axis band report} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      error "scan flop [$inst getName] has no clock"
+    }
+    dict lappend leaves [$net getName] $inst
+  }
+
+  # leaf centroids, and the split of straddling leaves at region cuts
+  set items {}
+  set total 0
+  dict for {name flops} $leaves {
+    set x 0
+    set y 0
+    foreach flop $flops {
+      lassign [flop_centre $flop] flop_x flop_y
+      set x [expr {$x + $flop_x}]
+      set y [expr {$y + $flop_y}]
+    }
+    set count [llength $flops]
+    lappend items [list [expr {$x / $count}] [expr {$y / $count}] $flops]
+    incr total $count
+  }
+  set along [expr {$axis eq "x" ? 0 : 1}]
+  set across [expr {1 - $along}]
+  set items [lsort -integer -index $along $items]
+
+  set regions {}
+  set region {}
+  set filled 0
+  set index 0
+  foreach item $items {
+    set flops [lindex $item 2]
+    while {[llength $flops] > 0} {
+      set target [expr {($index + 1) * $total / $chains}]
+      set room [expr {$target - $filled}]
+      if {[llength $flops] <= $room} {
+        lappend region [list [lindex $item 0] [lindex $item 1] $flops]
+        incr filled [llength $flops]
+        set flops {}
+      } else {
+        set sorted {}
+        foreach flop $flops {
+          lappend sorted [list {*}[flop_centre $flop] $flop]
+        }
+        set sorted [lsort -integer -index $along $sorted]
+        set part [lmap entry [lrange $sorted 0 [expr {$room - 1}]] {lindex $entry 2}]
+        set flops [lmap entry [lrange $sorted $room end] {lindex $entry 2}]
+        if {[llength $part] > 0} {
+          lappend region [list [lindex $item 0] [lindex $item 1] $part]
+          incr filled [llength $part]
+        }
+      }
+      if {$filled == $target} {
+        lappend regions $region
+        set region {}
+        incr index
+      }
+    }
+  }
+  if {[llength $regions] != $chains} {
+    error "scan: [llength $regions] regions for $chains chains"
+  }
+
+  set file [open $report w]
+  puts $file "chain length inverting leaves leaf_changes"
+  set index 0
+  foreach region $regions {
+    set chain [expr {$first + $index}]
+    incr index
+
+    # out along the half away from the pins' side, back along the other
+    set values [lsort -integer [lmap item $region {lindex $item $along}]]
+    set split [lindex $values [expr {[llength $values] / 2}]]
+    set out {}
+    set back {}
+    foreach item $region {
+      set position [lindex $item $along]
+      set distance [lindex $item $across]
+      set row [expr {$distance / $band}]
+      if {$position < $split} {
+        set key [expr {($row % 2) ? $position : -$position}]
+        lappend out [list [expr {-$row}] $key $item]
+      } else {
+        set key [expr {($row % 2) ? -$position : $position}]
+        lappend back [list $row $key $item]
+      }
+    }
+    if {$axis eq "y"} {
+      # pins on the east edge: out along the north half, westward
+      set swap $out
+      set out $back
+      set back $swap
+      set out [lmap entry $out {list [expr {-[lindex $entry 0]}] [lindex $entry 1] [lindex $entry 2]}]
+      set back [lmap entry $back {list [expr {-[lindex $entry 0]}] [lindex $entry 1] [lindex $entry 2]}]
+    }
+    set order {}
+    set x ""
+    set changes 0
+    foreach group [list $out $back] {
+      foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $group]] {
+        set item [lindex $entry 2]
+        if {$x eq ""} {
+          lassign $item x y
+        }
+        set leaf_order [order_leaf [lindex $item 2] $x $y]
+        lappend order {*}$leaf_order
+        lassign [flop_centre [lindex $leaf_order end]] x y
+        incr changes
+      }
+    }
+    scan_connect_chain $chain $order
+    set length [llength $order]
+    puts $file "$chain $length [expr {$length % 2 ? "yes" : "no"}] [llength $region] [expr {$changes - 1}]"
+    puts "scan: chain $chain restitched over [llength $region] leaves, $length flops"
+  }
+  close $file
+}

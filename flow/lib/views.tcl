@@ -43,7 +43,36 @@ set corner_name [dict get {SS slow FF fast TT typical} $::env(VIEW_CORNER)]
 write_timing_model -library_name ${design}_$corner_name -cell_name $design $::env(VIEW_LIB)
 puts "views: $::env(VIEW_LIB) at $::env(VIEW_CORNER)"
 
+# The abstract's obstructions cover the whole outline on every routing layer.
+# Written from the tree stage, they stopped at the core edge, and the routed
+# slice's wires reached 0.167 um past it, where the top laid wires that shorted
+# to them (t06).
+proc cover_outline {lef die layers} {
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set start [string first "  OBS" $text]
+  set end [string first "END $::design" $text]
+  if {$start < 0 || $end < $start} {
+    error "no OBS section in $lef"
+  }
+  set obstruction "  OBS\n"
+  foreach layer $layers {
+    append obstruction "    LAYER $layer ;\n     RECT  $die ;\n"
+  }
+  append obstruction "  END\n"
+  set file [open $lef w]
+  puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obstruction[string range $text $end end]"
+  close $file
+}
+
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set ::design $design
+  cover_outline $::env(VIEW_LEF) [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] \
+    [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+    {M1 M2 M3 M4 M5 M6}
   puts "views: $::env(VIEW_LEF)"
 }

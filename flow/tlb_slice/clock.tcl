@@ -57,6 +57,10 @@ proc move_trunk_registers {} {
 }
 move_trunk_registers
 
+# chains again, leaf by leaf, now that the leaves exist
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+scan_restitch_by_leaf 0 $::slice(chains) x [expr {round(10.0 * $dbu)}] $::env(REPORTS_DIR)/scan_chains_leaf.rpt
+
 # Port budgets count from the tree's mean arrival, so the constraints are read
 # again once the tree exists, and timing is repaired against them.
 set ::clock_tree_built 1

@@ -61,6 +61,10 @@ move_trunk_registers
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 scan_restitch_by_leaf 0 $::slice(chains) x [expr {round(10.0 * $dbu)}] $::env(REPORTS_DIR)/scan_chains_leaf.rpt
 
+# the new scan hops are buffered for slew and load
+estimate_parasitics -placement
+repair_design_helper
+
 # Port budgets count from the tree's mean arrival, so the constraints are read
 # again once the tree exists, and timing is repaired against them.
 set ::clock_tree_built 1

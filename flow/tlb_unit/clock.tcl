@@ -7,6 +7,14 @@ attach_macro_clocks [sram_clock_pins $::macro_clock_pins]
 # the slices' H-tree, from clk_mem beside the register tree
 build_slice_htree
 
+# The top's chains again, leaf by leaf, in strips along the band, so that no
+# hop runs the band's length and neighbours share a leaf where they can.
+scan_restitch_by_leaf $::unit(first_chain) $::unit(chains) y [dbu 10.0] $::env(REPORTS_DIR)/scan_chains_leaf.rpt
+
+# the new scan hops are buffered for slew and load
+estimate_parasitics -placement
+repair_design_helper
+
 # Port budgets count from the tree's mean arrival, so the constraints are read
 # again once the tree exists.
 set ::clock_tree_built 1

@@ -13,3 +13,6 @@ set ::macro_clock_pins [detach_macro_clocks]
 if {[llength [slice_clock_pins $::macro_clock_pins]] != $::unit(slice_count)} {
   error "expected $::unit(slice_count) slice clock pins among {$::macro_clock_pins}"
 }
+
+# registers below the band on taps at its south edge
+tap_registers_below_band

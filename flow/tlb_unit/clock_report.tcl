@@ -49,5 +49,79 @@ puts [format "top registers: %d, latency %.1f to %.1f ps, mean %.1f ps" [llength
   [lindex $times 0] [lindex $times end] [expr {[dict get $means $corner] * 1e12}]]
 puts [format "slice insertion delay (Liberty, mean of shortest and longest): %.1f ps" $insertion]
 
+# Port registers, found through the logic between them and the ports: their
+# spread about their mean, as sign-off's port skew
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(clk_mem|rst_mem_n|scan_)} $name] || [$bterm getNet] eq "NULL" \
+      || [[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        set input [$iterm isInputSignal]
+        if {$forward != $input} {
+          continue
+        }
+        if {[$master isSequential]} {
+          if {![string match ICG* [$master getName]]} {
+            dict set registers [$inst getName] 1
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[[$other getMTerm] getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other isInputSignal] != $forward} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+set arrivals {}
+foreach cell [port_registers] {
+  set clock_pin ""
+  foreach pin [get_pins -of_objects [sta::find_instance $cell]] {
+    if {[get_property $pin is_clock]} {
+      set clock_pin $pin
+    }
+  }
+  if {$clock_pin eq ""} {
+    error "no clock pin on $cell"
+  }
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1] clk_mem $corner]
+  lappend arrivals [list [expr {$arrival * 1e12}] $cell]
+}
+set arrivals [lsort -real -index 0 $arrivals]
+set sum 0.0
+foreach item $arrivals {
+  set sum [expr {$sum + [lindex $item 0]}]
+}
+set mean [expr {$sum / [llength $arrivals]}]
+set first [lindex $arrivals 0]
+set last [lindex $arrivals end]
+puts [format "port registers: %d, %.1f to %.1f ps about a mean of %.1f ps, worst %.1f ps off (%s)" \
+  [llength $arrivals] [lindex $first 0] [lindex $last 0] $mean \
+  [expr {max($mean - [lindex $first 0], [lindex $last 0] - $mean)}] \
+  [lindex [expr {$mean - [lindex $first 0] > [lindex $last 0] - $mean ? $first : $last}] 1]]
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -5,6 +5,8 @@ source flow/lib/clock_tree.tcl
 set ::unit(htree_buffer) BUFx12f_ASAP7_75t_L
 set ::unit(delay_buffer) BUFx4f_ASAP7_75t_L
 set ::unit(htree_leaf_rise) 3.0
+set ::unit(south_tap_buffer) BUFx12f_ASAP7_75t_L
+set ::unit(south_tap_depth) 3.0
 
 proc new_buffer {master_name name x y input_net output_net} {
   set block [ord::get_db_block]
@@ -201,4 +203,72 @@ proc slice_clock_pins {pins {slices 1}} {
 
 proc sram_clock_pins {pins} {
   return [slice_clock_pins $pins 0]
+}
+
+# Registers below the band hang from taps at the band's south edge, one tap
+# above each channel and end strip. Left on clk_mem, the spare flops in the
+# channels pulled the tree builder's root and first levels down into the
+# channel between slices 1 and 2 (t06), and the east half of the tree ran
+# around slice 2. With them off the net the tree spans the band alone.
+proc tap_registers_below_band {} {
+  set block [ord::get_db_block]
+  set slices [instances_by_index $::unit(slice_master)]
+  set band_y [um [[[lindex $slices 0] getBBox] yMax]]
+  set limit [dbu [expr {$band_y - $::unit(south_tap_depth)}]]
+  set edges {}
+  foreach slice $slices {
+    set box [$slice getBBox]
+    lappend edges [list [$box xMin] [$box xMax]]
+  }
+
+  # group by the gap between slices that the register sits in, or is nearest
+  set groups [dict create]
+  set clock_net [[$block findBTerm clk_mem] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [box_centre [$inst getBBox]] x y
+    if {$y >= $limit} {
+      continue
+    }
+    set gap 0
+    foreach edge $edges {
+      if {$x >= [lindex $edge 1]} {
+        incr gap
+      } elseif {$x > [lindex $edge 0]} {
+        set middle [expr {([lindex $edge 0] + [lindex $edge 1]) / 2}]
+        if {$x >= $middle} {
+          incr gap
+        }
+        break
+      } else {
+        break
+      }
+    }
+    dict lappend groups $gap $iterm
+  }
+
+  set nets {}
+  foreach gap [lsort -integer [dict keys $groups]] {
+    set iterms [dict get $groups $gap]
+    set sum 0
+    foreach iterm $iterms {
+      set sum [expr {$sum + [lindex [box_centre [[$iterm getInst] getBBox]] 0]}]
+    }
+    set x [um [expr {$sum / [llength $iterms]}]]
+    set net [new_clock_net clknet_south_tap_$gap]
+    new_buffer $::unit(south_tap_buffer) clkbuf_south_tap_$gap $x [expr {$band_y + 1.0}] $clock_net $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend nets [$net getName]
+    puts [format "clock: %d registers below the band on a tap at %.2f %.2f" [llength $iterms] $x [expr {$band_y + 1.0}]]
+  }
+  return $nets
 }

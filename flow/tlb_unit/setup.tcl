@@ -199,8 +199,9 @@ proc spare_cluster {index x y clock enable} {
 
 # The grid of insert_spares leaves the strip below the slices and the ends
 # of the band out of reach, because grid points on a slice move into the
-# channels. Every cell and every signal pin (whose port buffer comes later)
-# out of reach gets a cluster of its own at its place.
+# channels. Every cell, every signal pin (whose port buffer comes later) and
+# every point of the free core out of reach gets a cluster of its own at its
+# place.
 proc cover_spare_reach {reach_um clock_port} {
   set block [ord::get_db_block]
   set reach [dbu $reach_um]
@@ -224,7 +225,33 @@ proc cover_spare_reach {reach_um clock_port} {
       continue
     }
     set box [$inst getBBox]
-    lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $reach]
+  }
+  # Points of the free core on a 5 um grid, so that a buffer that a later
+  # repair puts anywhere is in reach too. Two repair buffers of t06 stood
+  # 51 and 59 um from the nearest cluster. A grid point is held to the reach
+  # less half the grid's diagonal, which covers every point around it.
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set step [dbu 5.0]
+  set grid_reach [expr {$reach - round($step * 0.71)}]
+  for {set x [expr {[$core xMin] + $inset}]} {$x < [$core xMax]} {incr x $step} {
+    for {set y [expr {[$core yMin] + $inset}]} {$y < [$core yMax]} {incr y $step} {
+      set free 1
+      foreach box $blocks {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend targets [list $x $y $grid_reach]
+      }
+    }
   }
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -232,7 +259,7 @@ proc cover_spare_reach {reach_um clock_port} {
     }
     foreach pin [$bterm getBPins] {
       set box [$pin getBBox]
-      lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $reach]
     }
   }
 
@@ -240,7 +267,7 @@ proc cover_spare_reach {reach_um clock_port} {
   set enable [port_net scan_en]
   set added 0
   foreach target $targets {
-    lassign $target x y
+    lassign $target x y target_reach
     set column [expr {$x / $reach}]
     set row [expr {$y / $reach}]
     set covered 0
@@ -252,7 +279,7 @@ proc cover_spare_reach {reach_um clock_port} {
         }
         foreach centre [dict get $buckets $key] {
           lassign $centre cx cy
-          if {hypot($x - $cx, $y - $cy) <= $reach} {
+          if {hypot($x - $cx, $y - $cy) <= $target_reach} {
             set covered 1
             break
           }

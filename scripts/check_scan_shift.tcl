@@ -6,13 +6,19 @@ set block [ord::get_db_block]
 
 # The chain report of the same run gives the expected length and inversion.
 set expected {}
+# The clock-tree stage restitches the chains and reports the leaves as well.
 set report [open $::env(SCAN_REPORT)]
-gets $report
+gets $report header
+if {$header ni {"chain length inverting" "chain length inverting leaves leaf_changes"}} {
+  puts "FAIL: $::env(SCAN_REPORT) is not a chain report"
+  exit 1
+}
 while {[gets $report line] >= 0} {
-  if {[llength $line] == 3} {
-    lassign $line chain length inverting
-    dict set expected $chain [list $length [expr {$inverting eq "yes"}]]
+  if {![regexp {^(\d+) (\d+) (yes|no)( \d+ \d+)?$} $line -> chain length inverting]} {
+    puts "FAIL: $::env(SCAN_REPORT): line not understood: $line"
+    exit 1
   }
+  dict set expected $chain [list $length [expr {$inverting eq "yes"}]]
 }
 close $report
 

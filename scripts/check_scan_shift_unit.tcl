@@ -12,11 +12,11 @@ proc read_chain_report {file} {
   set chains {}
   set stream [open $file]
   gets $stream header
-  if {$header ne "chain length inverting"} {
+  if {$header ni {"chain length inverting" "chain length inverting leaves leaf_changes"}} {
     error "$file is not a chain report"
   }
   while {[gets $stream line] >= 0} {
-    if {![regexp {^(\d+) (\d+) (yes|no)$} $line -> chain length inverting]} {
+    if {![regexp {^(\d+) (\d+) (yes|no)( \d+ \d+)?$} $line -> chain length inverting]} {
       error "$file: line not understood: $line"
     }
     dict set chains $chain [list $length [expr {$inverting eq "yes"}]]

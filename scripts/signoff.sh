@@ -41,6 +41,8 @@ step unit-signoff signoff run signoff/tlb_unit.toml -j 8 --out build/signoff/tlb
 
 # project checks on the top and across the levels
 step check-unit make check-unit CHECK_ODB=build/tlb_unit/final.odb
+step check-abstract make check-abstract
+step check-abstract-rejects make check-abstract-rejects
 step check-unit-rejects make check-unit-rejects CHECK_ODB=build/tlb_unit/final.odb
 step check-slvt-rejects make check-slvt-rejects CHECK_ODB=build/tlb_unit/final.odb
 step check-scan-shift-unit make check-scan-shift-unit UNIT_SCAN_ODB=build/tlb_unit/final.odb \

@@ -46,7 +46,8 @@ $(SCAN_CELLS): scripts/sim.mk
 	yosys -q -l $(dir $@)/yosys.log -p '$(foreach lib,$(SCAN_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
 
 SCAN_ODB ?= build/tlb_slice/placed.odb
-SCAN_REPORT ?= build/tlb_slice/reports/asap7/tlb_slice/base/scan_chains.rpt
+# Chains are stitched at placement and again, leaf by leaf, after the tree.
+SCAN_REPORT ?= build/tlb_slice/reports/asap7/tlb_slice/base/$(if $(filter %placed.odb,$(SCAN_ODB)),scan_chains,scan_chains_leaf).rpt
 
 .PHONY: check-scan-shift
 check-scan-shift: $(SCAN_ODB) $(SCAN_CELLS)

@@ -110,9 +110,9 @@ check-power-sources-rejects: $(CHECK_ODB)
 # Scan shift through the top and its four slices. The slice netlist comes
 # from the slice's clock-tree database until the routed slice exists.
 UNIT_SCAN_ODB ?= build/tlb_unit/cts.odb
-UNIT_SCAN_REPORT ?= build/tlb_unit/reports/asap7/tlb_unit/base/scan_chains.rpt
+UNIT_SCAN_REPORT ?= build/tlb_unit/reports/asap7/tlb_unit/base/scan_chains_leaf.rpt
 UNIT_SCAN_SLICE_ODB ?= build/tlb_slice/cts.odb
-UNIT_SCAN_SLICE_REPORT ?= build/tlb_slice/reports/asap7/tlb_slice/base/scan_chains.rpt
+UNIT_SCAN_SLICE_REPORT ?= build/tlb_slice/reports/asap7/tlb_slice/base/scan_chains_leaf.rpt
 
 .PHONY: check-scan-shift-unit
 check-scan-shift-unit: $(UNIT_SCAN_ODB) $(UNIT_SCAN_SLICE_ODB) $(SCAN_CELLS)
@@ -133,3 +133,26 @@ check-scan-shift-unit-rejects: $(UNIT_SCAN_ODB) $(UNIT_SCAN_SLICE_ODB) $(SCAN_CE
 	grep -q '^FAIL: chain 17 does not shift' $(UNIT_CHECKS_DIR)/rejects/scan_cut.log
 	! grep -E '^FAIL: chain ([0-9]|1[0-689]) ' $(UNIT_CHECKS_DIR)/rejects/scan_cut.log
 	grep -q '^SCAN SHIFT FAIL$$' $(UNIT_CHECKS_DIR)/rejects/scan_cut.log
+
+# The slice abstract that the top was laid out on must cover the routed
+# slice's layout on M1 to M6.
+PYTHON_EXE ?= python3
+ABSTRACT_LEF ?= $(UNIT_SLICE_LEF)
+ABSTRACT_GDS ?= build/tlb_slice/final.gds
+
+.PHONY: check-abstract
+check-abstract:
+	mkdir -p $(UNIT_CHECKS_DIR)
+	$(PYTHON_EXE) scripts/check_abstract.py $(ABSTRACT_LEF) $(ABSTRACT_GDS) tlb_slice > $(UNIT_CHECKS_DIR)/abstract.log 2>&1; \
+	status=$$?; cat $(UNIT_CHECKS_DIR)/abstract.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(UNIT_CHECKS_DIR)/abstract.log | cut -d' ' -f1)" = "PASS:" ]
+
+# It must reject an abstract whose obstructions stop at the core's edges.
+.PHONY: check-abstract-rejects
+check-abstract-rejects:
+	mkdir -p $(UNIT_CHECKS_DIR)/rejects
+	tests/cases/core_only_abstract.sh $(ABSTRACT_LEF) $(UNIT_CHECKS_DIR)/rejects/core_only.lef
+	! $(PYTHON_EXE) scripts/check_abstract.py $(UNIT_CHECKS_DIR)/rejects/core_only.lef $(ABSTRACT_GDS) tlb_slice \
+		> $(UNIT_CHECKS_DIR)/rejects/core_only_abstract.log 2>&1
+	cat $(UNIT_CHECKS_DIR)/rejects/core_only_abstract.log
+	grep -q '^FAIL: [0-9]* layers of tlb_slice reach outside' $(UNIT_CHECKS_DIR)/rejects/core_only_abstract.log

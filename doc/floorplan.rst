@@ -76,15 +76,19 @@ in the first run, and it was routed at 56.7% (run s04).
 
 The width was then corrected from that routed figure. The routed slice held
 4,700 um2 of cells, and 55.5% leaves room for a similar growth in another
-run, so the free core must be 4,700 / 0.555 = 8,469 um2. That is a core width
-of 91.91 um, and the slice now takes a die of 94.068 x 141.21 um (1,742 sites)
-and a core of 91.908 x 139.05 um (12,780 um2, 8,471 um2 free). The SRAM block
-stays centred, so the extra 1.3 um goes equally to the logic on either side
-of it. Built at this outline (run s05), the slice stands at 47.1% placed and
-53.3% after the tree.
+run, so the free core must be 4,700 / 0.555 = 8,469 um2, a die of 94.068 x
+141.21 um (run s05). That slice was routed at 54.2%, below the target.
 
-The plan's 84 x 141 um assumed 24,000 cells per slice. The die width, and so
-the unit's outline, follow the figure above until the RTL freezes.
+The width was set a last time once the scan chains were restitched by clock
+leaf after the tree. On s05's placement the restitched chains took 1,768
+hold buffers at the tree instead of 4,053, and the cell area after the tree
+fell from 4,511 to 4,345 um2. s05 grew by 77 um2 from the tree to the routed
+slice, so we expect about 4,420 um2 routed. At 56% the free core is then
+4,420 / 0.56 = 7,893 um2, a core of 12,202 um2 and a core width of 87.75 um.
+On the site grid the slice takes a die of 90.072 x 141.21 um (1,668 sites,
+12,719 um2) and a core of 87.912 x 139.05 um (12,224 um2, 7,915 um2 free).
+The SRAM block stays centred. Built at this outline (run s07), the slice
+stands at 50.6% placed and 54.8% after the tree.
 
 SRAM block
 ----------

@@ -388,10 +388,14 @@ the first placement with that growth allowed for, so that the routed slice lands
 at 56%, and it is frozen at RTL freeze. The figures of the first synthesis and
 placement are added in "Edremit-TLB floorplan".
 
-RTL freeze is declared at the commit that carries this paragraph. The slice
-outline is 94.068 x 141.21 um (13,283 um2), routed at 54.2% (run s05), and the
-die is 408.24 x 192.24 um (78,480 um2). From here on an RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze was declared with a slice outline of 94.068 x 141.21 um
+(13,283 um2), routed at 54.2% (run s05), and a die of 408.24 x 192.24 um
+(78,480 um2). The outline was then set a last time from 56% routed, once the
+scan chains were restitched by clock leaf: the slice is 90.072 x 141.21 um
+(12,719 um2, at most 13,130 um2) and the die 392.256 x 192.24 um (75,407 um2,
+at most 77,700 um2), from runs s07 and t07 on. The RTL is unchanged. From
+here on an RTL change needs a reason from a report, a review or a failing
+test.
 
 The top band is 368 x 45 um, and with the channels and margins the top owns
 70,656 - 4 x 11,844 = 23,280 um2. Its 17,000 cells need about 3,000 um2, so the
@@ -470,6 +474,17 @@ SRAM clock pins are hung on the register tree after clock-tree synthesis. Clock
 gates are ``ICGx*`` cells behind a wrapper, with the test enable tied to
 ``scan_en``.
 
+The top's register tree stays in the band. Registers below it (the spare flops
+in the channels, the end strips and the south margin) hang from one tap buffer
+per channel or end strip, placed at the band's south edge, and the tree builder
+treats each tap's net as a tree of its own, as it does a clock gate's. The
+tree builder's H-tree over the remaining sinks then has its root and first
+levels in the band beside the slices' H-tree. Left on ``clk_mem``, those spare
+flops spread the sinks' bounding box down to the south margin, and the root
+and first levels stood in the channel between slices 1 and 2 (run t06). An
+own trunk with the tree builder run only below its taps was not used, because
+the tree builder then leaves gated branches unbalanced against free ones.
+
 ``rst_mem_n`` is synchronous and active low. The port stage (P0, the port
 queues and the credit logic towards the L1 side) takes it directly, so it accepts
 a flit in the first cycle after reset ends. Everything else takes retimed copies
@@ -485,8 +500,13 @@ Scan
 
 Every flip-flop is a scan flop (``SDFH*``, swapped in after synthesis). There are
 20 chains: 4 per slice (slice s holds chains 4s to 4s+3) and 4 at the top (16 to
-19). Chains are stitched by location after placement, and their ports are
-declared in the RTL. Shift runs at 100 MHz with the SRAMs disabled by their
+19). Chains are stitched by location after placement and stitched again after
+the clock tree, leaf by leaf, so that neighbours in a chain share a clock leaf
+wherever they can. A scan hop between leaves needs hold buffers for their skew,
+and in the slice about 3,200 of 4,000 hold buffers sat on scan inputs before
+this. A slice's chains run in four stripes from the north edge and back, and
+the top's in four strips along the band that start and end at its east edge,
+where the scan pins are. The chain ports are declared in the RTL. Shift runs at 100 MHz with the SRAMs disabled by their
 wrappers, and hold is closed in the ``shift`` mode as well as in ``func``.
 
 Spare cells

@@ -25,3 +25,11 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 56% routed utilization (standard cells, spares included,
+# over core less SRAM area). Routed cell area 4,588 um2 and SRAM area 4,309 um2
+# give a free core of 8,193 um2; with the 1.08 um core margin and 141.21 um height
+# the die is 13,002 um2. The bound allows 1% for the site grid and for ECO growth.
+[[goal]]
+figure = "die_area_um2"
+max = 13130

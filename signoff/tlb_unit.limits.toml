@@ -61,3 +61,10 @@ min = 3800
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: four slices of at most 13,130 um2 (92.98 x 141.21 um) in a
+# row, three channels of 8 um, 4 um ends, the 45 um band and the 6 um south margin:
+# 403.9 x 192.24 um, 77,650 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 77700

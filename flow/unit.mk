@@ -92,7 +92,7 @@ build/tlb_unit/grt.odb: build/tlb_unit/cts.odb build/tlb_unit/route.hash
 	cp $(UNIT_RESULTS)/5_1_grt.odb $@
 
 # The top's detailed route is the longest step of the two levels.
-UNIT_ROUTE_CORES ?= 12
+UNIT_ROUTE_CORES ?= 8
 build/tlb_unit/detail.hash: flow-force
 	$(call stage_hash,flow/tlb_unit/route.mk, route-threads $(UNIT_ROUTE_CORES))
 

@@ -100,22 +100,27 @@ build/tlb_unit/routed.odb: build/tlb_unit/grt.odb build/tlb_unit/detail.hash
 	$(unit_orfs) NUM_CORES=$(UNIT_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(UNIT_RESULTS)/5_route.odb $@
 
-# timing ECO on the routed top, on extracted parasitics
+# timing ECO on the routed top, on extracted parasitics: threshold-voltage
+# swaps for setup, then hold buffers on the nets that still miss
+UNIT_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=25 ECO_HOLD_MARGIN=3
 build/tlb_unit/eco.hash: flow-force
 	@for view in $(UNIT_FINAL_VIEWS); do \
 		test -s $$view || { echo "$$view: no routed slice view; build the slice's views first"; exit 1; }; \
 	done
 	@diff <(sed '/^ *OBS/,/^ *END/d' $(UNIT_SLICE_LEF)) <(sed '/^ *OBS/,/^ *END/d' $(UNIT_FINAL_VIEWS_DIR)/tlb_slice.lef) \
 		> /dev/null || { echo "the routed slice's size or pins differ from $(UNIT_SLICE_LEF)"; exit 1; }
-	$(call stage_hash,flow/lib/eco_timing.tcl flow/lib/eco_apply.tcl constraints/tlb_unit.sdc $(UNIT_FINAL_VIEWS), route-threads $(UNIT_ROUTE_CORES))
+	$(call stage_hash,flow/lib/eco_timing.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl constraints/tlb_unit.sdc $(UNIT_FINAL_VIEWS), route-threads $(UNIT_ROUTE_CORES) $(UNIT_ECO_SETTINGS))
 
 build/tlb_unit/eco.odb: build/tlb_unit/routed.odb build/tlb_unit/eco.hash
 	cp build/tlb_unit/routed.odb $(UNIT_RESULTS)/5_route.odb
-	$(unit_orfs) $(unit_final_views) NUM_CORES=$(UNIT_ROUTE_CORES) ECO_SDC=constraints/tlb_unit.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=25 \
+	$(unit_orfs) $(unit_final_views) NUM_CORES=$(UNIT_ROUTE_CORES) ECO_SDC=constraints/tlb_unit.sdc $(UNIT_ECO_SETTINGS) \
 		run RUN_SCRIPT=flow/lib/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_SWAPS=$(UNIT_RESULTS)/5_4_eco_swaps.txt
 	$(unit_orfs) $(unit_final_views) run RUN_SCRIPT=flow/lib/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
 		ECO_SWAPS=$(UNIT_RESULTS)/5_4_eco_swaps.txt
+	$(unit_orfs) $(unit_final_views) NUM_CORES=$(UNIT_ROUTE_CORES) ECO_SDC=constraints/tlb_unit.sdc $(UNIT_ECO_SETTINGS) \
+		run RUN_SCRIPT=flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold \
+		ECO_SPEF=$(UNIT_RESULTS)/5_4_eco.spef
 	cp $(UNIT_RESULTS)/5_route.odb $@
 
 # final database, netlist, parasitics and layout

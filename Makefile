@@ -7,6 +7,7 @@ all: bench
 
 -include protocol/model.mk
 -include model/model.mk
+-include eco/eco.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/unit.mk

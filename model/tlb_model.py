@@ -45,7 +45,8 @@ SD_ALL = 3
 # register addresses
 REG_UNIT_ID = 0x00
 REG_CONTROL = 0x01
-REG_RESERVED = 0x02
+REG_RESERVED = 0x02       # A0
+REG_BOUNCE_STATUS = 0x02  # A1
 REG_HOME_MAP_0 = 0x08
 REG_TABLE_BASE_0 = 0x10
 
@@ -473,6 +474,7 @@ class MergeEntry:
     waiters: list[Ticket] = field(default_factory=list)
     tlb_no_fill: bool = False
     pwc_no_fill: bool = False
+    written: bool = False
     result: tuple | None = None
 
     @property
@@ -509,6 +511,11 @@ class WalkPath:
     pointers: list[tuple[tuple, int]]
 
 
+# Revisions
+A0 = "A0"
+A1 = "A1"
+
+
 # Unit
 
 class TlbUnitModel:
@@ -516,14 +523,21 @@ class TlbUnitModel:
 
     Every operation takes effect in the model when it is issued. The old
     state it replaced stays visible to requests whose window overlaps the
-    operation, and those requests are given both outcomes.
+    operation, and those requests are given both outcomes. Revision A1 adds
+    the sticky bounce flag and lets a miss allocate past no-fill entries that
+    have not written the lookup array.
     """
 
-    def __init__(self, memory: dict[int, int] | None = None, merge_entries: int = MERGE_ENTRIES):
+    def __init__(self, memory: dict[int, int] | None = None, merge_entries: int = MERGE_ENTRIES,
+                 revision: str = A0):
         if not 12 <= merge_entries <= 24:
             raise ValueError("MERGE_ENTRIES must be 12 to 24")
+        if revision not in (A0, A1):
+            raise ValueError(f"unknown revision {revision}")
         self.memory = memory if memory is not None else {}
         self.merge_entries = merge_entries
+        self.revision = revision
+        self.bounce_flag: set[int] = {0}
         self.registers = Registers()
         self.arrays = [LookupArray() for _ in range(SLICES)]
         self.merge = [[] for _ in range(SLICES)]
@@ -537,7 +551,7 @@ class TlbUnitModel:
 
     def reset(self) -> None:
         """Discards every register, entry, walk and open request. The page-table memory stays."""
-        self.__init__(self.memory, self.merge_entries)
+        self.__init__(self.memory, self.merge_entries, self.revision)
 
     # page-table memory
 
@@ -554,6 +568,10 @@ class TlbUnitModel:
         if packet.opcode == OP_CFG_WRITE:
             self.write_register(port, packet.address, packet.data, acknowledged)
             return frozenset({Response(ST_CFG_ACK, packet.id).encode()})
+        if packet.opcode == OP_CFG_READ and self.revision == A1 and packet.address == REG_BOUNCE_STATUS:
+            values = self.bounce_flag
+            self.bounce_flag = {0}
+            return frozenset(Response(ST_CFG_DATA, packet.id, value).encode() for value in values)
         if packet.opcode == OP_CFG_READ:
             values = {self.registers.read(packet.address)}
             for operation in self.pending_config:
@@ -659,6 +677,8 @@ class TlbUnitModel:
         ticket.window = self.open_window(request.vmid, request.asid, request.vpn)
         bucket = home_bucket(request.vpn, request.vmid)
         ticket.local = self.registers.home(bucket) == self.registers.unit_id
+        if self.revision == A1:
+            self.note_bounce(ticket)
         if not ticket.local:
             return ticket
 
@@ -674,6 +694,8 @@ class TlbUnitModel:
 
         # merge
         entries = self.merge[slice_number]
+        if self.revision == A1:
+            return self.merge_a1(ticket, entries)
         entry = next((e for e in entries if e.vmid == request.vmid and e.vpn == request.vpn), None)
         if entry is not None and entry.tlb_no_fill:
             ticket.retry = RETRY_NO_FILL
@@ -694,6 +716,39 @@ class TlbUnitModel:
             entries.append(entry)
             ticket.entry = entry
         return ticket
+
+    def merge_a1(self, ticket: Ticket, entries: list[MergeEntry]) -> Ticket:
+        """A1 merge: no-fill entries that have not written the lookup array no longer block an allocation."""
+        request = ticket.request
+        same_page = [e for e in entries if e.vmid == request.vmid and e.vpn == request.vpn]
+        live = next((e for e in same_page if not e.tlb_no_fill), None)
+        written = [e for e in same_page if e.tlb_no_fill and e.written]
+        if live is not None and len(live.waiters) >= WAITER_SLOTS:
+            ticket.retry = RETRY_WAITERS_FULL
+            ticket.fresh_allowed = live.draining
+        elif live is not None:
+            ticket.entry = live
+            live.waiters.append(ticket)
+        elif written:
+            ticket.retry = RETRY_NO_FILL
+            ticket.fresh_allowed = all(e.draining for e in written)
+        elif len(entries) >= self.merge_entries:
+            ticket.retry = RETRY_TABLE_FULL
+            ticket.fresh_allowed = any(e.draining for e in entries)
+        else:
+            window = self.open_window(request.vmid, request.asid, request.vpn)
+            entry = MergeEntry(request.vmid, request.vpn, request.asid, window)
+            entry.waiters.append(ticket)
+            entries.append(entry)
+            ticket.entry = entry
+        return ticket
+
+    def note_bounce(self, ticket: Ticket) -> None:
+        """A1 bounce flag: set by a bounce, and left open by one that pending writes only make possible."""
+        if not ticket.local:
+            self.bounce_flag = {1}
+        elif any(home != unit for unit in ticket.window.units for home in ticket.window.homes):
+            self.bounce_flag = self.bounce_flag | {1}
 
     def answer(self, ticket: Ticket, observed: int | None = None) -> frozenset[int]:
         """Allowed responses to a sampled request. An observed response within them steers the model's state."""
@@ -843,6 +898,7 @@ class TlbUnitModel:
         # lookup array fill
         if entry.result[0] == "translated" and not entry.tlb_no_fill:
             self.arrays[home_slice(entry.vpn)].fill(TlbEntry(entry.vmid, entry.vpn, entry.asid, entry.result[1], entry.result[2]))
+            entry.written = True
 
         # page-walk cache fill
         if self.registers.control & 1 and not entry.pwc_no_fill:

@@ -6,7 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 import pytest
 
 from tlb_model import (
-    ConfigPacket, PageTableBuilder, Request, Response, Shootdown, TlbUnitModel,
+    A0, ConfigPacket, PageTableBuilder, Request, Response, Shootdown, TlbUnitModel,
     OP_CFG_READ, OP_CFG_WRITE, OP_TRANSLATE, REG_TABLE_BASE_0, SD_ALL, home_slice,
 )
 
@@ -14,10 +14,10 @@ from tlb_model import (
 class Bench:
     """A unit with its page-table memory and the table roots of VMIDs 1 and 2."""
 
-    def __init__(self):
+    def __init__(self, revision=A0):
         self.memory = {}
         self.tables = PageTableBuilder(self.memory, next_ppn=0x100)
-        self.unit = TlbUnitModel(self.memory)
+        self.unit = TlbUnitModel(self.memory, revision=revision)
         self.roots = {}
         for vmid in (1, 2):
             self.roots[vmid] = self.tables.new_table()

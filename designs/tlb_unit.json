@@ -73,7 +73,8 @@
       "+test=reset",
       "+test=drain",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=revision"
     ]
   },
   "macros": [

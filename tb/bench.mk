@@ -1,38 +1,67 @@
 # Testbench: Verilator build of tlb_unit_tb and one simulation per run
 
 BENCH_DIR := build/bench
+BENCH_A1_DIR := build/bench_a1
 BENCH_THREADS ?= 4
 BENCH_RUNS := +test=workload +test=merge +test=config +test=shootdown +test=credits +test=reset +test=drain \
-              +test=random,+seed=1 +test=random,+seed=2
-BENCH_SOURCES := rtl/tlb_pkg.sv $(filter-out rtl/tlb_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-                 $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) \
-                 tb/tb_types.sv tb/tlb_unit_tb.sv
+              +test=random,+seed=1 +test=random,+seed=2 +test=revision
+BENCH_MODELS := $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) tb/tb_types.sv tb/tlb_unit_tb.sv
+BENCH_SOURCES := rtl/tlb_pkg.sv $(filter-out rtl/tlb_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(BENCH_MODELS)
+BENCH_A1_SOURCES := $(A1_DIR)/rtl/tlb_pkg.sv $(filter-out $(A1_DIR)/rtl/tlb_pkg.sv,$(A1_RTL_FILES)) $(BENCH_MODELS)
 
-$(BENCH_DIR)/Vtlb_unit_tb: $(BENCH_SOURCES) tb/bench.mk
-	mkdir -p $(BENCH_DIR)
+# bench_build(folder, sources)
+define bench_build
+	mkdir -p $(1)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tlb_unit_tb -j $(BENCH_THREADS) --threads 1 \
-	  -Mdir $(BENCH_DIR)/obj -o ../Vtlb_unit_tb $(BENCH_SOURCES)
-
-.PHONY: bench bench-build
-bench-build: $(BENCH_DIR)/Vtlb_unit_tb
+	  -Mdir $(1)/obj -o ../Vtlb_unit_tb $(2)
+endef
 
 # Every run must end in BENCH PASS; the others still run so that all failures show.
-bench: $(BENCH_DIR)/Vtlb_unit_tb
+# bench_run(folder, plusargs added to every run)
+define bench_run
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  args=$$(echo $$run | tr ',' ' '); \
+	  args=$$(echo $$run $(2) | tr ',' ' '); \
 	  name=$$(echo $$run | tr -d '+' | tr '=' '-' | tr ',' '_'); \
-	  log=$(BENCH_DIR)/$$name.log; \
+	  log=$(1)/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/Vtlb_unit_tb $$args +period_ns=1 > $$log 2>&1; \
+	  $(1)/Vtlb_unit_tb $$args +period_ns=1 > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	    printf '%-28s pass  %6.1f s\n' "$$args" $$seconds; \
+	    printf '%-42s pass  %6.1f s\n' "$$args" $$seconds; \
 	  else \
-	    printf '%-28s FAIL  %6.1f s  (%s)\n' "$$args" $$seconds $$log; failed=1; \
+	    printf '%-42s FAIL  %6.1f s  (%s)\n' "$$args" $$seconds $$log; failed=1; \
 	  fi; \
 	  grep '^FIGURE' $$log | sed 's/^/    /'; \
 	done; \
 	exit $$failed
+endef
+
+$(BENCH_DIR)/Vtlb_unit_tb: $(BENCH_SOURCES) tb/bench.mk
+	$(call bench_build,$(BENCH_DIR),$(BENCH_SOURCES))
+
+$(BENCH_A1_DIR)/Vtlb_unit_tb: $(BENCH_A1_SOURCES) tb/bench.mk
+	$(call bench_build,$(BENCH_A1_DIR),$(BENCH_A1_SOURCES))
+
+.PHONY: bench bench-build bench-a1 bench-a1-build bench-a1-rejects
+bench-build: $(BENCH_DIR)/Vtlb_unit_tb
+bench-a1-build: $(BENCH_A1_DIR)/Vtlb_unit_tb
+
+bench: $(BENCH_DIR)/Vtlb_unit_tb
+	$(call bench_run,$(BENCH_DIR),)
+
+bench-a1: $(BENCH_A1_DIR)/Vtlb_unit_tb
+	$(call bench_run,$(BENCH_A1_DIR),+revision=a1)
+
+# The A1 cases must fail on the A0 RTL: misses on marked pages are retried
+# there, and register 0x02 reads as zero.
+bench-a1-rejects: $(BENCH_DIR)/Vtlb_unit_tb
+	mkdir -p $(BENCH_A1_DIR)
+	$(BENCH_DIR)/Vtlb_unit_tb +test=revision +revision=a1 +period_ns=1 > $(BENCH_A1_DIR)/rejects.log 2>&1 || true
+	grep -E '^(revision|BENCH)' $(BENCH_A1_DIR)/rejects.log
+	grep -q '^BENCH FAIL$$' $(BENCH_A1_DIR)/rejects.log
+	grep -q 'translate vmid .* with retry cause 0, expected translated' $(BENCH_A1_DIR)/rejects.log
+	grep -q 'config read 02 .* with config data 000000000000, expected config data 000000000001' $(BENCH_A1_DIR)/rejects.log
+	grep -q 'reported by 0 of the two reads' $(BENCH_A1_DIR)/rejects.log

@@ -8,6 +8,8 @@ module tlb_unit_tb;
 
   // run options
   string test_name;
+  string revision;
+  bit revision_a1;
   int seed;
   real period_ns;
   random_source rng;
@@ -134,6 +136,10 @@ module tlb_unit_tb;
   int shootdown_offered;
   int shootdown_pending;
   bit last_sd_ack;
+
+  // reads of the bounce flag and bounces since the last reset
+  int flag_reads [$];
+  int bounces [$];
 
   // page tables and registers
   longint pt_memory [longint];
@@ -623,9 +629,109 @@ module tlb_unit_tb;
           seen[{requests[o].vmid, requests[o].vpn}] = 1;
         if (seen.size() >= MERGE_ENTRIES) return 1;
       end
+      if (revision_a1) return table_full_a1(serial, candidates);
       return 0;
     end
     return 0;
+  endfunction
+
+  // In A1 a miss allocates past no-fill entries of its page, so a page can
+  // hold several entries: at most one that merges, and one no-fill entry for
+  // each covering shootdown taken after a request of the page was sent.
+  function automatic bit table_full_a1(int serial, int candidates [$]);
+    int entries_of [logic [39:0]];
+    int total;
+    logic [1:0] slice;
+    slice = home_slice(requests[serial].vpn);
+    foreach (candidates[k]) begin
+      int o;
+      o = candidates[k];
+      if (home_slice(requests[o].vpn) != slice || !overlaps(o, serial)) continue;
+      if (!entries_of.exists({requests[o].vmid, requests[o].vpn})) entries_of[{requests[o].vmid, requests[o].vpn}] = same_page(o, serial) ? 0 : 1;
+    end
+    total = 0;
+    foreach (entries_of[key]) begin
+      foreach (shootdowns[i]) begin
+        bit marked;
+        if (shootdowns[i].taken == NEVER || shootdowns[i].taken >= requests[serial].answered) continue;
+        marked = 0;
+        foreach (candidates[k]) begin
+          int o;
+          o = candidates[k];
+          if ({requests[o].vmid, requests[o].vpn} == key && overlaps(o, serial) &&
+              requests[o].sent < shootdowns[i].taken && covers_key(shootdowns[i], requests[o]))
+            marked = 1;
+        end
+        entries_of[key] += marked;
+      end
+      total += entries_of[key];
+    end
+    return total >= MERGE_ENTRIES;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // bounce flag of revision A1
+
+  // The effect of one request precedes that of another when the first was
+  // answered before the second was sent. On one port a bounce also precedes a
+  // later read and a read a later read. A read does not precede a later bounce
+  // on its port, because the flag is set as the bounce enters its port queue,
+  // while the read acts only when it leaves it.
+  function automatic bit flag_before(int earlier, int later);
+    request_t a;
+    request_t b;
+    a = requests[earlier];
+    b = requests[later];
+    if (a.answered < b.sent) return 1;
+    return a.port == b.port && a.sent < b.sent && b.opcode == OP_CFG_READ;
+  endfunction
+
+  function automatic bit may_bounce(int serial);
+    longint units [$];
+    longint maps [$];
+    int bucket;
+    bucket = int'(home_bucket(requests[serial].vpn, requests[serial].vmid));
+    register_values(0, requests[serial], 0, units);
+    register_values(8 + bucket / 16, requests[serial], 0, maps);
+    foreach (units[u])
+      foreach (maps[m])
+        if (((maps[m] >> (3 * (bucket % 16))) & 7) != units[u]) return 1;
+    return 0;
+  endfunction
+
+  // A read returns 1 when some bounce surely came before it with no read
+  // that may have cleared the flag in between, and may return 1 when some
+  // bounce may have come before it with no read surely in between.
+  function automatic void flag_values(int serial, ref longint values [$]);
+    int candidates [$];
+    bit must;
+    bit may;
+    must = 0;
+    may = 0;
+    candidates = bounces;
+    foreach (live[o])
+      if (requests[o].opcode == OP_TRANSLATE && may_bounce(o)) candidates.push_back(o);
+    foreach (candidates[k]) begin
+      int b;
+      bit cleared_surely;
+      bit cleared_maybe;
+      b = candidates[k];
+      if (flag_before(serial, b)) continue;
+      cleared_surely = 0;
+      cleared_maybe = 0;
+      foreach (flag_reads[j]) begin
+        int q;
+        q = flag_reads[j];
+        if (q == serial) continue;
+        if (flag_before(b, q) && flag_before(q, serial)) cleared_surely = 1;
+        if (!flag_before(q, b) && !flag_before(serial, q)) cleared_maybe = 1;
+      end
+      if (!cleared_surely) may = 1;
+      if (requests[b].status == ST_BOUNCE && !requests[b].active && flag_before(b, serial) && !cleared_maybe) must = 1;
+    end
+    values.delete();
+    if (!must) values.push_back(0);
+    if (may) values.push_back(1);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -651,7 +757,8 @@ module tlb_unit_tb;
       OP_RESERVED: add_outcome(allowed, outcome(ST_ERROR, 0));
       OP_CFG_WRITE: add_outcome(allowed, outcome(ST_CFG_ACK, 0));
       OP_CFG_READ: begin
-        register_values(r.address, r, 1, values);
+        if (revision_a1 && r.address == REG_BOUNCE_STATUS) flag_values(serial, values);
+        else register_values(r.address, r, 1, values);
         foreach (values[i]) add_outcome(allowed, outcome(ST_CFG_DATA, 48'(values[i])));
       end
       default: begin
@@ -696,6 +803,7 @@ module tlb_unit_tb;
     if (requests[serial].opcode == OP_CFG_WRITE && requests[serial].config_index >= 0)
       config_history[requests[serial].address][requests[serial].config_index].acked = now;
     if (data[63:61] == ST_RETRY) retries_by_cause[data[1:0]]++;
+    if (data[63:61] == ST_BOUNCE) bounces.push_back(serial);
     if (data[63:61] == ST_TRANSLATED && now >= window_start && now < window_end) window_translated++;
 
     recent.push_back(serial);
@@ -855,6 +963,8 @@ module tlb_unit_tb;
     pseudo.cancelled = 0;
     shootdowns.push_back(pseudo);
     reset_registers();
+    flag_reads.delete();
+    bounces.delete();
   endfunction
 
   function automatic void reset_edge();
@@ -1047,6 +1157,7 @@ module tlb_unit_tb;
       config_history[requests[serial].address].push_back(record);
       requests[serial].config_index = config_history[requests[serial].address].size() - 1;
     end
+    if (requests[serial].opcode == OP_CFG_READ && requests[serial].address == REG_BOUNCE_STATUS) flag_reads.push_back(serial);
     outstanding[port][id] = serial;
     live[serial] = 1;
     request_credits[port]--;
@@ -1581,12 +1692,19 @@ module tlb_unit_tb;
       wait_taken(index);
       cycles(12);
       second = translate(1, 1, 16'h3, vpn, 0);
-      expect_outcome(second, outcome(ST_RETRY, RETRY_NO_FILL));
-      wait_done(second);
+
+      // A1 gives the miss its own entry, whose walk starts after sd_ack
+      if (revision_a1) begin
+        expect_outcome(second, current_outcome(1, vpn));
+      end else begin
+        expect_outcome(second, outcome(ST_RETRY, RETRY_NO_FILL));
+        wait_done(second);
+      end
       cycles(10);
       release_hold(leaf);
       wait_acked(index);
       wait_done(first);
+      wait_done(second);
       third = translate(2, 1, 16'h3, vpn);
       expect_outcome(third, current_outcome(1, vpn));
       wait_done(third);
@@ -1755,7 +1873,9 @@ module tlb_unit_tb;
     entry_races(0, 2, 12);
     walks_free(36'h0_8c00_0000);
 
-    check(retries_by_cause[RETRY_NO_FILL] > 0 && retries_by_cause[RETRY_WAITERS_FULL] > 0 && retries_by_cause[RETRY_TABLE_FULL] > 0,
+    // A1 retries with cause 0 only behind a written entry, which the revision run covers
+    check((retries_by_cause[RETRY_NO_FILL] > 0 || revision_a1) && retries_by_cause[RETRY_WAITERS_FULL] > 0 &&
+          retries_by_cause[RETRY_TABLE_FULL] > 0,
           "not every retry cause was seen");
   endtask
 
@@ -2176,7 +2296,7 @@ module tlb_unit_tb;
         expect_outcome(probe, current_outcome(vmid, pages[page_of[target]].vpn));
         firsts.push_back(probe);
       end else begin
-        expect_outcome(probe, outcome(ST_RETRY, RETRY_NO_FILL));
+        expect_outcome(probe, outcome(ST_RETRY, revision_a1 ? RETRY_TABLE_FULL : RETRY_NO_FILL));
         wait_done(probe);
         firsts.push_back(checked_translate((target + 5) % PORTS, page_of[(target + 1) % MERGE_ENTRIES], 16'h22, 0));
       end
@@ -2840,7 +2960,7 @@ module tlb_unit_tb;
         expect_outcome(serial, current_outcome(1, other));
       end
       serial = config_read(2, 8'h02);
-      expect_outcome(serial, outcome(ST_CFG_DATA, 0));
+      expect_outcome(serial, outcome(ST_CFG_DATA, revision_a1 ? 48'd1 : 48'd0));
       wait_idle();
 
       // unit number changed: the other buckets now bounce home to 3
@@ -3547,7 +3667,9 @@ module tlb_unit_tb;
     slow = translate(3, 0, 16'h1, plain_page);
     expect_outcome(slow, current_outcome(0, plain_page));
     quick.push_back(config_read(4, 8'h02));
-    expect_outcome(quick[3], outcome(ST_CFG_DATA, 0));
+
+    // in A1 the translate on port 6 may bounce ahead of the read
+    if (!revision_a1) expect_outcome(quick[3], outcome(ST_CFG_DATA, 0));
     quick.push_back(config_read(5, 8'h01));
     expect_outcome(quick[4], outcome(ST_CFG_DATA, 1));
     serial = translate(6, 0, 16'h1, home_page);
@@ -3770,6 +3892,251 @@ module tlb_unit_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // cases in which revisions A0 and A1 differ
+
+  localparam int BACK_TO_BACK = 4;
+  localparam int MARKED_MISS_BOUND = 300;
+
+  // Four page shootdowns of one page are queued back to back while the walk of
+  // its first miss is held at the leaf read. Six misses on the page follow the
+  // first take and one more follows each later take. A0 retries the six with
+  // cause 0 while the marked entry waits for its walk. A1 gives them an entry
+  // of their own, and every miss must end in the page's translation within
+  // MARKED_MISS_BOUND cycles of being sampled.
+  task automatic marked_page_misses(int slice);
+    logic [35:0] vpn;
+    longint leaf;
+    int holder;
+    int taken [BACK_TO_BACK];
+    int early [$];
+    int later [$];
+    int misses [$];
+    longint slowest;
+    vpn = fresh_vpn(slice, 36'h0_6600_0000);
+    void'(add_page(1, vpn));
+    map_page(1, vpn, random_ppn(), random_permissions(0));
+    leaf = entry_address(1, vpn, 3);
+    hold(leaf);
+    holder = translate(0, 1, 16'h3, vpn, 0);
+    wait_read(leaf, 300);
+    check(read_waiting(leaf), $sformatf("slice %0d: marked page, the walk did not reach its leaf read", slice));
+    remap_page(1, vpn, random_ppn(), random_permissions(0));
+    for (int k = 0; k < BACK_TO_BACK; k++) taken[k] = shootdown(SD_PAGE, 1, 0, vpn);
+
+    wait_taken(taken[0]);
+    cycles(4);
+    for (int m = 0; m < 6; m++) begin
+      early.push_back(translate(1 + m, 1, 16'(4 + m), vpn, 0));
+      if (revision_a1) expect_outcome(early[m], current_outcome(1, vpn));
+      else expect_outcome(early[m], outcome(ST_RETRY, RETRY_NO_FILL));
+      cycles(6);
+    end
+    cycles(20);
+    release_hold(leaf);
+
+    for (int k = 1; k < BACK_TO_BACK; k++) begin
+      wait_taken(taken[k]);
+      cycles(4);
+      later.push_back(translate(k, 1, 16'(10 + k), vpn, 0));
+      if (revision_a1) expect_outcome(later[k - 1], current_outcome(1, vpn));
+    end
+    wait_acked(taken[BACK_TO_BACK - 1]);
+    wait_done(holder);
+    misses = {early, later};
+    wait_all(misses);
+
+    slowest = 0;
+    foreach (misses[i])
+      if (requests[misses[i]].answered - requests[misses[i]].sent > slowest)
+        slowest = requests[misses[i]].answered - requests[misses[i]].sent;
+    if (revision_a1)
+      check(slowest <= MARKED_MISS_BOUND,
+            $sformatf("slice %0d: a miss on a marked page answered after %0d cycles, more than %0d",
+                      slice, slowest, MARKED_MISS_BOUND));
+    $display("revision: slice %0d, %0d misses under %0d back-to-back page shootdowns, %0d retried, %0d translated, slowest %0d cycles",
+             slice, misses.size(), BACK_TO_BACK, count_status(misses, ST_RETRY), count_status(misses, ST_TRANSLATED), slowest);
+    wait_idle();
+  endtask
+
+  // Eight private pages of a slice, each with eight waiters, have their walks
+  // held at the leaf reads and let go together. Once the first waiter of one
+  // page is answered, that page's entry has written the lookup array, and a
+  // page shootdown of the page is taken while the entry still answers its
+  // other waiters. A miss of another ASID then meets the marked, written
+  // entry and must be retried with cause 0 on both revisions. The entry
+  // outlives the miss only because this design drains the eight entries in
+  // turn.
+  task automatic written_entry_retry(int slice);
+    logic [35:0] vpns [WALKS];
+    longint leaves [$];
+    int waiters [WALKS][$];
+    int everything [$];
+    int target;
+    int first;
+    int index;
+    int probe;
+    leaves.delete();
+    everything.delete();
+    for (int k = 0; k < WALKS; k++) begin
+      vpns[k] = fresh_vpn(slice, 36'h0_6700_0000);
+      void'(add_page(2, vpns[k]));
+      map_page(2, vpns[k], random_ppn(), random_permissions(0));
+      leaves.push_back(entry_address(2, vpns[k], 3));
+      hold(leaves[k]);
+    end
+    for (int k = 0; k < WALKS; k++) begin
+      for (int m = 0; m < WAITER_SLOTS; m++) begin
+        waiters[k].push_back(translate((k + m) % PORTS, 2, 16'h11, vpns[k], 0));
+        expect_outcome(waiters[k][m], current_outcome(2, vpns[k]));
+        everything.push_back(waiters[k][m]);
+      end
+    end
+    wait_leaves(leaves, WALKS, 600);
+    cycles(60);
+    check(leaves_waiting(leaves) == WALKS, $sformatf("slice %0d: written entry, %0d of 8 walks at their leaf reads",
+                                                     slice, leaves_waiting(leaves)));
+
+    target = (slice * 3 + 2) % WALKS;
+    foreach (leaves[k]) release_hold(leaves[k]);
+    first = -1;
+    while (first < 0 && !run_over) begin
+      foreach (waiters[target][m]) if (requests[waiters[target][m]].done) first = waiters[target][m];
+      if (first < 0) @(negedge clk_mem);
+    end
+    index = shootdown(SD_PAGE, 2, 0, vpns[target]);
+    wait_taken(index);
+    probe = translate(7, 2, 16'h22, vpns[target], 0);
+    expect_outcome(probe, outcome(ST_RETRY, RETRY_NO_FILL));
+    wait_done(probe);
+    wait_all(everything);
+    wait_acked(index);
+    $display("revision: slice %0d, miss on a marked entry that had written the lookup array answered with %s, %0d of 8 waiters answered after it",
+             slice, outcome_text(result(probe)), count_after(waiters[target], probe));
+    wait_idle();
+  endtask
+
+  function automatic int count_after(int serials [$], int serial);
+    int count;
+    count = 0;
+    foreach (serials[i]) if (requests[serials[i]].answered > requests[serial].answered) count++;
+    return count;
+  endfunction
+
+  // The bounce flag is set from each port in turn and read twice from other
+  // ports: the first read returns it and clears it. Writes to 0x02 leave it
+  // alone, and a reset clears it. A0 reads zero throughout.
+  task automatic bounce_flag_ports(logic [35:0] away);
+    int serial;
+    int first;
+    int second;
+    logic [47:0] set_value;
+    set_value = revision_a1 ? 48'd1 : 48'd0;
+    for (int p = 0; p < PORTS; p++) begin
+      serial = translate(p, 1, 16'h1, away);
+      expect_outcome(serial, outcome(ST_BOUNCE, 6));
+      wait_done(serial);
+      first = config_read((p + 3) % PORTS, REG_BOUNCE_STATUS);
+      expect_outcome(first, outcome(ST_CFG_DATA, set_value));
+      wait_done(first);
+      second = config_read((p + 5) % PORTS, REG_BOUNCE_STATUS);
+      expect_outcome(second, outcome(ST_CFG_DATA, 0));
+      wait_done(second);
+    end
+
+    serial = config_write(1, REG_BOUNCE_STATUS, 48'hffff_ffff_ffff);
+    expect_outcome(serial, outcome(ST_CFG_ACK, 0));
+    serial = config_read(1, REG_BOUNCE_STATUS);
+    expect_outcome(serial, outcome(ST_CFG_DATA, 0));
+    wait_done(serial);
+    serial = translate(4, 1, 16'h1, away);
+    expect_outcome(serial, outcome(ST_BOUNCE, 6));
+    wait_done(serial);
+    serial = config_write(2, REG_BOUNCE_STATUS, 0);
+    expect_outcome(serial, outcome(ST_CFG_ACK, 0));
+    serial = config_read(2, REG_BOUNCE_STATUS);
+    expect_outcome(serial, outcome(ST_CFG_DATA, set_value));
+    serial = config_read(2, REG_BOUNCE_STATUS);
+    expect_outcome(serial, outcome(ST_CFG_DATA, 0));
+    wait_idle();
+  endtask
+
+  // A bounce is sent 0 to 9 cycles after a read of 0x02 on another port, and
+  // the same port reads again once both are answered. Exactly one of the two
+  // reads must report the bounce. At one of the offsets the bounce meets the
+  // first read in the same cycle, and the flag must then stay set for the
+  // second.
+  task automatic bounce_flag_races(logic [35:0] away);
+    for (int pair = 0; pair < 2; pair++) begin
+      string pattern;
+      int read_port;
+      int bounce_port;
+      read_port = pair ? 6 : 2;
+      bounce_port = pair ? 1 : 5;
+      pattern = "";
+      for (int offset = 0; offset < 10; offset++) begin
+        int first;
+        int second;
+        int serial;
+        int reported;
+        first = config_read(read_port, REG_BOUNCE_STATUS);
+        cycles(offset);
+        serial = translate(bounce_port, 1, 16'h1, away);
+        expect_outcome(serial, outcome(ST_BOUNCE, 6));
+        wait_done(serial);
+        wait_done(first);
+        second = config_read(read_port, REG_BOUNCE_STATUS);
+        wait_done(second);
+        reported = int'(result(first) == outcome(ST_CFG_DATA, 1)) + int'(result(second) == outcome(ST_CFG_DATA, 1));
+        check(reported == (revision_a1 ? 1 : 0),
+              $sformatf("bounce on port %0d sent %0d cycles after a read of 0x02 on port %0d: reported by %0d of the two reads",
+                        bounce_port, offset, read_port, reported));
+        pattern = {pattern, (result(first) == outcome(ST_CFG_DATA, 1)) ? "1" : "0"};
+        cycles(4);
+      end
+      $display("revision: first read with a bounce on port %0d sent 0 to 9 cycles after it on port %0d: %s",
+               bounce_port, read_port, pattern);
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_revision();
+    logic [35:0] away;
+    int bucket;
+    int serial;
+    edge_limit = 30000;
+    start_run();
+    set_latency(6, 12);
+
+    for (int s = 0; s < SLICES; s++) marked_page_misses(s);
+    for (int s = 0; s < SLICES; s++) written_entry_retry(s);
+
+    // unit 3, with every bucket at home except one on unit 6
+    bucket = 29;
+    away = vpn_in_bucket(1, bucket, 36'h0_3700_0000);
+    void'(add_page(1, away));
+    map_page(1, away, random_ppn(), random_permissions(0));
+    serial = config_write(0, REG_UNIT_ID, 3);
+    for (int n = 0; n < 4; n++) begin
+      longint map_value;
+      map_value = 48'o3333_3333_3333_3333;
+      if (bucket / 16 == n) map_value = home_map_with(bucket, 6, map_value);
+      serial = config_write(0, 8'(8 + n), 48'(map_value));
+    end
+    wait_done(serial);
+    bounce_flag_ports(away);
+    bounce_flag_races(away);
+
+    // a reset clears the flag
+    serial = translate(3, 1, 16'h1, away);
+    expect_outcome(serial, outcome(ST_BOUNCE, 6));
+    wait_done(serial);
+    apply_reset(4);
+    serial = config_read(5, REG_BOUNCE_STATUS);
+    expect_outcome(serial, outcome(ST_CFG_DATA, 0));
+    wait_done(serial);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main
 
   function automatic void report();
@@ -3866,10 +4233,14 @@ module tlb_unit_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("revision=%s", revision)) revision = "a0";
+    if (revision != "a0" && revision != "a1") fail($sformatf("unknown revision %s", revision));
+    revision_a1 = revision == "a1";
     rng = new(longint'(seed));
     root_table[0] = 0;
     for (int v = 1; v < 16; v++) root_table[v] = new_table();
     $display("run %s seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    if (revision_a1) $display("revision A1");
 
     case (test_name)
       "workload": run_workload();
@@ -3880,6 +4251,7 @@ module tlb_unit_tb;
       "drain": run_drain();
       "reset": run_reset();
       "random": run_random();
+      "revision": run_revision();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -3958,6 +3958,106 @@ module tlb_unit_tb;
     wait_idle();
   endtask
 
+  // A page takes merge entry k behind k held fillers (fillers past the eighth
+  // wait for a walk), and a page shootdown marks it. A miss on the page is then
+  // retried with cause 0 in A0 and takes entry k+1 in A1, where it must end in
+  // the page's new translation. Every entry but the last is tried this way.
+  task automatic marked_each_entry(int slice);
+    logic [35:0] region;
+    region = 36'h0_6800_0000 | (36'(slice) << 24);
+    for (int k = 0; k < MERGE_ENTRIES - 1; k++) begin
+      longint leaves [$];
+      int fillers [$];
+      int holder;
+      int page;
+      int index;
+      int miss;
+      logic [35:0] vpn;
+      longint leaf;
+      leaves.delete();
+      fillers.delete();
+      for (int f = 0; f < k; f++) begin
+        page = held_page(3, slice, region);
+        leaves.push_back(page_leaf(page));
+        fillers.push_back(checked_translate(f % PORTS, page, 16'h31));
+      end
+      wait_leaves(leaves, (k < WALKS) ? k : WALKS, 600);
+      cycles(12);
+
+      vpn = fresh_vpn(slice, region);
+      void'(add_page(3, vpn));
+      map_page(3, vpn, random_ppn(), random_permissions(0));
+      leaf = entry_address(3, vpn, 3);
+      hold(leaf);
+      holder = translate(7, 3, 16'h32, vpn, 0);
+      if (k < WALKS) wait_read(leaf, 300);
+      else cycles(20);
+      remap_page(3, vpn, random_ppn(), random_permissions(0));
+      index = shootdown(SD_PAGE, 3, 0, vpn);
+      wait_taken(index);
+      cycles(4);
+      miss = translate(6, 3, 16'h33, vpn, 0);
+      if (revision_a1) expect_outcome(miss, current_outcome(3, vpn));
+      else expect_outcome(miss, outcome(ST_RETRY, RETRY_NO_FILL));
+      cycles(20);
+      release_hold(leaf);
+      foreach (leaves[f]) release_hold(leaves[f]);
+      wait_acked(index);
+      wait_done(holder);
+      wait_done(miss);
+      wait_all(fillers);
+      wait_idle();
+    end
+  endtask
+
+  // In A1 a miss during a shootdown gets a walk that must wait for sd_ack. A
+  // neighbour page misses a few cycles before a page shootdown that clears
+  // the upper entry of its leaf table, and the table is refilled with
+  // valid-looking entries right after sd_ack. A walk that started during the
+  // shootdown would read them, so the neighbour must get a fault.
+  task automatic walks_held(int slice, int first_offset, int last_offset);
+    set_latency(10, 10);
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      logic [35:0] vpn;
+      logic [35:0] neighbour;
+      longint table_ppn;
+      int first;
+      int waiting;
+      int index;
+      int serial;
+      for (int k = 0; k < 1000; k++) begin
+        vpn = (36'h6 << 27) | (36'(slice * 8 + offset) << 18) | 36'(rng.below(1 << 18));
+        if (int'(home_slice(vpn)) == slice && !page_known(4, vpn) && !page_known(4, vpn ^ 36'h2)) break;
+      end
+      neighbour = vpn ^ 36'h2;
+      void'(add_page(4, vpn));
+      void'(add_page(4, neighbour));
+      map_page(4, vpn, random_ppn(), random_permissions(0));
+      table_ppn = table_at(4, vpn, 3, 0);
+      first = translate(0, 4, 16'h4, vpn);
+      expect_outcome(first, current_outcome(4, vpn));
+      wait_done(first);
+      wait_idle();
+
+      waiting = translate(1, 4, 16'h4, neighbour);
+      cycles(offset);
+      pt_write(pte_address(table_ppn, 3, vpn), 0);
+      pt_write(entry_address(4, vpn, 2), 0);
+      index = shootdown(SD_PAGE, 4, 0, vpn);
+      wait_acked(index);
+      for (int e = 0; e < 8; e++)
+        pt_write(pte_address(table_ppn, 3, neighbour & ~36'h7 | 36'(e)), (random_ppn() << 12) | 64'h3ff);
+      wait_done(waiting);
+      check(requests[waiting].status == ST_FAULT,
+            $sformatf("slice %0d: neighbour miss %0d cycles before the shootdown got %s after its table was reused",
+                      slice, offset, outcome_text(result(waiting))));
+      serial = translate(2, 4, 16'h4, neighbour);
+      expect_outcome(serial, fault(2));
+      wait_idle();
+    end
+    set_latency(6, 12);
+  endtask
+
   // Eight private pages of a slice, each with eight waiters, have their walks
   // held at the leaf reads and let go together. Once the first waiter of one
   // page is answered, that page's entry has written the lookup array, and a
@@ -4099,6 +4199,17 @@ module tlb_unit_tb;
     wait_idle();
   endtask
 
+  // The neighbour case at every offset from 1 to 8 cycles. At offset 6 the
+  // neighbour's walk starts in the cycle in which the slice takes the
+  // shootdown, so it is neither marked nor held, follows the page-walk cache
+  // pointer that the shootdown is about to clear and reads the leaf table
+  // after sd_ack. This run fails on both revisions.
+  task automatic run_walk_start();
+    edge_limit = 30000;
+    start_run();
+    for (int s = 0; s < SLICES; s++) walks_held(s, 1, 8);
+  endtask
+
   task automatic run_revision();
     logic [35:0] away;
     int bucket;
@@ -4108,7 +4219,9 @@ module tlb_unit_tb;
     set_latency(6, 12);
 
     for (int s = 0; s < SLICES; s++) marked_page_misses(s);
+    for (int s = 0; s < SLICES; s++) marked_each_entry(s);
     for (int s = 0; s < SLICES; s++) written_entry_retry(s);
+    for (int s = 0; s < SLICES; s++) walks_held(s, 2, 4);
 
     // unit 3, with every bucket at home except one on unit 6
     bucket = 29;
@@ -4252,6 +4365,7 @@ module tlb_unit_tb;
       "reset": run_reset();
       "random": run_random();
       "revision": run_revision();
+      "walk_start": run_walk_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -75,7 +75,8 @@
       "+test=drain",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=revision"
+      "+test=revision",
+      "+test=walk_start"
     ]
   },
   "macros": [

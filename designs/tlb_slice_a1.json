@@ -75,7 +75,8 @@
       "+test=drain +revision=a1",
       "+test=random +seed=1 +revision=a1",
       "+test=random +seed=2 +revision=a1",
-      "+test=revision +revision=a1"
+      "+test=revision +revision=a1",
+      "+test=walk_start +revision=a1"
     ]
   },
   "macros": [

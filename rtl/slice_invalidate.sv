@@ -58,6 +58,7 @@ module slice_invalidate
   logic arrival_valid;
   logic resume;
   logic pending;
+  logic walks_held;
   inv_state_t state;
   logic [SET_BITS-1:0] sweep_set;
   logic [SET_BITS-1:0] page_set;
@@ -90,13 +91,17 @@ module slice_invalidate
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      walks_blocked <= 1'b0;
+      walks_held <= 1'b0;
     end else if (arrival_valid) begin
-      walks_blocked <= 1'b1;
+      walks_held <= 1'b1;
     end else if (resume) begin
-      walks_blocked <= 1'b0;
+      walks_held <= 1'b0;
     end
   end
+
+  // A walk that started in the marking cycle would be neither marked nor
+  // waited for, so starts are held in that cycle too.
+  assign walks_blocked = walks_held | arrival_valid;
 
   // held shootdown
   always_ff @(posedge clk) begin

@@ -3,8 +3,6 @@
 BENCH_DIR := build/bench
 BENCH_A1_DIR := build/bench_a1
 BENCH_THREADS ?= 4
-# walk_start fails on both revisions and stands in signoff/pending. It is kept
-# out of the sign-off designs, whose mutant check needs every run to pass.
 BENCH_RUNS := +test=workload +test=merge +test=config +test=shootdown +test=credits +test=reset +test=drain \
               +test=random,+seed=1 +test=random,+seed=2 +test=revision +test=walk_start
 BENCH_MODELS := $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) tb/tb_types.sv tb/tlb_unit_tb.sv

@@ -234,3 +234,123 @@ Second review
      - moderate
      - Each response queue offers nothing until the core reset has ended.
      - four-state reset check
+
+Closure review
+--------------
+
+The first full pass through sign-off (runs s05, s06 and t06) and the changes
+that followed it were reviewed in the same way. The first five rows come from
+those runs, the sixth from a bench case written for revision A1, and the rest
+from a review of the changed plan by a reviewer who saw only the requirements
+and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - The slice's chains were stitched by location alone, so most scan
+       neighbours sat on different clock leaves. The tree stage of s05 took
+       4,053 hold buffers, about 3,200 of them on scan inputs, some 7% of the
+       cell area.
+     - moderate
+     - The chains are stitched again after the tree, leaf by leaf, four
+       chains of equal length.
+     - probe on s05's placement (4,053 to 1,768 hold buffers at the tree);
+       runs s07 and s08 (tree stage); scan shift check on the restitched
+       chains
+   * - 28
+     - The top's register tree had its root and first levels in the channel
+       between slices 1 and 2, pulled there by the spare flops below the
+       band. The routed net to the east half ran around slice 2: hold
+       -82 ps on 2,106 endpoints and port skew 83 ps (t06).
+     - serious
+     - Registers below the band hang from one tap per channel or end strip
+       at the band's south edge, so the tree builder's H-tree spans the band
+       alone.
+     - probe on t06's placement; run t07 (tree in the band, 2,216 hold
+       buffers at the tree against 5,602); sign-off clocks and slack of the
+       top's recorded run
+   * - 29
+     - The top was laid out on the slice's tree-stage abstract, whose
+       obstructions stopped at the core edge. The routed slice's wires reach
+       0.167 um past it, and four top wires there shorted to them (t06 LVS).
+     - serious
+     - Every slice abstract covers the whole outline on M1 to M6. A project
+       check compares the abstract that the top used with the routed
+       slice's layout.
+     - ``make check-abstract`` (fails on a core-only abstract); LVS of the
+       top's recorded run
+   * - 30
+     - The slice's recorded run judged its GDS after a later rebuild of the
+       final stage had rewritten it with a new header date, so the levels
+       check found the top's copy different (t06).
+     - moderate
+     - GDS dates are fixed when the file is written, so a rebuild of the
+       same layout gives the same bytes, and ``make signoff`` signs off the
+       slice before the top on the same files.
+     - levels check of the top's recorded run
+   * - 31
+     - The slice was routed at 54.2% against the 56% that the specification
+       sets for die cost (s05).
+     - moderate
+     - The outline was set again from the cell area after the scan change:
+       90.072 x 141.21 um.
+     - the floorplan check on the routed slice (utilization)
+   * - 32
+     - A walk that starts in the cycle in which a slice takes a shootdown is
+       neither marked PWC no-fill nor waited for by done. It can follow a
+       cached pointer to a leaf table that the driver frees and reuses after
+       ``sd_ack``, and a request accepted before the shootdown then gets a
+       translation from the reused page.
+     - serious
+     - Walk starts are held in the marking cycle too (RTL change after
+       freeze).
+     - bench run ``walk_start`` (fails at offset 6 on every slice of the
+       frozen RTL, passes after the fix)
+   * - 33
+     - The plan's floorplan still gave the die as 368 um wide, its centre as
+       184 um and the top's area from 84 um slices, although the slices are
+       built 90.072 um wide.
+     - moderate
+     - The plan gives the die as built (392.256 x 192.24 um, centre at
+       196.128 um in the middle channel) and the band count's change for the
+       top's chains.
+     - "Edremit-TLB plan", section Floorplan; the top's floorplan check
+   * - 34
+     - The 56% of the new outline rests on the hold buffers that the scan
+       change saves, which the plan did not show, and the plan's estimate of
+       2,400 buffers on SRAM inputs disagrees with the measured split.
+     - moderate
+     - The routed utilization and the hold-buffer counts are given in the
+       floorplan notes and the run records.
+     - runs s07 and s08; "Edremit-TLB floorplan", section Outline
+   * - 35
+     - The plan said the outline was frozen at RTL freeze, and then set it
+       again.
+     - minor
+     - The plan says that the outline was set a last time before closure,
+       and the locked limits hold it.
+     - "Edremit-TLB plan", section Slice outline
+   * - 36
+     - Chain balance was not defined. Stripes of equal width hold different
+       numbers of flops, because the SRAM block leaves less room in the
+       middle stripes, and shift time follows the longest chain.
+     - minor
+     - Chains are cut by flop count, so they differ by at most one flop
+       (slice 4 x 1,288, top 2,248 to 2,249 in run t07).
+     - chain reports of the tree stage; scan shift checks
+   * - 37
+     - The spare flops below the band are on the southernmost top chain,
+       which must leave its strip for them, about 140 um down a channel and
+       back.
+     - minor
+     - The long hops are buffered by the repair that follows the
+       restitching, and the chain order keeps each channel's flops together.
+     - scan shift check of the unit; electrical checks of the top's recorded
+       run

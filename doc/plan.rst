@@ -295,6 +295,15 @@ edge, 6 um from it, with 8 um channels between them and 4 um at each end
 the north edge (6 + 141 + 45 = 192 um). The centre of the die (x = 184 um) falls
 in the middle channel.
 
+The slices were built 90.072 um wide ("Edremit-TLB floorplan", section Outline),
+so the die as built is 392.256 x 192.24 um (2.04:1): 3.996 + 4 x 90.072 + 3 x
+7.992 + 3.996 um across, and 5.94 + 141.21 + 45.09 um high, on whole sites and
+rows. Its centre (x = 196.128 um) is still in the middle channel, and the pin
+groups are 49 um wide. The band count below is made at the plan's 368 um. The
+wires that cross the centre do not depend on the width, but the top's four
+scan chains now run the length of the band and each crosses the centre twice,
+which adds 8 to the scan row.
+
 The crossbar pins take the north edge in eight groups of 46 um, one per port
 pair, in port order from west to east. Clock and reset enter at the centre of
 the north edge, the shootdown pins on the west edge and the scan pins on the east
@@ -385,8 +394,9 @@ Cell area grows from the scan netlist through clock-tree synthesis and repair.
 The SRAM inputs alone (4 x 44 + 4 x 74 = 472 per slice, clocks excluded) need
 about five hold buffers each, some 2,400 cells. The outline is therefore set from
 the first placement with that growth allowed for, so that the routed slice lands
-at 56%, and it is frozen at RTL freeze. The figures of the first synthesis and
-placement are added in "Edremit-TLB floorplan".
+at 56%. It was frozen at RTL freeze and set a last time before closure, as
+below. The figures of the first synthesis and placement are added in
+"Edremit-TLB floorplan".
 
 RTL freeze was declared with a slice outline of 94.068 x 141.21 um
 (13,283 um2), routed at 54.2% (run s05), and a die of 408.24 x 192.24 um

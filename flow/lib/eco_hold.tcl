@@ -18,9 +18,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+# Routing again is slow (every net's guides are laid again), so the stage runs
+# only where hold still misses.
 set worst [sta::worst_slack_cmd min]
-if {$worst >= $margin} {
+if {$worst >= 0} {
   puts [format "eco hold: worst hold slack %.1f ps, nothing to repair" [expr {$worst * 1e12}]]
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit

@@ -141,6 +141,36 @@ foreach pin_name [slew_violators] {
 }
 puts "eco: $slew_swaps swaps for slew, [llength [slew_violators]] slew misses left"
 
+# Hold misses left by the tree and the swaps: cells on the missing paths go to
+# a slower threshold voltage where their setup keeps its margin, which moves
+# nothing and keeps every wire.
+set slower [dict create SL L L R]
+for {set round 1} {$round <= 3} {incr round} {
+  set hold_swaps 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG|DLL|TAP|FILL|DECAP)} $master] || [$inst isDoNotTouch]
+        || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+      continue
+    }
+    if {[worst_output_slack $inst min] >= 0} {
+      continue
+    }
+    set cell [sta::find_instance [$inst getName]]
+    replace_cell $cell [lindex [get_lib_cells */${stem}[dict get $slower $flavour]] 0]
+    if {[worst_output_slack $inst max] < $::env(ECO_SETUP_MARGIN)} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr hold_swaps
+    }
+  }
+  puts "eco: hold round $round, $hold_swaps swaps to a slower threshold voltage"
+  if {$hold_swaps == 0} {
+    break
+  }
+}
+report_worst_slack -min -digits 1
+
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

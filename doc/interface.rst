@@ -230,11 +230,22 @@ A miss goes to the slice's merge table, whose entries are keyed by VPN and VMID.
 
 * If an entry for the page exists, is not marked no-fill and has a free waiter
   slot, the request joins it and is answered with that entry's result.
-* If the entry is marked no-fill, the request is answered with retry, cause 0.
 * If the entry's eight waiter slots are full, retry, cause 1. The request that
   allocated the entry holds one of the eight, so seven more can join.
+* If the page has only entries marked no-fill, revision A0 answers retry,
+  cause 0. Revision A1 answers retry, cause 0, only if one of them has
+  already written its translation to the lookup array, and otherwise treats
+  the page as having no entry.
 * If there is no entry for the page and no free entry, retry, cause 2.
 * Otherwise the request allocates an entry and a walk starts for it.
+
+In A1 a page can therefore hold several entries at once: the marked ones
+that are still answering their waiters and at most one that takes merges.
+Every one of them counts towards a full table. The exception for a written
+entry keeps a page out of two ways of the lookup array. For example, a miss
+of ASID 2 can meet the entry that has just filled the page for ASID 1 and was
+then marked by an ASID shootdown of ASID 3. That shootdown leaves the filled
+way in place, so a second walk would write a second way.
 
 When the walk ends, the translation is written to the lookup array (unless the
 entry is marked no-fill), tagged with the VMID and the ASID of the request that
@@ -257,7 +268,7 @@ address        name        bits    reset  meaning
 =============  ==========  ======  =====  ============================================
 0x00           UNIT_ID     2:0     0      this unit's number
 0x01           CONTROL     0       1      page-walk cache enable
-0x02           BOUNCE      0       0      reserved in revision A0: reads as zero, writes ignored
+0x02           BOUNCE      0       0      A0: reserved, reads as zero. A1: sticky bounce flag. Writes ignored
 0x08 to 0x0B   HOME_MAP_n  47:0    0      home of buckets 16n to 16n+15, 3 bits each, bucket 16n+k in bits 3k+2:3k
 0x10 to 0x1F   TABLE_BASE  35:0    0      root table PPN of VMID (address - 0x10)
 =============  ==========  ======  =====  ============================================
@@ -274,7 +285,17 @@ a VMID's table base before it sends translations for that VMID.
 In revision A1, bit 0 of BOUNCE is a sticky flag. It is set by every bounce the
 unit sends and cleared by a read of BOUNCE, which returns the value before the
 clear. When a bounce and the clearing read fall in the same cycle, the read
-returns the old value and the flag stays set. Writes to BOUNCE are ignored.
+returns the old value and the flag stays set. Writes to BOUNCE are ignored,
+and a reset clears the flag. Every bounce is thus reported by exactly one
+read, the first that the decoder executes after the bounce.
+
+The flag is set as the bounced request enters its port queue, while a read
+takes effect when it leaves its own. A read therefore reports a bounce whose
+request arrived before it on the same port, or whose response was sampled
+before the read was sent. It never reports a bounce whose request arrived
+after the read's response was sampled. It may report a bounce whose request
+arrived after it on the same port, if the read was still queued behind
+other requests. Between these bounds the order is free.
 
 Shootdown
 ---------
@@ -301,9 +322,10 @@ When the shootdown is taken, every merge entry whose page it covers is marked
 no-fill: for a page shootdown the VMID and VPN match whatever the ASID, for an
 ASID shootdown every entry of the VMID is marked, for a VMID shootdown every
 entry of the VMID, and for all every entry. A marked entry still answers its
-waiters but writes nothing into the lookup array, and a miss on its page gets
-retry, cause 0, until the entry has answered every waiter. This can continue
-briefly after ``sd_ack``.
+waiters but writes nothing into the lookup array. In A0 a miss on its page
+gets retry, cause 0, until the entry has answered every waiter, which can
+continue briefly after ``sd_ack``. In A1 such a miss takes a new entry, whose
+walk starts after ``sd_ack``, as described under Lookup and miss handling.
 
 The unit takes one shootdown at a time. ``sd_req_ready`` is low from the cycle
 after a shootdown is taken until the cycle after its ``sd_ack``. ``sd_ack`` is a
@@ -339,13 +361,13 @@ two ports send to one slice                     served in round-robin order, eac
 one port sends to two slices                    responses may come back in either order
 several misses to one page                      one walk, every request gets its result
 a miss while the page's walk is ending          joins the walk, or hits the newly written entry
-a miss on a page whose entry is marked no-fill  retry, cause 0
+a miss on a page whose entry is marked no-fill  A0: retry, cause 0. A1: a new entry and walk, or retry, cause 0, if a marked entry has written the lookup array
 a shootdown in the cycle of a fill's write      the shootdown removes the translation
 configuration write then translate, one port    the translate sees the write only if sent after the write's acknowledgement arrives; before that either outcome
 two configuration packets on one port           take effect in arrival order, a read returns every earlier write of that port
 configuration packets on different ports        order free
 table base write and translations of its VMID   translations may still come from the old tables (lookup array, walks in progress) until the VMID shootdown that the driver issues after the write is acknowledged. Requests sampled after that acknowledgement see the new tables
-bounce and a read of the reserved register      the read returns zero
+bounce and a read of BOUNCE                     A0: the read returns zero. A1: see Configuration registers
 ==============================================  =======================================================
 
 Latency and throughput

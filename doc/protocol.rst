@@ -146,6 +146,29 @@ leaf after the parent entry was cleared, a miss behind a no-fill entry, a lookup
 that read before a fill merging after it, and a fill written between a sweep's
 read and write) is reached.
 
+The A1 RTL (``eco/a1/rtl.patch``) takes the models' A1 rule as it stands. A
+miss that matches only no-fill entries allocates unless one of them has
+written the lookup array, and the written flag is loaded with the fill's
+completion, so a merge decision in the cycle of a fill still sees it clear.
+That agrees with the pipeline model, where the S3 decision comes before the
+fill in the same cycle. With a full table such a miss is retried with cause
+2, which the models do not tell apart from other retries. We ran the A1
+models again on three threads for that patch.
+
+==================================  ===========  =========  ==============================
+run                                 states       time (s)   result
+==================================  ===========  =========  ==============================
+message, A1                         9,326,699    266        no error
+pipeline, A1                        491,528      87         no error
+message, A1, past a filled entry    --           --         "one way per page and ASID"
+pipeline, A1, past a filled entry   --           --         "one way per page and ASID"
+==================================  ===========  =========  ==============================
+
+The message model for A1 stays within the five-minute bound, at 266 s, so it
+was not cut down. The last two runs allocate past a no-fill entry that has
+written the lookup array (``BROKEN`` 3 and 1) and must fail. The bench's
+``revision`` run holds the A1 RTL to the same rule at the pins.
+
 Decisions
 ---------
 
@@ -167,7 +190,12 @@ should state each of them.
    exactly this case: a miss on X allocated an entry and started its walk in the
    cycle of the page shootdown, neither was marked, and the walk's fill put the
    removed translation back after the sweep. If the driver cannot give that
-   order, the marking must also compare the entry being allocated.
+   order, the marking must also compare the entry being allocated. The
+   driver's order does not cover a table that the driver frees: such a walk
+   can still follow the page-walk cache pointer into it after ``sd_ack``.
+   The message model starts walks atomically and cannot reach this, and the
+   bench's ``walk_start`` run shows it in the RTL (see the verification
+   document, Revision A1).
 #. A fill written in the cycle of the marking sees the flag unset and writes
    the old translation. The invalidation read comes later in S1, so it removes
    that way again, as the interface requires for a shootdown in the cycle of a

@@ -12,7 +12,8 @@ file in ``rtl/``, the SRAM models in ``tb/macros/``, the clock-gate model in
 ``tb/cells/`` and the two bench files, ``tb/tb_types.sv`` and
 ``tb/tlb_unit_tb.sv``. ``make bench`` builds it and runs every test, and fails
 unless each run ends in ``BENCH PASS``. A run is chosen by ``+test=NAME`` and
-``+seed=N``, and its clock period comes from ``+period_ns``.
+``+seed=N``, and its clock period comes from ``+period_ns``. With
+``+revision=a1`` the bench checks revision A1 instead (see Revision A1 below).
 
 Link partners
 -------------
@@ -282,6 +283,12 @@ run                    what it does                                             
                        and a reset of 4 to 12 cycles at a random point, after
                        which the driver programs the table bases and shoots
                        down everything.
+``revision``           The cases in which A0 and A1 differ, run on both (see     merge rule and bounce flag of
+                       Revision A1). On A0, misses on a marked page are retried  both revisions
+                       with cause 0 and every read of 0x02 returns zero.
+``walk_start``         A neighbour walk against a page shootdown, at every       a listed miss, kept out of the
+                       offset from 1 to 8 cycles on each slice (see Revision     sign-off designs
+                       A1, Walk start in the cycle of the take).
 =====================  ========================================================  ==============================
 
 The throughput figure and the worst hit latency are judged against their goals
@@ -295,8 +302,6 @@ Not covered
 
 * Scan shift and the 20 chains, and the four-state reset simulation, which have
   their own scripts.
-* Revision A1: the sticky bounce flag and a miss on a no-fill entry that
-  allocates instead of retrying. Its bench case follows as a patch.
 * How many levels a walk skips with the page-walk cache enabled, which the
   specification leaves open. Only the disabled case is counted.
 * The order of configuration writes from different ports, which is free. The
@@ -617,3 +622,186 @@ the port arbiter. In silicon a slice still holding a response from before the
 reset could have sent a spurious response and lost an L1 credit. Each response
 queue now offers nothing until the core reset has ended, and the check passes
 with every request answered.
+
+Revision A1
+-----------
+
+Revision A1 is the A0 RTL with the patch ``eco/a1/rtl.patch`` applied.
+``make a1-rtl`` writes the patched copy to ``build/a1/rtl/``, and
+``make bench-a1`` builds the same testbench on that copy and runs every run
+with ``+revision=a1``. The sign-off configurations ``signoff/tlb_slice_a1.toml``
+and ``signoff/tlb_unit_a1.toml`` point the design and the bench at the copy
+and pass the same plusargs.
+
+With ``+revision=a1`` the bench changes only what the interface
+specification gives differently for A1.
+
+=============================================  ================================  ==================================
+check                                          A0                                A1
+=============================================  ================================  ==================================
+read of 0x02                                   zero                              bounce flag rule below
+retry cause 2                                  12 other pages of the slice in    each such page counts once more for
+                                               the unit                          every covering shootdown taken
+                                                                                 after one of its requests was sent,
+                                                                                 and the request's own page counts
+                                                                                 for those shootdowns alone
+``merge``, miss on a page whose entry a page   retry, cause 0                    the new translation, from its own
+shootdown marked                                                                 walk after ``sd_ack``
+``merge``, every retry cause seen              causes 0, 1 and 2                 causes 1 and 2
+``shootdown``, miss on the marked page behind  retry, cause 0                    retry, cause 2, since the marked
+twelve held misses                                                               entry has not written and the table
+                                                                                 is full
+``config``, read of 0x02 after bounces on its  zero                              one
+own port
+``reset``, read of 0x02 in the first cycle     zero                              judged by the flag rule, because
+                                                                                 the translate on port 6 may bounce
+                                                                                 first
+=============================================  ================================  ==================================
+
+A read of 0x02 must return one when a bounce surely came before it and no
+other read of 0x02 can have come in between. A bounce surely came before a
+read when its response was sampled before the read was sent, or when it came
+earlier on the read's own port. The read may return one when some bounce may
+have come before it, with no read surely in between. Bounces still in flight
+count when the home-map values that the request may see can bounce it.
+Otherwise the read must return zero. A reset empties both lists.
+
+The ``revision`` run has six parts.
+
+* Back-to-back shootdowns. On each slice, a page's first miss is held at its
+  leaf read and four page shootdowns of the page are queued back to back. Six
+  misses on the page follow the first take and one more follows each later
+  take. A0 must retry the six with cause 0. A1 must answer all nine with the
+  page's new translation, each within 300 cycles of being sampled.
+* Every merge entry. On each slice a page takes merge entry k behind k held
+  fillers (k from 0 to 10, fillers past the eighth wait for a walk), and a
+  page shootdown marks it. A miss on the page must be retried with cause 0
+  on A0 and, on A1, take entry k+1 and return the page's new translation.
+* A marked entry that has written the lookup array. On each slice, eight
+  private pages with eight waiters each have their walks held at the leaf
+  reads and let go together. As soon as the first waiter of one page is
+  answered, its entry has filled, and a page shootdown of the page is taken.
+  A miss of another ASID then meets the marked, written entry and must be
+  retried with cause 0 on both revisions. The entry outlives that miss only
+  because this design drains the eight entries in turn, so the check relies
+  on that order.
+* Walks held. On each slice a neighbour page misses 2 to 4 cycles before a
+  page shootdown that clears the upper entry of its leaf table, and the
+  table is refilled with valid-looking entries right after ``sd_ack``. The
+  neighbour must get a fault, which it does only if its walk waits for
+  ``sd_ack`` and then finds the page-walk cache cleared. A1 relies on this
+  hold more than A0, because its misses on marked pages start walks during
+  shootdowns.
+* The flag from every port. A bounce on port p is followed by a read of 0x02
+  on port p+3 (one in A1) and a second read on port p+5 (zero). A write of
+  all ones to 0x02 with the flag clear, and of zero with the flag set, must
+  leave it as it was.
+* The same cycle. A bounce is sent 0 to 9 cycles after a read of 0x02 on
+  another port, and the reading port reads again once both are answered.
+  Exactly one of the two reads must report the bounce in A1, and neither in
+  A0. In A1 the first read reports it at offsets 0 and 1 and not from 2 on,
+  on both port pairs. Each offset moves the bounce by one cycle against the
+  idle read, so at offset 2 the bounce falls in the cycle of the clearing
+  read. The run ends with a bounce, a reset of 4 cycles and a read of 0x02 in
+  the first cycle after it, which must return zero.
+
+``make bench-a1-rejects`` runs ``revision`` with ``+revision=a1`` on the A0
+RTL and requires it to fail. It ends in ``BENCH FAIL`` with 109 errors: 72
+misses on a marked page retried with cause 0, 9 reads of 0x02 that returned
+zero where one was expected, 8 more that the flag rule rejected, and 20
+offsets of the same-cycle sweep at which neither read reported the bounce.
+
+Walk start in the cycle of the take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``walk_start`` run repeats the walks-held case at every offset from 1 to 8
+cycles on each slice. It fails at offset 6 on every slice of both revisions.
+There the neighbour's walk starts in the cycle in which the slice takes the
+shootdown. The marking compares the walks as they stand at the start of that
+cycle and the hold begins one cycle later, so the walk is neither marked nor
+held, and ``sd_ack`` does not wait for it. Its probe finds the page-walk cache
+pointer to the leaf table, which is cleared only with ``sd_ack``, and its leaf
+read is issued two cycles after ``sd_ack`` and returns an entry of the
+refilled table. The neighbour is answered with a translation from the reused
+page. Its own entry is not marked, so the next request for the neighbour
+gets the same translation.
+
+::
+
+   trace 1301: shootdown 6 kind 0 vmid 4 asid 0000 vpn 0301a8fba taken
+   trace 1312: shootdown 6 acknowledged
+   trace 1314: L2 0 read tag 0 address 000000000011bdc0
+   trace 1325: L2 0 reply tag 0 data 0000d221227bc3ff
+   ERROR edge 1332 (1332000): slice 0: neighbour miss 6 cycles before the shootdown got translated ppn=d221227bc perm=ff after its table was reused
+
+The interface allows the driver to reuse a page-table page as soon as it has
+seen ``sd_ack``, so this is a fault of the design in both revisions, not of
+the bench. The run stays in ``make bench`` and ``make bench-a1``, which
+therefore fail, and the miss stands in ``signoff/pending``. It is kept out of
+the sign-off designs, because their mutant check needs every run to pass
+without a mutant. A fix would either mark a walk that starts in the arrival
+cycle or hold walk starts from that cycle on. Either changes A0 logic and
+needs its own review.
+
+Results
+~~~~~~~
+
+``make bench`` ran before and after the bench change on the A0 RTL. The
+nine earlier runs gave the same logs apart from the simulator's own timing
+lines.
+
+=====================  ================  ================  ================
+run                    A0, before        A0, after         A1
+=====================  ================  ================  ================
+``workload``           pass, 17,056      pass, 17,056      pass, 17,056
+``merge``              pass, 73,576      pass, 73,576      pass, 73,570
+``config``             pass, 2,240       pass, 2,240       pass, 2,240
+``shootdown``          pass, 42,255      pass, 42,255      pass, 42,330
+``credits``            pass, 22,433      pass, 22,433      pass, 22,433
+``reset``              pass, 4,275       pass, 4,275       pass, 4,275
+``drain``              pass, 13,627      pass, 13,627      pass, 13,627
+``random``, seed 1     pass, 9,561       pass, 9,561       pass, 9,490
+``random``, seed 2     pass, 9,585       pass, 9,585       pass, 9,996
+``revision``           none              pass, 13,344      pass, 15,357
+``walk_start``         none              FAIL, 6,072       FAIL, 6,072
+=====================  ================  ================  ================
+
+Figures are cycles. The throughput and latency figures of ``workload`` are
+the same in all three (4,000 lookups per 1,000 cycles, 8 cycles). The
+``revision`` run retries 76 misses with cause 0 on A0 and 4 on A1, the four
+misses on written entries. ``walk_start`` fails at offset 6 on every slice,
+as described above.
+
+Sign-off
+~~~~~~~~
+
+``make a1-rtl`` must run before sign-off, since the A1 configurations read
+the patched copy. Each run below had an output folder of its own.
+
+=====================================  ==============================  ==============================
+``signoff run`` on A1                  slice                           unit
+=====================================  ==============================  ==============================
+``--only lock,design,bench``           design and bench pass (10 of    design and bench pass (10 of
+                                       10 runs), lock fails            10 runs), lock fails
+``--only coverage,mutants``, first     lines 99.3%, branches 98.6%,    lines 99.5%, branches 99.1%,
+bench                                  26 of 30, 19 of 20              27 of 30, 17 of 20
+``--only coverage,mutants``, final     lines 99.3%, branches 98.6%,    lines 99.5%, branches 99.1%,
+bench                                  26 of 30, 19 of 20              28 of 30, 18 of 20
+bar                                    26 of 30, 14 of 20              26 of 30, 14 of 20
+=====================================  ==============================  ==============================
+
+Lock fails for A1 as it does for A0. The locked copies of both limits files
+carry the die-area goals that were added at RTL freeze, and the project's
+copies do not yet. The limits files were left as they are.
+
+The slice's survivors are the five that the slice's list above gives for A0.
+On the unit, the first A1 check left two survivors that A0 does not have,
+and the ``revision`` run gained a part for each. One mutant sets the written
+flag of merge entry 7 in slice 0 when the entry is allocated, so in A1 a
+miss on its page after a marking is retried instead of allocating. The bench
+had marked only entry 0 of each slice while its walk was held, so the case
+now runs in every entry. The other holds walk starts in slice 0 for one
+cycle only. A0's ``shootdown`` run catches it only because the neighbour
+page of its reuse case falls in slice 0 by chance, and A1's changed timing
+moved the random stream. The walks-held part puts that case on every slice. The final unit check has the survivors of CI's A0 draw, two
+in each group, with the same figures as CI.

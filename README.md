@@ -97,7 +97,12 @@ Open:
 - The placed total is well above the planned 113,000 cells even with the
   lowest allowed merge table, because the top's port queues, reply slots and
   response queues make its own logic twice the estimate.
-- Revision A1 is not built.
+- Revision A1 exists as RTL (a patch in `eco/a1/`) and passes the sign-off bench, but
+  its metal change on the A0 databases and its layout sign-off are not built.
+- The bench's `walk_start` run fails on both revisions: a walk that starts in
+  the cycle in which a slice takes a shootdown is neither marked nor held, and
+  can read a page-table page that the driver reuses after `sd_ack`. It is
+  listed in `signoff/pending`, so `make bench` fails until the design is fixed.
 
 CI (`make ci`) passed from a clean clone of commit 8658cdd, seven steps in
 17 minutes on a machine that was running two sign-off runs at the time.
@@ -119,6 +124,7 @@ Verilator, Icarus Verilog, KLayout, OpenSTA, Python 3 with pytest, and
 |---|---|
 | `make ci` | the test command of continuous integration (about 15 minutes from a clean clone on an idle machine) |
 | `make bench` | builds the testbench with Verilator and runs every test |
+| `make a1-rtl`, `make bench-a1`, `make bench-a1-rejects` | the revision A1 RTL copy under `build/a1/`, the bench on it, and the A1 cases on the A0 RTL, which must fail |
 | `make model-test` | tests of the reference model |
 | `make model` | the protocol models, outside CI (about 11 minutes) |
 | `make place-slice`, `make cts-slice`, `make route-slice`, `make eco-slice`, `make final-slice`, `make views-slice` | the slice's flow by stage |
@@ -146,3 +152,4 @@ synthesis. `build/` holds every generated file and is not committed.
 | `doc/` | specification, plan, floorplans, verification, review |
 | `runs/` | table and records of the runs that decided something |
 | `tests/cases/` | bad inputs that the project's checks must reject |
+| `eco/` | revision A1: the RTL patch and the make rules that apply it |

@@ -711,6 +711,22 @@ misses on a marked page retried with cause 0, 9 reads of 0x02 that returned
 zero where one was expected, 8 more that the flag rule rejected, and 20
 offsets of the same-cycle sweep at which neither read reported the bounce.
 
+``make bench-a1-faults`` builds the A1 copy once more with four faults from
+``tests/cases/a1_faults.patch``, each switched on by a plusarg, and requires
+the ``revision`` run to pass with none of them and to fail with each.
+
+==================================================  ==========================================  ======
+fault                                               first failing check                         errors
+==================================================  ==========================================  ======
+a miss allocates past a written no-fill entry       the written-entry miss is translated        4
+a read in the cycle of a bounce clears the flag     same-cycle sweep, offset 2 on both pairs    2
+a write to 0x02 clears the flag                     read after the write of zero returns 0      1
+the any-bounce strobe leaves out port 7             read after the bounce on port 7 returns 0   1
+==================================================  ==========================================  ======
+
+The second fault fails at offset 2 alone, which confirms that offset 2 puts
+the bounce in the cycle of the clearing read.
+
 Walk start in the cycle of the take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -67,3 +67,34 @@ bench-a1-rejects: $(BENCH_DIR)/Vtlb_unit_tb
 	grep -q 'translate vmid .* with retry cause 0, expected translated' $(BENCH_A1_DIR)/rejects.log
 	grep -q 'config read 02 .* with config data 000000000000, expected config data 000000000001' $(BENCH_A1_DIR)/rejects.log
 	grep -q 'reported by 0 of the two reads' $(BENCH_A1_DIR)/rejects.log
+
+# Four faults in a copy of the A1 RTL, each selected by a plusarg of one
+# build, must each make the revision run fail.
+A1_FAULTS_DIR := build/a1_faults
+A1_FAULTS := fault_allocate_past_written:'expected retry cause 0' \
+             fault_clear_wins:'reported by 0 of the two reads' \
+             fault_write_clears:'config read 02 .* expected config data 000000000001' \
+             fault_port_7:'config read 02 .* expected config data 000000000001'
+
+$(A1_FAULTS_DIR)/Vtlb_unit_tb: $(A1_DIR)/rtl.stamp tests/cases/a1_faults.patch $(BENCH_MODELS) tb/bench.mk
+	rm -rf $(A1_FAULTS_DIR)/rtl
+	mkdir -p $(A1_FAULTS_DIR)
+	cp -r $(A1_DIR)/rtl $(A1_FAULTS_DIR)/rtl
+	patch --batch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(A1_FAULTS_DIR) < tests/cases/a1_faults.patch
+	$(call bench_build,$(A1_FAULTS_DIR),$(patsubst $(A1_DIR)/%,$(A1_FAULTS_DIR)/%,$(BENCH_A1_SOURCES)))
+
+.PHONY: bench-a1-faults
+bench-a1-faults: $(A1_FAULTS_DIR)/Vtlb_unit_tb
+	@status=0; \
+	$(A1_FAULTS_DIR)/Vtlb_unit_tb +test=revision +revision=a1 +period_ns=1 > $(A1_FAULTS_DIR)/none.log 2>&1; \
+	grep -q '^BENCH PASS$$' $(A1_FAULTS_DIR)/none.log || { echo "FAIL: revision run fails with no fault"; status=1; }; \
+	for entry in $(A1_FAULTS); do \
+	  fault=$${entry%%:*}; pattern=$${entry#*:}; log=$(A1_FAULTS_DIR)/$$fault.log; \
+	  $(A1_FAULTS_DIR)/Vtlb_unit_tb +test=revision +revision=a1 +period_ns=1 +$$fault > $$log 2>&1; \
+	  if grep -q '^BENCH FAIL$$' $$log && grep -q -- "$$pattern" $$log; then \
+	    echo "$$fault: caught, $$(grep -c '^ERROR' $$log) errors"; \
+	  else \
+	    echo "FAIL: $$fault not caught ($$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -124,7 +124,7 @@ Verilator, Icarus Verilog, KLayout, OpenSTA, Python 3 with pytest, and
 |---|---|
 | `make ci` | the test command of continuous integration (about 15 minutes from a clean clone on an idle machine) |
 | `make bench` | builds the testbench with Verilator and runs every test |
-| `make a1-rtl`, `make bench-a1`, `make bench-a1-rejects` | the revision A1 RTL copy under `build/a1/`, the bench on it, and the A1 cases on the A0 RTL, which must fail |
+| `make a1-rtl`, `make bench-a1`, `make bench-a1-rejects`, `make bench-a1-faults` | the revision A1 RTL copy under `build/a1/`, the bench on it, the A1 cases on the A0 RTL, and four faults in the A1 copy; the last two must fail the A1 cases |
 | `make model-test` | tests of the reference model |
 | `make model` | the protocol models, outside CI (about 11 minutes) |
 | `make place-slice`, `make cts-slice`, `make route-slice`, `make eco-slice`, `make final-slice`, `make views-slice` | the slice's flow by stage |

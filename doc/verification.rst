@@ -788,6 +788,11 @@ the same in all three (4,000 lookups per 1,000 cycles, 8 cycles). The
 misses on written entries. ``walk_start`` fails at offset 6 on every slice,
 as described above.
 
+The A0 sign-off designs also run ``revision``. With it, ``signoff run
+signoff/tlb_unit.toml --only design,bench`` passes all ten runs. The A0
+coverage and mutant checks were not run again, and since they only gain a
+run, their figures can only rise.
+
 Sign-off
 ~~~~~~~~
 

@@ -554,15 +554,18 @@ per page is then free of no-fill, so a merge never has two candidates.
 *Top: sticky bounce flag.* Register 0x02 (``REG_BOUNCE_STATUS``) bit 0 is set by
 any bounce and cleared by a configuration read of 0x02, which returns the value
 before the clear. When a bounce and the clearing read fall in one cycle, the read
-returns the old value and the flag stays set. A0 already builds one any-bounce
-strobe (the OR of the eight ports' bounce hand-offs) and a read select for 0x02
-in the decoder, both kept and driving nothing. A1 adds one spare flop for
-the flag and about ten gates for its next state and the read mux.
+returns the old value and the flag stays set. The A0 RTL writes the any-bounce strobe (the OR of the
+eight ports' bounce hand-offs) in the decoder, but nothing reads it, so
+synthesis removes it and the A0 netlist holds neither the strobe nor a read
+select for 0x02. A1 builds both from spares, with one spare flop for the flag:
+the OR of eight, the address compare, the next state and the read mux come to
+about 20 gates mapped by hand onto the spare types (28 to 33 as the synthesis
+tool maps them alone).
 
 =======================  ===========  =================================
 change                   spare flops  gates (limit 30)
 =======================  ===========  =================================
 allocate on no-fill      0            at most 6, mostly rewiring
-sticky bounce flag       1            about 10
+sticky bounce flag       1            about 20
 =======================  ===========  =================================
 

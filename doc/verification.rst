@@ -286,8 +286,8 @@ run                    what it does                                             
 ``revision``           The cases in which A0 and A1 differ, run on both (see     merge rule and bounce flag of
                        Revision A1). On A0, misses on a marked page are retried  both revisions
                        with cause 0 and every read of 0x02 returns zero.
-``walk_start``         A neighbour walk against a page shootdown, at every       a listed miss, kept out of the
-                       offset from 1 to 8 cycles on each slice (see Revision     sign-off designs
+``walk_start``         A neighbour walk against a page shootdown, at every       walks held from the marking
+                       offset from 1 to 8 cycles on each slice (see Revision     cycle on
                        A1, Walk start in the cycle of the take).
 =====================  ========================================================  ==============================
 
@@ -751,13 +751,13 @@ gets the same translation.
    ERROR edge 1332 (1332000): slice 0: neighbour miss 6 cycles before the shootdown got translated ppn=d221227bc perm=ff after its table was reused
 
 The interface allows the driver to reuse a page-table page as soon as it has
-seen ``sd_ack``, so this is a fault of the design in both revisions, not of
-the bench. The run stays in ``make bench`` and ``make bench-a1``, which
-therefore fail, and the miss stands in ``signoff/pending``. It is kept out of
-the sign-off designs, because their mutant check needs every run to pass
-without a mutant. A fix would either mark a walk that starts in the arrival
-cycle or hold walk starts from that cycle on. Either changes A0 logic and
-needs its own review.
+seen ``sd_ack``, so this was a fault of the design in both revisions, not of
+the bench. The RTL now holds walk starts in the marking cycle as well as
+after it (``walks_blocked`` in the slice's invalidation unit), a change made
+after RTL freeze on the strength of this failing run (design review row 32).
+With it every run passes on both revisions, and ``walk_start`` is one of the
+sign-off designs' runs. The run on the frozen RTL is the case that shows the
+run fails on a bad design.
 
 Results
 ~~~~~~~
@@ -766,27 +766,30 @@ Results
 nine earlier runs gave the same logs apart from the simulator's own timing
 lines.
 
-=====================  ================  ================  ================
-run                    A0, before        A0, after         A1
-=====================  ================  ================  ================
-``workload``           pass, 17,056      pass, 17,056      pass, 17,056
-``merge``              pass, 73,576      pass, 73,576      pass, 73,570
-``config``             pass, 2,240       pass, 2,240       pass, 2,240
-``shootdown``          pass, 42,255      pass, 42,255      pass, 42,330
-``credits``            pass, 22,433      pass, 22,433      pass, 22,433
-``reset``              pass, 4,275       pass, 4,275       pass, 4,275
-``drain``              pass, 13,627      pass, 13,627      pass, 13,627
-``random``, seed 1     pass, 9,561       pass, 9,561       pass, 9,490
-``random``, seed 2     pass, 9,585       pass, 9,585       pass, 9,996
-``revision``           none              pass, 13,344      pass, 15,357
-``walk_start``         none              FAIL, 6,072       FAIL, 6,072
-=====================  ================  ================  ================
+=====================  ==============  ==============  ==============  ==============  ==============
+run                    A0, before      A0, after       A1              A0, fixed       A1, fixed
+=====================  ==============  ==============  ==============  ==============  ==============
+``workload``           pass, 17,056    pass, 17,056    pass, 17,056    pass, 17,056    pass, 17,056
+``merge``              pass, 73,576    pass, 73,576    pass, 73,570    pass, 73,576    pass, 73,570
+``config``             pass, 2,240     pass, 2,240     pass, 2,240     pass, 2,240     pass, 2,240
+``shootdown``          pass, 42,255    pass, 42,255    pass, 42,330    pass, 42,173    pass, 42,254
+``credits``            pass, 22,433    pass, 22,433    pass, 22,433    pass, 22,433    pass, 22,433
+``reset``              pass, 4,275     pass, 4,275     pass, 4,275     pass, 4,275     pass, 4,275
+``drain``              pass, 13,627    pass, 13,627    pass, 13,627    pass, 13,627    pass, 13,627
+``random``, seed 1     pass, 9,561     pass, 9,561     pass, 9,490     pass, 10,207    pass, 10,520
+``random``, seed 2     pass, 9,585     pass, 9,585     pass, 9,996     pass, 9,705     pass, 9,914
+``revision``           none            pass, 13,344    pass, 15,357    pass, 13,344    pass, 15,357
+``walk_start``         none            FAIL, 6,072     FAIL, 6,072     pass, 6,272     pass, 6,272
+=====================  ==============  ==============  ==============  ==============  ==============
 
 Figures are cycles. The throughput and latency figures of ``workload`` are
 the same in all three (4,000 lookups per 1,000 cycles, 8 cycles). The
 ``revision`` run retries 76 misses with cause 0 on A0 and 4 on A1, the four
-misses on written entries. ``walk_start`` fails at offset 6 on every slice,
-as described above.
+misses on written entries. ``walk_start`` failed at offset 6 on every slice
+of the frozen RTL, as described above, and passes with the fix. The fixed
+columns come from ``make bench`` and ``make bench-a1`` at the commit of the
+fix. The shootdown and random runs take a different number of cycles there,
+because walk starts now wait one cycle longer around each shootdown.
 
 The A0 sign-off designs also run ``revision``. With it, ``signoff run
 signoff/tlb_unit.toml --only design,bench`` passes all ten runs. The A0

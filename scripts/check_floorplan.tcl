@@ -69,6 +69,20 @@ if {$utilization > $target(utilization_pct)} {
   fail [format "utilization %.1f%% is above %.0f%%" $utilization $target(utilization_pct)]
 }
 
+# The 56% is the routed slice's, so once the slice is routed it must not fall
+# more than half a point short of it either.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed && $utilization < $target(utilization_pct) - 0.5} {
+  fail [format "routed utilization %.1f%% is under %.1f%%" $utilization \
+    [expr {$target(utilization_pct) - 0.5}]]
+}
+
 # SRAM block: masters, orientation and column order
 set tags [macros_by_way $::slice(tag_master)]
 set data [macros_by_way $::slice(data_master)]

@@ -128,6 +128,24 @@ area). A dash means the stage did not produce the figure.
      - 0
      - 0 router, 4 LVS shorts
      - 408.24 x 192.24 um, 141 spare clusters
+   * - `s07 <s07_slice_leaf_chains.rst>`_
+     - slice
+     - ECO, final and views (RTL before the walk-start fix)
+     - +3.9
+     - 0
+     - +3.0
+     - 0
+     - 0 router
+     - 90.072 x 141.21 um, 55.3% routed
+   * - `t07 <t07_top_tree_in_band.rst>`_
+     - top
+     - global route (stopped in detailed route)
+     - -82.1 (router estimate)
+     - -11,418
+     - -21.3
+     - 0
+     - --
+     - 392.256 x 192.24 um, 2,216 hold buffers at the tree
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

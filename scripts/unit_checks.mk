@@ -156,3 +156,11 @@ check-abstract-rejects:
 		> $(UNIT_CHECKS_DIR)/rejects/core_only_abstract.log 2>&1
 	cat $(UNIT_CHECKS_DIR)/rejects/core_only_abstract.log
 	grep -q '^FAIL: [0-9]* layers of tlb_slice reach outside' $(UNIT_CHECKS_DIR)/rejects/core_only_abstract.log
+
+# Placed cells by kind and synthesized logic by unit, for the size figures of
+# the plan: make cell-count COUNT_ODB=build/tlb_slice/final.odb
+COUNT_ODB ?= build/tlb_slice/final.odb
+
+.PHONY: cell-count
+cell-count:
+	COUNT_ODB=$(COUNT_ODB) $(openroad_check) scripts/cell_count.tcl

@@ -53,6 +53,9 @@ The tree-stage and routed abstracts are the same file byte for byte, and the
 abstract check passes on the routed layout. The GDS header carries the fixed
 date.
 
+.. image:: s07_tlb_slice_routed.png
+   :width: 45%
+
 What fell short
 ---------------
 

@@ -115,7 +115,7 @@ $(filter-out %.odb,$(SLICE_FINAL)): build/tlb_slice/final.odb
 # timing ECO on the routed slice, on extracted parasitics. A swapped cell
 # keeps at least 10 ps of hold: the ECO's own hold figure was within 2 ps of
 # sign-off's in runs s04 and s05.
-SLICE_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=10 ECO_HOLD_MARGIN=3
+SLICE_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=10 ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFERS=0
 build/tlb_slice/eco.hash: flow-force
 	$(call stage_hash,flow/lib/eco_timing.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl constraints/tlb_slice.sdc, route-threads $(ROUTE_CORES) $(SLICE_ECO_SETTINGS))
 

@@ -102,7 +102,7 @@ build/tlb_unit/routed.odb: build/tlb_unit/grt.odb build/tlb_unit/detail.hash
 
 # timing ECO on the routed top, on extracted parasitics: threshold-voltage
 # swaps for setup, then hold buffers on the nets that still miss
-UNIT_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=25 ECO_HOLD_MARGIN=3
+UNIT_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=25 ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFERS=0
 build/tlb_unit/eco.hash: flow-force
 	@for view in $(UNIT_FINAL_VIEWS); do \
 		test -s $$view || { echo "$$view: no routed slice view; build the slice's views first"; exit 1; }; \

@@ -27,6 +27,17 @@ if {$worst >= 0} {
   exit
 }
 
+# With guides kept for every net, the detailed router lays every net again
+# (51 minutes on two threads for the slice, and the timing of the new wires is
+# not repaired), so buffering is only done where ECO_HOLD_BUFFERS asks for it.
+if {![info exists ::env(ECO_HOLD_BUFFERS)] || $::env(ECO_HOLD_BUFFERS) != 1} {
+  puts [format "eco hold: worst hold slack %.1f ps, left for the pending list (buffering off)" \
+    [expr {$worst * 1e12}]]
+  report_check_types -min_delay -violators -digits 1
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -149,19 +149,29 @@ for {set round 1} {$round <= 3} {incr round} {
   set hold_swaps 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|ICG|DLL|TAP|FILL|DECAP)} $master] || [$inst isDoNotTouch]
+    if {[regexp {^(ICG|DLL|TAP|FILL|DECAP)} $master] || [$inst isDoNotTouch]
         || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
       continue
     }
     if {[worst_output_slack $inst min] >= 0} {
       continue
     }
+
+    # A register that launches only hold-critical paths may slow down too,
+    # such as the one ahead of an SRAM input's hold buffers.
     set cell [sta::find_instance [$inst getName]]
+    set register [regexp {^(SDF|DFF)} $master]
+    if {$register} {
+      unset_dont_touch $cell
+    }
     replace_cell $cell [lindex [get_lib_cells */${stem}[dict get $slower $flavour]] 0]
     if {[worst_output_slack $inst max] < $::env(ECO_SETUP_MARGIN)} {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
     } else {
       incr hold_swaps
+    }
+    if {$register} {
+      set_dont_touch $cell
     }
   }
   puts "eco: hold round $round, $hold_swaps swaps to a slower threshold voltage"

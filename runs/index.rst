@@ -146,6 +146,15 @@ area). A dash means the stage did not produce the figure.
      - 0
      - --
      - 392.256 x 192.24 um, 2,216 hold buffers at the tree
+   * - `s08 <s08_slice_closure.rst>`_
+     - slice
+     - sign-off (OPEN: slack, electrical)
+     - +9.4
+     - 0
+     - -0.8 (FF)
+     - 0
+     - 0
+     - 90.072 x 141.21 um, 55.0% routed, 31,875 cells
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

@@ -155,6 +155,15 @@ area). A dash means the stage did not produce the figure.
      - 0
      - 0
      - 90.072 x 141.21 um, 55.0% routed, 31,875 cells
+   * - `t08 <t08_top_closure.rst>`_
+     - top
+     - sign-off
+     - -6.4
+     - -20
+     - -54.1 (SS)
+     - 0
+     - 0 router, 0 LVS shorts
+     - 392.256 x 192.24 um, 48,569 cells, 137 spare clusters
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

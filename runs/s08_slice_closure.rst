@@ -1,8 +1,9 @@
 s08: slice from the fixed RTL, first closure pass
 ================================================
 
-Commit: d0c374f (the walk-start fix) for synthesis to detailed route, a6c4e48
-for the ECO, final stage and views, and 0d45cff (its pending list) for the
+Commit: d0c374f (the walk-start fix) for synthesis to the tree stage, 61dfbdc
+for global and detailed route (the same flow for those stages), a6c4e48 for
+the ECO, final stage and views, and 0d45cff (its pending list) for the
 recorded sign-off run. Synthesis to global route on four threads, detailed route on
 eight, beside the top's stages. The flow is that of s07.
 

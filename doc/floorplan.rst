@@ -90,6 +90,13 @@ On the site grid the slice takes a die of 90.072 x 141.21 um (1,668 sites,
 The SRAM block stays centred. Built at this outline (run s07), the slice
 stands at 50.6% placed and 54.8% after the tree.
 
+It was routed at 55.3% (s07) and, from the RTL with the walk-start fix, at
+55.0% with 4,351 um2 of cells (s08), because global route then took 235 to
+350 hold buffers where s05 took 600. That is under the 56% of the
+specification. For s08's area, 56% needs a free core of 4,351 / 0.56 = 7,770
+um2, a core of 12,079 um2 and a die of 89.046 x 141.21 um (1,649 sites),
+which is the outline for the next build.
+
 SRAM block
 ----------
 

@@ -10,34 +10,35 @@ shootdown sequencer and a decoder for in-band configuration packets. It is
 built in ASAP7 at 1.0 GHz as two levels: the hardened slice `tlb_slice`, placed
 four times, and the top `tlb_unit`.
 
-![The routed top, run t06](runs/t06_tlb_unit_routed.png)
+![The routed top, run t08](runs/t08_tlb_unit_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS, repaired by a
-timing ECO and have a full sign-off run: the slice in run s05 and the top, on
-s05's views, in run t06. Their misses stand in `signoff/pending` and below.
-RTL freeze is declared ("Edremit-TLB plan", section Slice outline). The
-figures below come from the runs named in the last column, whose records in
-`runs/` give their commits: s05's layout is from commit 074bf81 and t06's
-from f86070b, and both recorded sign-off runs used the configuration and
-pending list of commit 78424db (the top's with 189d037's sign-off SDC). The flow at this commit builds the slice of run
-s06, which fixes s05's clock-slew miss but misses setup by 10.5 ps; the
-slice of record stays s05.
+**Status: not signed off.** Both levels were built again from the RTL with
+the walk-start fix (a change after RTL freeze, on a failing bench case, review
+row 32), through the closure changes below, to GDS with a recorded full
+sign-off run each: the slice in run s08 ends `SIGNOFF OPEN` and the top, on
+s08's views, in run t08 ends @@TOP_VERDICT@@. Every miss stands in
+`signoff/pending` and below. The figures come from the runs named in the last
+column, whose records in `runs/` give their commits: s08 was built at d0c374f
+(to detailed route) and a6c4e48 (ECO and final stage) and signed off with the
+pending list of 0d45cff; t08 was built at d0c374f (to global route),
+61dfbdc (floorplan to detailed route) and a4db86b (ECO and final stage), and signed off with the pending list and feed points of 1e2c245.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +5.0 ps; top -7.6 ps (two endpoints) | s05, t06 |
-| hold | SS and FF, 8 ps uncertainty | slice +1.7 ps (FF); top -82.4 ps, 2,106 endpoints at FF | s05, t06 |
+| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +9.4 ps; top -6.4 ps on six endpoints | s08, t08 |
+| hold | SS and FF, 8 ps uncertainty | slice -0.8 ps at FF on one endpoint; top -54.1 ps at SS (372 endpoints), -33.3 ps at FF (569 endpoints) | s08, t08 |
+| port skew | at most 50 ps about the mean | slice 44.5 ps; top 66.2 ps at SS on one of 1,172 port registers (a spare flop), within 50 ps at TT and FF | s08, t08 |
 | hit latency at the pins | at most 9 cycles | 8 cycles, checked exactly by the bench | bench `workload` |
 | lookups per 1,000 cycles | at least 3,800 | 4,000 | bench `workload`, b01 |
-| placed cells | about 113,000 | over: 31,692 per routed slice, 45,297 in the top | s05, t06 |
-| slice utilization | 56% routed, spares included | 54.2% routed | s05 |
-| channels between slices | at most 10 um | 8.316, 7.884 and 7.884 um | t06 |
-| SLVT share | at most 32% of cells | slice 19.1%, top 7.3% routed | s05, t06 |
-| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.27% routed, 88 clusters, all cells in reach; top 2.42%, 141 clusters, 2 repair buffers 51 and 59 um from a cluster | s05, t06 |
-| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.54% at 49.0 mW; top 1.16% at 215.9 mW, 204.5 mW of it in the slices | s05, t06 |
-| outline | slice from 56% utilization | slice 94.068 x 141.21 um (13,283 um2), die 408.24 x 192.24 um (78,480 um2) | s05, t06 |
+| placed cells | about 113,000 | over: 31,875 per routed slice, 48,569 in the top (fill and decap left out) | s08, t08 |
+| slice utilization | 56% routed, spares included | 55.0% routed (under the 55.5% that the floorplan check requires) | s08 |
+| channels between slices | at most 10 um | 7.992 um each | t08 |
+| SLVT share | at most 32% of cells | slice 21.0%, top 7.0% | s08, t08 |
+| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.48%, 88 clusters, all cells in reach; top 2.54%, 137 clusters, farthest cell 17.5 um from a cluster | s08, t08 |
+| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 1.18% at 48.8 mW; top @@TOP_IR@@ | s08, t08 |
+| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 90.072 x 141.21 um (12,719 um2), die 392.256 x 192.24 um (75,407 um2) | s08, t08 |
 
 The kit's SRAMs have typical timing views only, so every slack on a path
 through an SRAM, the SRAM power and the IR drop that follows from it are
@@ -48,67 +49,67 @@ estimates.
 Closed at this commit:
 
 - Interface specification, plan, integration notes, floorplans and the design
-  review table (`doc/`). RTL freeze, with the outline figures above.
+  review table (`doc/`), with a closure review of the first full pass and the
+  changed plan (rows 27 to 37).
 - RTL of both levels at full size, with the SRAMs and clock gates behind
-  wrappers and the project's own SRAM models.
-- The self-checking testbench: nine runs pass on the RTL at both levels. The
-  mutant scores reach their bars at both levels: slice 26 of 30 and 19 of 20,
-  unit 28 of 30 and 18 of 20 on the draw that CI made.
+  wrappers and the project's own SRAM models. After RTL freeze one change was
+  made, on a failing bench case: walk starts are held in the cycle in which a
+  slice marks its walks for a shootdown.
+- The self-checking testbench: eleven runs pass on the RTL of both revisions.
+  The mutant scores reach their bars: slice 26 of 30 and 19 of 20, unit 28 of
+  30 and 17 of 20 (sign-off runs at the fixed RTL).
+- Revision A1 RTL as a patch (`eco/a1/`), the reference model and protocol
+  models with the A1 rules, A1 bench cases and sign-off configurations for
+  the logic checks, which pass with the same mutant scores as A0.
 - Protocol models (`make model`) and the reference model (`make model-test`).
-- Both levels to GDS through detailed route with no router violation, a
-  threshold-voltage timing ECO on extracted parasitics, and fill. The slice
-  has its hand-off views (LEF, Liberty at SS, TT and FF each from a session of
-  its own, netlist, SPEF, SDC, GDS).
-- Full sign-off runs at both levels (s05, t06), recorded in
-  `runs/signoff.csv`. The slice's recorded run ends `SIGNOFF OPEN`: 25
-  checks passed, among them routing, LVS, DRC, slack at every corner, gate
-  simulation, power, IR drop, mutants and coverage, and clocks and electrical
-  are open on their pending rows. The top's recorded run passed 24 checks,
-  among them routing, DRC, equivalence, crossings, gate simulation, power,
-  IR drop (1.16%), mutants (28 of 30) and coverage; slack, clocks,
-  electrical and LVS are open on their pending rows, and levels failed
-  because the slice's run judged a later copy of the slice's GDS (see t06).
+- Both levels to GDS with no router violation, an ECO of threshold-voltage
+  swaps for setup, slew and hold on extracted parasitics, fill, and GDS with
+  fixed dates, so that a rebuild gives the same bytes.
+- Closure changes of this round, each with its run: chains restitched by
+  clock leaf after the tree (hold buffers at the slice's tree 4,053 to 1,378),
+  the top's register tree kept in the band by taps for the registers below it,
+  one slice abstract for every top stage whose obstructions cover the whole
+  outline (checked against the routed slice by `make check-abstract`), spare
+  clusters over every point of the free core, and the slice outline set for
+  56% (s07, s08, t07, t08).
+- The slice's recorded sign-off run (s08) passed 26 checks, among them
+  clocks at every corner, routing, LVS, DRC, equivalence, gate simulation,
+  power, IR drop, mutants and coverage.
+@@TOP_CLOSED@@
 - The project's own checks, each seen to reject a bad input: floorplan and
   scan targets of the slice, four-state reset check, scan shift through the
   slice's chains and through all twenty chains of the top, the top's
   channels, spares, pins and layers, SLVT share at either level, the top's
-  feed points, and flat timing across the hierarchy.
+  feed points, the slice abstract against the routed slice, and flat timing
+  across the hierarchy.
 
 Open:
 
-- The top misses hold by up to 82 ps at every corner, port skew by up to
-  33 ps and setup by 7.6 ps (t06), and has 131 slew misses at SS on long band
-  nets. Its register tree was built on placement estimates with its root in
-  the channel between slices 1 and 2, and the routed net to the east half
-  runs around slice 2, 114 ps longer than estimated. The tree needs a trunk
-  of its own in the band, and hold then needs buffers placed and routed by
-  an ECO. Flat timing across the hierarchy gives the same figures.
-- The top's LVS found four shorts between top wires and the slices' own
-  shapes. The top was laid out on the LEF of the slice's clock tree, whose
-  obstructions end 0.167 um short of the routed slice's on its east side.
-- The slice of record (s05) misses clock slew on one spare flop (132.6 ps
-  against 60 ps at TT) and data slew on two pins of one net (0.325 ns
-  against 0.32 ns). The tree stage now moves such flops to a leaf, which
-  cleared the clock miss in s06, but s06's route came out 10.5 ps short of
-  setup with slew misses at every corner.
-- The top's spare reach misses two repair buffers added after placement, and
-  one VDD strap at the east end of the top ends 17 um from its nearest feed
-  point (project checks).
+- The slice misses hold by 0.8 ps at FF on one input-port path
+  (`pwc_rsp_data[40]`), and 38 to 44 pins of one way-select net miss the
+  0.32 ns slew limit, because a placement repair buffer drives 89 loads. Both
+  need buffers placed and routed after the route, and the ECO's buffer step
+  is off, since the detailed router lays every net again when it runs.
+- The slice is routed at 55.0%, under the 56% of the specification: the
+  outline was set for 4,420 um2 of cells and s08 holds 4,351 um2. A die of
+  89.046 um gives 56.0% for that area.
+- The top misses hold by up to 54.1 ps at SS (372 endpoints) and 33.3 ps at
+  FF (569 endpoints), on scan hops between port registers of neighbouring
+  ports and on the L2 feed-throughs into the slices, setup by 6.4 ps on six
+  endpoints, slew on 64 pins at SS on long band nets (the top's placement
+  repair has no slew margin yet), and port skew by 16 ps on one spare flop
+  at SS (t08). Hold needs buffers placed and routed after the route, which
+  waits for a buffer step that routes the touched nets alone. Flat timing
+  across the hierarchy was not run on t08.
+- The top's levels check stays open while the slice's run is OPEN.
 - The placed total is well above the planned 113,000 cells even with the
   lowest allowed merge table, because the top's port queues, reply slots and
   response queues make its own logic twice the estimate.
-- Revision A1 exists as RTL (a patch in `eco/a1/`) and passes the sign-off bench, but
-  its metal change on the A0 databases and its layout sign-off are not built.
-- The bench's `walk_start` run fails on both revisions: a walk that starts in
-  the cycle in which a slice takes a shootdown is neither marked nor held, and
-  can read a page-table page that the driver reuses after `sd_ack`. It is
-  listed in `signoff/pending`, so `make bench` fails until the design is fixed.
+- Revision A1 has no metal change yet: its ECO scripts, its layout sign-off
+  and the XOR wait for an A0 layout that passes.
 
-CI (`make ci`) passed from a clean clone of commit 8658cdd, seven steps in
-17 minutes on a machine that was running two sign-off runs at the time.
-Later commits change the top's sign-off configuration, whose early run and
-lock and design checks were run again and pass, the pending list, the
-records and this file.
+CI (`make ci`) passed from a clean clone of commit a4db86b, seven steps in
+11 minutes beside the top's detailed route. Later commits change the pending list, the feed points, the run records and this file.
 
 ## Tools
 

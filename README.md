@@ -131,7 +131,8 @@ Verilator, Icarus Verilog, KLayout, OpenSTA, Python 3 with pytest, and
 | `make place-slice`, `make cts-slice`, `make route-slice`, `make eco-slice`, `make final-slice`, `make views-slice` | the slice's flow by stage |
 | `make unit-place`, `make unit-cts`, `make unit-route`, `make unit-eco`, `make unit-final` | the top's flow by stage, on the slice's views |
 | `make signoff` | every level to GDS, sign-off and the project's checks (hours, outside CI) |
-| `make check-floorplan`, `make check-reset-x`, `make check-scan-shift`, `make check-unit`, `make check-slvt`, `make check-power-sources`, `make check-scan-shift-unit`, `make check-flat-timing` | the project's own checks; each has a `-rejects` target that must fail on a bad input |
+| `make check-floorplan`, `make check-reset-x`, `make check-scan-shift`, `make check-unit`, `make check-slvt`, `make check-power-sources`, `make check-scan-shift-unit`, `make check-flat-timing`, `make check-abstract` | the project's own checks; each has a `-rejects` target that must fail on a bad input |
+| `make cell-count COUNT_ODB=...` | placed cells of a database by kind, for the size figures |
 
 Every stage's digest includes its thread count, so a stage run with another
 `NUM_CORES` or `ROUTE_CORES` than the pinned defaults is built again from

@@ -429,7 +429,7 @@ well taps                   3,266        7,075
 repair and port buffers     991          4,769
 hold buffers                1,389        1,937
 clock tree                  1,009        1,750
-spares and their ties       857          1,317
+spares and constant ties    857          1,317
 placed                      31,875       48,569
 ==========================  ===========  ===========
 

@@ -157,7 +157,7 @@ area). A dash means the stage did not produce the figure.
      - 90.072 x 141.21 um, 55.0% routed, 31,875 cells
    * - `t08 <t08_top_closure.rst>`_
      - top
-     - sign-off
+     - sign-off (OPEN: slack, clocks, electrical, levels)
      - -6.4
      - -20
      - -54.1 (SS)

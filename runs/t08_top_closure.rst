@@ -74,6 +74,22 @@ the route, and the ECO's buffer step is off, since the detailed router lays
 every net again when it runs (a probe on s06 took 51 minutes on two threads
 for iteration 0 alone).
 
+The recorded full run (``signoff run signoff/tlb_unit.toml -j 8 --record``,
+38 minutes, most of it in DRC and mutants) ends ``SIGNOFF OPEN``: 25 checks
+passed, among them LVS, routing, DRC, equivalence, rtl, gate simulation,
+crossings, power, IR drop, bench, coverage, mutants and goals, and slack,
+clocks, electrical and levels are open on their pending rows. Its figures::
+
+    setup_slack_ns=-0.006401  hold_slack_ns=-0.054114
+    clock_skew_ns=0.132  port_skew_ns=0.066  clock_latency_ns=0.414
+    power_mw=214.9 (204.0 in the slices)  ir_drop_pct=1.22
+    drc_violations=0  router_violations=0  die_area_um2=75407
+
+Flat timing across the hierarchy (``make check-flat-timing``) gave setup
+-10.0 ps and hold -54.1 ps at SS and hold -25.0 ps at FF, with -18.7 ps
+across the slice boundary at FF, the same misses as sign-off. The scan shift
+through all twenty chains passes on the final databases.
+
 The project's checks on the final database: the top check passes (channels
 7.992 um, spares 2.54% in 137 clusters, farthest cell 17.5 um from a
 cluster), the feed-point check passes (every strap point within 10.0 um of a

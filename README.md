@@ -16,12 +16,13 @@ four times, and the top `tlb_unit`.
 the walk-start fix (a change after RTL freeze, on a failing bench case, review
 row 32), through the closure changes below, to GDS with a recorded full
 sign-off run each: the slice in run s08 ends `SIGNOFF OPEN` and the top, on
-s08's views, in run t08 ends @@TOP_VERDICT@@. Every miss stands in
+s08's views, in run t08 ends `SIGNOFF OPEN` as well. Every miss stands in
 `signoff/pending` and below. The figures come from the runs named in the last
 column, whose records in `runs/` give their commits: s08 was built at d0c374f
-(to detailed route) and a6c4e48 (ECO and final stage) and signed off with the
-pending list of 0d45cff; t08 was built at d0c374f (to global route),
-61dfbdc (floorplan to detailed route) and a4db86b (ECO and final stage), and signed off with the pending list and feed points of 1e2c245.
+(to the tree stage), 61dfbdc (route) and a6c4e48 (ECO and final stage) and
+signed off with the pending list of 0d45cff; t08 was built at d0c374f
+(synthesis), 61dfbdc (floorplan to detailed route) and a4db86b (ECO and final
+stage), and signed off with the pending list and feed points of 1e2c245.
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ pending list of 0d45cff; t08 was built at d0c374f (to global route),
 | channels between slices | at most 10 um | 7.992 um each | t08 |
 | SLVT share | at most 32% of cells | slice 21.0%, top 7.0% | s08, t08 |
 | spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.48%, 88 clusters, all cells in reach; top 2.54%, 137 clusters, farthest cell 17.5 um from a cluster | s08, t08 |
-| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 1.18% at 48.8 mW; top @@TOP_IR@@ | s08, t08 |
+| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 1.18% at 48.8 mW; top 1.22% at 214.9 mW, 204.0 mW of it in the slices | s08, t08 |
 | outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 90.072 x 141.21 um (12,719 um2), die 392.256 x 192.24 um (75,407 um2) | s08, t08 |
 
 The kit's SRAMs have typical timing views only, so every slack on a path
@@ -75,13 +76,20 @@ Closed at this commit:
 - The slice's recorded sign-off run (s08) passed 26 checks, among them
   clocks at every corner, routing, LVS, DRC, equivalence, gate simulation,
   power, IR drop, mutants and coverage.
-@@TOP_CLOSED@@
+- The top's recorded sign-off run (t08) passed 25 checks, among them LVS
+  (the four shorts of t06 are gone), routing, DRC, equivalence, rtl, gate
+  simulation, crossings, power, IR drop, bench, coverage, mutants (28 of 30
+  and 17 of 20) and the outline goals. The top's spare reach and feed points
+  now pass the project's checks.
 - The project's own checks, each seen to reject a bad input: floorplan and
   scan targets of the slice, four-state reset check, scan shift through the
   slice's chains and through all twenty chains of the top, the top's
   channels, spares, pins and layers, SLVT share at either level, the top's
   feed points, the slice abstract against the routed slice, and flat timing
-  across the hierarchy.
+  across the hierarchy. On s08 and t08 the reset check, the scan shift
+  through all twenty chains, the top check, the feed points, the abstract and
+  SLVT pass; the slice's floorplan check fails on utilization and flat timing
+  fails on the top's hold and setup, both listed.
 
 Open:
 
@@ -100,7 +108,8 @@ Open:
   repair has no slew margin yet), and port skew by 16 ps on one spare flop
   at SS (t08). Hold needs buffers placed and routed after the route, which
   waits for a buffer step that routes the touched nets alone. Flat timing
-  across the hierarchy was not run on t08.
+  across the hierarchy gives setup -10.0 ps and hold -54.1 ps at SS and
+  -25.0 ps at FF, the same misses.
 - The top's levels check stays open while the slice's run is OPEN.
 - The placed total is well above the planned 113,000 cells even with the
   lowest allowed merge table, because the top's port queues, reply slots and

@@ -117,8 +117,9 @@ Open:
 - Revision A1 has no metal change yet: its ECO scripts, its layout sign-off
   and the XOR wait for an A0 layout that passes.
 
-CI (`make ci`) passed from a clean clone of commit a4db86b, seven steps in
-11 minutes beside the top's detailed route. Later commits change the pending list, the feed points, the run records and this file.
+CI (`make ci`) passed from a clean clone of commit 5afe9e8, seven steps in
+9 minutes on an otherwise idle machine. The commit that carries this
+sentence changes only this file.
 
 ## Tools
 

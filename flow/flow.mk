@@ -51,7 +51,7 @@ SLICE_SYNTH_INPUTS = flow/tlb_slice/config.mk $(SLICE_RTL)
 SLICE_FLOORPLAN_INPUTS = flow/tlb_slice/floorplan.mk flow/tlb_slice/setup.tcl \
 	flow/tlb_slice/floorplan.tcl flow/tlb_slice/pdn.tcl constraints/tlb_slice.sdc \
 	$(addprefix flow/lib/,macros.tcl pins.tcl scan.tcl tapcell.tcl wire_rc.tcl)
-SLICE_PLACE_INPUTS = flow/tlb_slice/place.mk flow/tlb_slice/place.tcl flow/lib/spares.tcl \
+SLICE_PLACE_INPUTS = flow/tlb_slice/place.mk flow/tlb_slice/place.tcl flow/lib/spares.tcl flow/lib/fanout_limit.tcl \
 	flow/lib/connect_supplies.tcl
 
 build/tlb_slice/synth.hash: flow-force

@@ -2,7 +2,9 @@
 
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/tlb_slice/place.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the slice read 4 to 6 ps worse in flat timing than alone, and
+# s08's routed slice missed by 0.8 ps at FF with 10 ps here.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Slew and load are repaired with a margin on the library's limits, because
@@ -10,6 +12,11 @@ export SETUP_SLACK_MARGIN = 0
 # on the routed wires.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
+
+# A repair buffer driving 89 loads of one way-select net over 10 x 20 um came
+# out over the slew limit when routed (s08), so repair splits wide nets.
+export PRE_RESIZE_TCL = flow/lib/fanout_limit.tcl
+export REPAIR_MAX_FANOUT = 24
 
 # cells added by repair join the supplies
 export POST_DETAIL_PLACE_TCL = flow/lib/connect_supplies.tcl

@@ -18,6 +18,8 @@ export UNIT_SDC = constraints/tlb_unit.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/tlb_unit/clock.tcl
 
-# Hold is repaired to zero here. With the 10 ps margin of the placement
-# settings the repair reached its buffer limit (9,049 buffers) at -6.6 ps.
-export HOLD_SLACK_MARGIN = 0
+# Hold is repaired with a margin for the routed slice's views, which ask up to
+# 11 ps more at the L2 inputs than the tree-stage views (s08). A margin of 10
+# reached the repair's buffer limit when the tree's root stood in a channel
+# (t05), not since.
+export HOLD_SLACK_MARGIN = 15

@@ -5,6 +5,8 @@
 # -154 ps. The routed top is repaired by ECO on extracted parasitics instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+export PRE_GLOBAL_ROUTE_TCL = flow/tlb_unit/global_route_pre.tcl
+
 # cells added by repair join the supplies
 export POST_GLOBAL_ROUTE_TCL = flow/lib/connect_supplies.tcl
 

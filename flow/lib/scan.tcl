@@ -410,6 +410,20 @@ proc scan_restitch_by_leaf {first chains axis band report} {
         incr changes
       }
     }
+
+    # The last flop drives scan_out, so it is a port register. Spare flops
+    # hang from the top's south taps, one of which ended a chain 66 ps before
+    # the port registers' mean (t08), so the chain ends on the last other flop.
+    set last [llength $order]
+    while {$last > 0 && [string match spare_* [[lindex $order [expr {$last - 1}]] getName]]} {
+      incr last -1
+    }
+    if {$last > 0 && $last < [llength $order]} {
+      set flop [lindex $order [expr {$last - 1}]]
+      set order [lreplace $order [expr {$last - 1}] [expr {$last - 1}]]
+      lappend order $flop
+    }
+
     scan_connect_chain $chain $order
     set length [llength $order]
     puts $file "$chain $length [expr {$length % 2 ? "yes" : "no"}] [llength $region] [expr {$changes - 1}]"

@@ -2,8 +2,8 @@
 
 # Outline in um. The derivation from the synthesized area is in the floorplan
 # document; the core keeps four rows and twenty sites clear of the die edge.
-export DIE_AREA = 0 0 89.046 141.21
-export CORE_AREA = 1.08 1.08 87.966 140.13
+export DIE_AREA = 0 0 90.234 141.21
+export CORE_AREA = 1.08 1.08 89.154 140.13
 
 export FOOTPRINT_TCL = flow/tlb_slice/floorplan.tcl
 export MACRO_PLACE_HALO = 1.0 1.0

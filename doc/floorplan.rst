@@ -94,8 +94,17 @@ It was routed at 55.3% (s07) and, from the RTL with the walk-start fix, at
 55.0% with 4,351 um2 of cells (s08), because global route then took 235 to
 350 hold buffers where s05 took 600. That is under the 56% of the
 specification. For s08's area, 56% needs a free core of 4,351 / 0.56 = 7,770
-um2, a core of 12,079 um2 and a die of 89.046 x 141.21 um (1,649 sites),
-which is the outline for the next build.
+um2, a core of 12,079 um2 and a die of 89.046 x 141.21 um (1,649 sites).
+
+Run s09 added a fanout limit of 24 to the placement repair (664 buffers on
+394 nets) and raised the hold margin from 10 to 15 ps, so at 89.046 um the
+slice held 4,384 um2 after the tree, 56.4%, and would have been routed near
+56.9%, over the target. It was stopped there. With s08's growth of 34 um2
+from the tree to the routed slice and a few more hold buffers at global
+route, we expect about 4,426 um2 routed. A die of 90.234 x 141.21 um (1,671
+sites, 12,742 um2) gives a free core of 7,938 um2, which puts the routed slice
+at 55.8% for that area and within the 55.5 to 56% that the floorplan check
+accepts for anything from 4,407 to 4,445 um2.
 
 SRAM block
 ----------

@@ -151,7 +151,16 @@ $(UNIT_CLOCK_REPORTS): build/tlb_unit/clock_%.rpt: build/tlb_unit/cts.odb flow/t
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/tlb_unit/clock_report.tcl > $@ 2>&1 \
 		|| { tail -20 $@; exit 1; }
 
-.PHONY: unit-synth unit-floorplan unit-place unit-cts unit-grt unit-route unit-eco unit-final unit-congestion unit-clock-reports
+# the same figures on the routed top, its parasitics and the routed slice's views
+UNIT_FINAL_CLOCK_REPORTS = $(addprefix build/tlb_unit/clock_final_,SS.rpt FF.rpt)
+$(UNIT_FINAL_CLOCK_REPORTS): build/tlb_unit/clock_final_%.rpt: build/tlb_unit/final.odb flow/tlb_unit/clock_report.tcl
+	REPORT_ODB=build/tlb_unit/final.odb REPORT_SPEF=build/tlb_unit/final.spef REPORT_SDC=constraints/tlb_unit.sdc \
+		REPORT_CORNER=$* PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		REPORT_SLICE_LIB=$(abspath $(UNIT_FINAL_VIEWS_DIR)/tlb_slice_$(if $(filter SS,$*),slow,fast).lib) \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/tlb_unit/clock_report.tcl > $@ 2>&1 \
+		|| { tail -20 $@; exit 1; }
+
+.PHONY: unit-synth unit-floorplan unit-place unit-cts unit-grt unit-route unit-eco unit-final unit-congestion unit-clock-reports unit-final-clock-reports
 unit-synth: build/tlb_unit/synth.v
 unit-floorplan: build/tlb_unit/floorplan.odb
 unit-place: build/tlb_unit/placed.odb
@@ -162,6 +171,7 @@ unit-eco: build/tlb_unit/eco.odb
 unit-final: build/tlb_unit/final.odb
 unit-congestion: build/tlb_unit/placed_congestion.png
 unit-clock-reports: $(UNIT_CLOCK_REPORTS)
+unit-final-clock-reports: $(UNIT_FINAL_CLOCK_REPORTS)
 
 .PHONY: clean-unit
 clean-unit:

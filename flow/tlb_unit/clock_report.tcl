@@ -123,5 +123,50 @@ puts [format "port registers: %d, %.1f to %.1f ps about a mean of %.1f ps, worst
   [expr {max($mean - [lindex $first 0], [lindex $last 0] - $mean)}] \
   [lindex [expr {$mean - [lindex $first 0] > [lindex $last 0] - $mean ? $first : $last}] 1]]
 
+# Registers behind a clock gate against the others. The tree stage balances
+# them on estimated wires; routed on M2 and M3, the gated ones came out 35 ps
+# later on average (t08).
+proc behind_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+set groups [dict create gated {} ungated {}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_register $inst] || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk_mem $corner]
+  dict lappend groups [expr {[behind_clock_gate $inst] ? "gated" : "ungated"}] [expr {$arrival * 1e12}]
+}
+dict for {group times} $groups {
+  set times [lsort -real $times]
+  set sum 0.0
+  foreach time $times {
+    set sum [expr {$sum + $time}]
+  }
+  puts [format "%s registers: %d, %.1f to %.1f ps, mean %.1f ps" $group [llength $times] \
+    [lindex $times 0] [lindex $times end] [expr {$sum / max(1, [llength $times])}]]
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

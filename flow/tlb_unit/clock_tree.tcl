@@ -37,8 +37,9 @@ proc new_clock_net {name} {
 }
 
 # The H-tree from clk_mem to the four slices' clock pins: a root buffer in the
-# middle of the band below the pin, a mid node halfway between each pair of
-# slice pins, and a leaf driver just above each slice pin. Every branch has
+# middle of the band below the pin, a repeater halfway along each half of the
+# trunk, a mid node halfway between each pair of slice pins, and a leaf
+# driver just above each slice pin. Every branch has
 # the same length by symmetry. The slice pins are off the clock when it is
 # built, and its root joins clk_mem beside the register tree's.
 proc build_slice_htree {} {
@@ -61,6 +62,10 @@ proc build_slice_htree {} {
   set node_y [expr {($pin_y + $die_y1) / 2}]
   set leaf_y [expr {$pin_y + $::unit(htree_leaf_rise)}]
 
+  # Each half of the trunk is about 100 um long, so it has a repeater at its
+  # middle. Driven whole from the root, its far end read 243 ps of slew and
+  # 82 ps of wire delay at FF on the global route, against 20 ps estimated at
+  # the tree stage, and the routed slices' clock came 20 to 40 ps late (t08).
   set trunk [new_clock_net clknet_htree_trunk]
   set root [new_buffer $::unit(htree_buffer) clkbuf_htree_root $root_x $node_y $clock_net $trunk]
   set nets [list $trunk]
@@ -68,8 +73,11 @@ proc build_slice_htree {} {
     set left [lindex $pins $first]
     set right [lindex $pins [expr {$first + 1}]]
     set mid_x [expr {([lindex $left 1] + [lindex $right 1]) / 2}]
+    set half [new_clock_net clknet_htree_trunk_$side]
+    new_buffer $::unit(htree_buffer) clkbuf_htree_trunk_$side [expr {($root_x + $mid_x) / 2}] $node_y $trunk $half
+    lappend nets $half
     set branch [new_clock_net clknet_htree_$side]
-    new_buffer $::unit(htree_buffer) clkbuf_htree_$side $mid_x $node_y $trunk $branch
+    new_buffer $::unit(htree_buffer) clkbuf_htree_$side $mid_x $node_y $half $branch
     lappend nets $branch
     puts [format "clock: H-tree %s node at %.2f %.2f" $side $mid_x $node_y]
     foreach item [list $left $right] {

@@ -242,7 +242,8 @@ The first full pass through sign-off (runs s05, s06 and t06) and the changes
 that followed it were reviewed in the same way. The first five rows come from
 those runs, the sixth from a bench case written for revision A1, and the rest
 from a review of the changed plan by a reviewer who saw only the requirements
-and the plan.
+and the plan. Rows 38 to 42 come from the runs of the second closure pass
+(s08, t08, s09 and t09).
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +355,47 @@ and the plan.
        restitching, and the chain order keeps each channel's flops together.
      - scan shift check of the unit; electrical checks of the top's recorded
        run
+   * - 38
+     - The router laid 60 to 70% of the clock wire on M2 and M3, at twice
+       the resistance that the tree stage estimates. The top's gated
+       registers came out 30 ps later on average than the ungated ones,
+       which the tree had balanced within 3 ps, and the slices' routed
+       latency rose 15 to 19 ps over their tree-stage views (s08, t08).
+     - serious
+     - Clock nets are routed on the upper layers: M3 and above in the slice,
+       where M4 and above left one leaf east of the SRAM block without a
+       vertical layer (s09, first route), and M4 and above at the top.
+     - clock reports of the routed top (``make unit-final-clock-reports``);
+       clocks check of the slice's and the top's recorded runs
+   * - 39
+     - The top's H-tree trunk was one buffer driving two 100 um wires. On
+       the global route its far end read 243 ps of slew and the slices'
+       clock pins came 72 ps later at FF than the tree stage had balanced
+       for, so the L2 feed-throughs missed hold (t09, first pass).
+     - serious
+     - A repeater halfway along each half of the trunk, placed by symmetry.
+     - hold at FF of the top's recorded run
+   * - 40
+     - A placement repair buffer drove 89 loads of one way-select net over
+       10 x 20 um and missed the slew limit once routed (s08).
+     - moderate
+     - The placement repair splits nets over 24 loads, at both levels.
+     - electrical check of the slice's recorded run
+   * - 41
+     - A spare flop on one of the top's south taps ended a scan chain, so
+       it was a port register of ``scan_out``, 66 ps before the others'
+       mean at SS (t08).
+     - minor
+     - A chain ends on the last flop that is not a spare.
+     - clocks check (port skew) of the top's recorded run
+   * - 42
+     - The buffer step of the hold ECO cannot route only its own nets: the
+       detailed router visits every tile of the die in its first pass even
+       when only a few nets lack wires (22 minutes on four threads for the
+       slice), and a probe ended with spacing violations in untouched parts
+       of the layout.
+     - moderate
+     - Open. Hold is met ahead of the route instead (margins of 15 ps at the
+       tree and global route, clock wires on the upper layers), and the
+       buffer step stays off.
+     - not covered; listed in the README

@@ -45,8 +45,9 @@ is 27.6 um wider than the plan's 368 um and the ratio goes from 1.92:1 to
 sum gives a die of 403.056 um (2.10:1). The slice at its corrected width of
 94.068 um ("Edremit-TLB floorplan", section Outline) gave a die of
 408.24 x 192.24 um (2.12:1, 78,480 um2) in run t06, and the final width of
-90.072 um gives 392.256 x 192.24 um (2.04:1, 75,407 um2) from run t07 on,
-inside the 77,700 um2 that the outline allows. The figures in
+90.072 um gave 392.256 x 192.24 um (2.04:1, 75,407 um2) in runs t07 and
+t08, and the width of 90.234 um gives 392.904 x 192.24 um (2.04:1, 75,532
+um2) from run t09 on, inside the 77,700 um2 that the outline allows. The figures in
 this note are those of the 90.94 um slice. The channels stay at 8 um, under
 the limit of 10 um, and the ends at 4 um, which leaves 1.9 um of rows beside
 slices 0 and 3 once the core margin and the macro halo are taken off. The
@@ -106,8 +107,9 @@ every slice must stand a whole number of M5 pitches (48 nm) and of sites
 (54 nm) from the die's origin, that is on a 0.432 um grid. The positions in
 the table are 12 nm off that grid, and the router found no access to the slice
 pins there. The floorplan script now rounds each slice's x to the grid, which
-moves a channel by up to 0.22 um (with the 90.072 um abstract the slices stand
-at 3.888, 101.952, 200.016 and 298.08 um, with channels of 7.992 um). It stops when a slice pin is still off the top's M5 tracks. No slice is mirrored, so the four copies are the same layout and take the
+moves a channel by up to 0.22 um (with the 90.234 um abstract of run t09 the
+slices stand at 3.888, 102.384, 200.448 and 298.512 um, with channels of
+8.262, 7.83 and 7.83 um). It stops when a slice pin is still off the top's M5 tracks. No slice is mirrored, so the four copies are the same layout and take the
 same abstract.
 
 The PWC SRAMs sit at the east end of the band and low in it, 1.9 um above

@@ -71,4 +71,52 @@ Second route: clock on M3 to M6
 -------------------------------
 
 The clock nets may use M3 as well, and the slice was routed again from the
-same tree stage.
+same tree stage. Global route took 168 hold buffers (94 in the first route)
+and read +0.1 ps of setup, with no overflow. The detailed route converged in
+seven passes again, in 2 h 6 min, slower than the first because the top's
+route ran on twelve threads beside it::
+
+    iteration    0       1      2      3   4  5  6
+    violations   12,596  1,871  1,613  50  3  3  0
+
+The ECO's swaps took setup from -6.1 to +7.2 ps, and hold stood at +3.9 ps.
+The routed slice holds 4,416 um2 of cells, 55.6%, and the floorplan check
+passes. The longest clock path of the Liberty view is 194.1 ps at FF against
+184.6 ps in the tree-stage view, between the first route (181.4 ps) and s08
+(207.0 ps), since some leaves now run on M3, and the hold that it asks at
+``l2_req_credit`` rose from 100.6 to 113.3 ps, within the top's 15 ps margin.
+
+Sign-off
+--------
+
+A run of the slack, electrical, clocks and routing checks came first and
+passed all four, clocks at every corner (clock slew 36.4 ps at most). The
+recorded full run (``signoff run signoff/tlb_slice.toml -j 6 --record``, 18
+minutes, beside the top's ECO) ends ``SIGNOFF PASS tlb_slice: 28 passed``::
+
+    setup_slack_ns=0.007173 (SS)  hold_slack_ns=0.006057 (FF)
+    clock_skew_ns=0.067  port_skew_ns=0.040  clock_slew_ps=36.4
+    power_mw=48.9  ir_drop_pct=0.64  drc_violations=0
+    die_area_um2=12742  mutants 26 of 30 and 19 of 20
+
+The project's checks on the final database: the floorplan check passes
+(55.6%, four chains of 1,288 flops, spares 2.42% in 88 clusters) and SLVT
+stands at 20.4% of the cells.
+
+.. image:: s09_tlb_slice_routed.png
+   :width: 45%
+
+Cells
+-----
+
+``make cell-count`` on the final database::
+
+    logic                         19,712
+    scan flops                     4,976
+    well taps                      3,266
+    hold buffers                   1,715
+    repair and port buffers        1,230
+    clock tree                     1,035
+    spares                           792
+    ties                              65
+    placed, macros left out       32,791

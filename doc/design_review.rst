@@ -243,7 +243,8 @@ that followed it were reviewed in the same way. The first five rows come from
 those runs, the sixth from a bench case written for revision A1, and the rest
 from a review of the changed plan by a reviewer who saw only the requirements
 and the plan. Rows 38 to 42 come from the runs of the second closure pass
-(s08, t08, s09 and t09).
+(s08, t08, s09 and t09), and rows 43 to 45 from a rehearsal of revision A1's
+metal change on the routed databases of s08 and t08.
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +400,34 @@ and the plan. Rows 38 to 42 come from the runs of the second closure pass
        tree and global route, clock wires on the upper layers), and the
        buffer step stays off.
      - not covered; listed in the README
+   * - 43
+     - The two terms that revision A1's slice change needs carry keep
+       attributes in the RTL, but they have no loads in A0, and the
+       floorplan step's dead-logic removal took them out with the twelve
+       ``tlb_written`` registers (95 instances). Mapped onto spares from the
+       A1 netlist, the change needs 769 gates and 12 flops, more than the
+       slice holds.
+     - serious
+     - Open. The terms must survive to the routed A0 database (a load on a
+       spare or an exclusion from the removal), which changes the A0 layout
+       and so waits for a rebuild of both levels.
+     - not covered; the A1 rehearsal stops at its limit of 30 gates
+   * - 44
+     - The sticky bounce flag of revision A1 collects a bounce from each of
+       the eight ports, spread over 75 to 300 um of the band, into one spare
+       flop. On spares the path misses setup at SS by 873 ps (routed and
+       extracted on t08), and exchanging spares gained 115 ps.
+     - serious
+     - Open. The flag needs its bounce terms registered near each port
+       (eight spare flops) or a two-cycle path with a written reason.
+     - not covered; A1 rehearsal on t08 (27 gates and one flop, equivalent
+       to the A1 netlist by ABC cec)
+   * - 45
+     - Routing the patched nets leaves via landing pads on M1 at the spare
+       pins, so the XOR of A0 and A1 through M1 would not be empty (101
+       slivers in the rehearsal).
+     - moderate
+     - Open. The patch's access to spare pins must stay on the cells' own M1
+       pin shapes (via in pin from M2), since the XOR through M1 must be
+       empty.
+     - not covered

@@ -164,6 +164,24 @@ area). A dash means the stage did not produce the figure.
      - 0
      - 0 router, 0 LVS shorts
      - 392.256 x 192.24 um, 48,569 cells, 137 spare clusters
+   * - `s09 <s09_slice_closure.rst>`_
+     - slice
+     - sign-off (PASS)
+     - +7.2
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 90.234 x 141.21 um, 55.6% routed, 32,791 cells
+   * - `t09 <t09_top_closure.rst>`_
+     - top
+     - ECO and final, partial sign-off (slack, electrical, clocks, levels)
+     - -21.8
+     - --
+     - -24.0 (SS)
+     - 0
+     - 0 router
+     - 392.904 x 192.24 um, 52,308 cells
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

@@ -10,36 +10,34 @@ shootdown sequencer and a decoder for in-band configuration packets. It is
 built in ASAP7 at 1.0 GHz as two levels: the hardened slice `tlb_slice`, placed
 four times, and the top `tlb_unit`.
 
-![The routed top, run t08](runs/t08_tlb_unit_routed.png)
+**Status: the slice is signed off, the unit is not.** The slice `tlb_slice`
+passed its recorded sign-off run s09 (`SIGNOFF PASS`, 28 checks), built at
+f5d744f to the tree stage and at 9f9e877 from global route to its views,
+with synthesis unchanged since d0c374f. The top `tlb_unit` was built again
+on s09's views in run t09 (634623b to global route, then routed on twelve
+threads), but its sign-off run was not made in this round: its last
+recorded run is t08, on the slice of s08, which ended `SIGNOFF OPEN`. The
+misses of t09's partial run stand in `signoff/pending` and below. Figures come from the
+runs named in the last column, whose records in `runs/` give their commits.
 
-**Status: not signed off.** Both levels were built again from the RTL with
-the walk-start fix (a change after RTL freeze, on a failing bench case, review
-row 32), through the closure changes below, to GDS with a recorded full
-sign-off run each: the slice in run s08 ends `SIGNOFF OPEN` and the top, on
-s08's views, in run t08 ends `SIGNOFF OPEN` as well. Every miss stands in
-`signoff/pending` and below. The figures come from the runs named in the last
-column, whose records in `runs/` give their commits: s08 was built at d0c374f
-(to the tree stage), 61dfbdc (route) and a6c4e48 (ECO and final stage) and
-signed off with the pending list of 0d45cff; t08 was built at d0c374f
-(synthesis), 61dfbdc (floorplan to detailed route) and a4db86b (ECO and final
-stage), and signed off with the pending list and feed points of 1e2c245.
+![The routed slice, run s09](runs/s09_tlb_slice_routed.png)
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +9.4 ps; top -6.4 ps on six endpoints | s08, t08 |
-| hold | SS and FF, 8 ps uncertainty | slice -0.8 ps at FF on one endpoint; top -54.1 ps at SS (372 endpoints), -33.3 ps at FF (569 endpoints) | s08, t08 |
-| port skew | at most 50 ps about the mean | slice 44.5 ps; top 66.2 ps at SS on one of 1,172 port registers (a spare flop), within 50 ps at TT and FF | s08, t08 |
+| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +7.2 ps; top -6.4 ps on six endpoints | s09, t08 |
+| hold | SS and FF, 8 ps uncertainty | slice +6.1 ps; top -54.1 ps at SS (372 endpoints), -33.3 ps at FF (569 endpoints) | s09, t08 |
+| port skew | at most 50 ps about the mean | slice 39.5 ps; top 66.2 ps at SS on one of 1,172 port registers (a spare flop), within 50 ps at TT and FF | s09, t08 |
 | hit latency at the pins | at most 9 cycles | 8 cycles, checked exactly by the bench | bench `workload` |
 | lookups per 1,000 cycles | at least 3,800 | 4,000 | bench `workload`, b01 |
-| placed cells | about 113,000 | over: 31,875 per routed slice, 48,569 in the top (fill and decap left out) | s08, t08 |
-| slice utilization | 56% routed, spares included | 55.0% routed (under the 55.5% that the floorplan check requires) | s08 |
+| placed cells | about 113,000 | over: 32,791 per routed slice, 48,569 in the top (fill and decap left out) | s09, t08 |
+| slice utilization | 56% routed, spares included | 55.6% routed (the floorplan check accepts 55.5 to 56%) | s09 |
 | channels between slices | at most 10 um | 7.992 um each | t08 |
-| SLVT share | at most 32% of cells | slice 21.0%, top 7.0% | s08, t08 |
-| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.48%, 88 clusters, all cells in reach; top 2.54%, 137 clusters, farthest cell 17.5 um from a cluster | s08, t08 |
-| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 1.18% at 48.8 mW; top 1.22% at 214.9 mW, 204.0 mW of it in the slices | s08, t08 |
-| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 90.072 x 141.21 um (12,719 um2), die 392.256 x 192.24 um (75,407 um2) | s08, t08 |
+| SLVT share | at most 32% of cells | slice 20.4%, top 7.0% | s09, t08 |
+| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.42%, 88 clusters, all cells in reach; top 2.54%, 137 clusters, farthest cell 17.5 um from a cluster | s09, t08 |
+| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.64% at 48.9 mW; top 1.22% at 214.9 mW, 204.0 mW of it in the slices | s09, t08 |
+| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 90.234 x 141.21 um (12,742 um2); die 392.256 x 192.24 um (75,407 um2) in t08, 392.904 x 192.24 um (75,532 um2) from t09 on | s09, t08, t09 |
 
 The kit's SRAMs have typical timing views only, so every slack on a path
 through an SRAM, the SRAM power and the IR drop that follows from it are
@@ -66,60 +64,60 @@ Closed at this commit:
 - Both levels to GDS with no router violation, an ECO of threshold-voltage
   swaps for setup, slew and hold on extracted parasitics, fill, and GDS with
   fixed dates, so that a rebuild gives the same bytes.
-- Closure changes of this round, each with its run: chains restitched by
-  clock leaf after the tree (hold buffers at the slice's tree 4,053 to 1,378),
-  the top's register tree kept in the band by taps for the registers below it,
-  one slice abstract for every top stage whose obstructions cover the whole
-  outline (checked against the routed slice by `make check-abstract`), spare
-  clusters over every point of the free core, and the slice outline set for
-  56% (s07, s08, t07, t08).
-- The slice's recorded sign-off run (s08) passed 26 checks, among them
-  clocks at every corner, routing, LVS, DRC, equivalence, gate simulation,
-  power, IR drop, mutants and coverage.
-- The top's recorded sign-off run (t08) passed 25 checks, among them LVS
-  (the four shorts of t06 are gone), routing, DRC, equivalence, rtl, gate
-  simulation, crossings, power, IR drop, bench, coverage, mutants (28 of 30
-  and 17 of 20) and the outline goals. The top's spare reach and feed points
-  now pass the project's checks.
+- Closure changes, each with its run: chains restitched by clock leaf after
+  the tree, the top's register tree kept in the band, one slice abstract for
+  every top stage whose obstructions cover the whole outline (checked by
+  `make check-abstract`), spare clusters over every point of the free core
+  (s07, s08, t07, t08); and, in this round, a fanout limit of 24 in the
+  placement repair, hold margins of 15 ps, clock nets routed on the upper
+  layers (M3 and above in the slice, M4 and above at the top), a repeater on
+  each half of the top's H-tree trunk, chains that never end on a spare flop,
+  and the slice outline set again for 56% (s09, t09).
+- The slice is signed off: its recorded run s09 ends `SIGNOFF PASS` with 28
+  checks passed, setup +7.2 ps at SS, hold +6.1 ps at FF, clock slew 36.4 ps
+  and port skew 39.5 ps, and mutants 26 of 30 and 19 of 20. Its floorplan
+  check passes at 55.6% routed, and SLVT stands at 20.4%.
+- The top's last recorded sign-off run (t08, on s08's slice) passed 25
+  checks, among them LVS, routing, DRC, equivalence, rtl, gate simulation,
+  crossings, power, IR drop, bench, coverage, mutants (28 of 30 and 17 of
+  20) and the outline goals.
 - The project's own checks, each seen to reject a bad input: floorplan and
   scan targets of the slice, four-state reset check, scan shift through the
   slice's chains and through all twenty chains of the top, the top's
   channels, spares, pins and layers, SLVT share at either level, the top's
   feed points, the slice abstract against the routed slice, and flat timing
-  across the hierarchy. On s08 and t08 the reset check, the scan shift
-  through all twenty chains, the top check, the feed points, the abstract and
-  SLVT pass; the slice's floorplan check fails on utilization and flat timing
-  fails on the top's hold and setup, both listed.
+  across the hierarchy. On s09 the floorplan check and SLVT pass; on t08 the
+  reset check, the scan shift through all twenty chains, the top check, the
+  feed points, the abstract and SLVT passed, and flat timing failed on the
+  top's hold and setup. The scan shift and reset checks were not run on s09,
+  nor any check on t09.
 
 Open:
 
-- The slice misses hold by 0.8 ps at FF on one input-port path
-  (`pwc_rsp_data[40]`), and 38 to 44 pins of one way-select net miss the
-  0.32 ns slew limit, because a placement repair buffer drives 89 loads. Both
-  need buffers placed and routed after the route, and the ECO's buffer step
-  is off, since the detailed router lays every net again when it runs.
-- The slice is routed at 55.0%, under the 56% of the specification: the
-  outline was set for 4,420 um2 of cells and s08 holds 4,351 um2. A die of
-  89.046 um gives 56.0% for that area.
-- The top misses hold by up to 54.1 ps at SS (372 endpoints) and 33.3 ps at
-  FF (569 endpoints), on scan hops between port registers of neighbouring
-  ports and on the L2 feed-throughs into the slices, setup by 6.4 ps on six
-  endpoints, slew on 64 pins at SS on long band nets (the top's placement
-  repair has no slew margin yet), and port skew by 16 ps on one spare flop
-  at SS (t08). Hold needs buffers placed and routed after the route, which
-  waits for a buffer step that routes the touched nets alone. Flat timing
-  across the hierarchy gives setup -10.0 ps and hold -54.1 ps at SS and
-  -25.0 ps at FF, the same misses.
-- The top's levels check stays open while the slice's run is OPEN.
+- The top is not signed off. Run t09 was routed on s09's views with the
+  changes above, but its sign-off run and the project's checks on it were
+  not made in this round. A partial run (slack, electrical, clocks and
+  levels) gave setup -21.8 ps at SS on 71 endpoints, hold -24.0 ps at SS and
+  -20.2 ps at FF, 129 slew misses on band nets and six clock pins over the
+  clock slew limit at TT; port skew and the levels check pass (t09). The last recorded top run, t08,
+  missed hold by up to 54.1 ps at SS and 33.3 ps at FF, setup by 6.4 ps, the
+  slew limit on 64 pins and port skew on one spare flop.
+- The hold ECO's buffer step cannot route only its own nets: the detailed
+  router visits every tile in its first pass, and a probe ended with spacing
+  violations in untouched areas (review row 42). Hold is met ahead of the
+  route instead, and the step stays off.
 - The placed total is well above the planned 113,000 cells even with the
   lowest allowed merge table, because the top's port queues, reply slots and
   response queues make its own logic twice the estimate.
-- Revision A1 has no metal change yet: its ECO scripts, its layout sign-off
-  and the XOR wait for an A0 layout that passes.
+- Revision A1 is not made. A rehearsal on s08 and t08 showed that the slice
+  change cannot be metal-only on the present A0 (the terms that it needs
+  were removed as dead logic at the floorplan, review row 43), that the
+  sticky flag on spares misses setup at SS by 873 ps (row 44), and that the
+  patch's pin access adds M1 shapes (row 45). The rehearsal scripts are on
+  the branch `a1-eco-rehearsal`, outside make.
 
-CI (`make ci`) passed from a clean clone of commit 5afe9e8, seven steps in
-9 minutes on an otherwise idle machine. The commit that carries this
-sentence changes only this file.
+CI (`make ci`) passed from a clean clone of commit bba88b5, seven steps in
+29 minutes beside two detailed routes; CI_LANDING
 
 ## Tools
 

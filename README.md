@@ -48,8 +48,8 @@ estimates.
 Closed at this commit:
 
 - Interface specification, plan, integration notes, floorplans and the design
-  review table (`doc/`), with a closure review of the first full pass and the
-  changed plan (rows 27 to 37).
+  review table (`doc/`), with closure rows 27 to 45 from the runs, the
+  changed plan and the A1 rehearsal.
 - RTL of both levels at full size, with the SRAMs and clock gates behind
   wrappers and the project's own SRAM models. After RTL freeze one change was
   made, on a failing bench case: walk starts are held in the cycle in which a
@@ -86,26 +86,26 @@ Closed at this commit:
   slice's chains and through all twenty chains of the top, the top's
   channels, spares, pins and layers, SLVT share at either level, the top's
   feed points, the slice abstract against the routed slice, and flat timing
-  across the hierarchy. On s09 the floorplan check and SLVT pass; on t08 the
-  reset check, the scan shift through all twenty chains, the top check, the
-  feed points, the abstract and SLVT passed, and flat timing failed on the
-  top's hold and setup. The scan shift and reset checks were not run on s09,
-  nor any check on t09.
+  across the hierarchy. On s09 the floorplan check and SLVT pass, and on t09
+  the top check, SLVT and the abstract check pass. On t08 the reset check,
+  the scan shift through all twenty chains and the feed points passed, and
+  flat timing failed on the top's hold and setup; these were not run on s09
+  and t09.
 
 Open:
 
 - The top is not signed off. Run t09 was routed on s09's views with the
-  changes above, but its sign-off run and the project's checks on it were
-  not made in this round. A partial run (slack, electrical, clocks and
-  levels) gave setup -21.8 ps at SS on 71 endpoints, hold -24.0 ps at SS and
-  -20.2 ps at FF, 129 slew misses on band nets and six clock pins over the
-  clock slew limit at TT; port skew and the levels check pass (t09). The last recorded top run, t08,
-  missed hold by up to 54.1 ps at SS and 33.3 ps at FF, setup by 6.4 ps, the
-  slew limit on 64 pins and port skew on one spare flop.
+  changes above, but its full sign-off run was not made in this round. A
+  partial run (slack, electrical, clocks and levels) gave setup -21.8 ps at
+  SS on 71 endpoints, hold -24.0 ps at SS and -20.2 ps at FF, 129 slew misses
+  on band nets and six clock pins over the clock slew limit at TT; port skew
+  and the levels check pass (t09). The last recorded top run, t08, missed
+  hold by up to 54.1 ps at SS and 33.3 ps at FF, setup by 6.4 ps, the slew
+  limit on 64 pins and port skew on one spare flop.
 - The hold ECO's buffer step cannot route only its own nets: the detailed
   router visits every tile in its first pass, and a probe ended with spacing
-  violations in untouched areas (review row 42). Hold is met ahead of the
-  route instead, and the step stays off.
+  violations in untouched areas (review row 42). Hold is repaired ahead of
+  the route instead, which closed it in the slice, and the step stays off.
 - The placed total is well above the planned 113,000 cells even with the
   lowest allowed merge table, because the top's port queues, reply slots and
   response queues make its own logic twice the estimate.
@@ -116,8 +116,9 @@ Open:
   patch's pin access adds M1 shapes (row 45). The rehearsal scripts are on
   the branch `a1-eco-rehearsal`, outside make.
 
-CI (`make ci`) passed from a clean clone of commit bba88b5, seven steps in
-29 minutes beside two detailed routes; CI_LANDING
+CI (`make ci`) passed from a clean clone of commit 66a0d6b, seven steps in
+12 minutes on an otherwise idle machine. The commit that carries this
+sentence changes only this file.
 
 ## Tools
 

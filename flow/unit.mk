@@ -44,7 +44,8 @@ UNIT_PLACE_INPUTS = flow/tlb_unit/place.mk flow/tlb_unit/place.tcl flow/tlb_unit
 	flow/lib/fanout_limit.tcl
 UNIT_CLOCK_INPUTS = flow/tlb_unit/clock.mk flow/tlb_unit/clock_pre.tcl flow/tlb_unit/clock.tcl \
 	flow/tlb_unit/clock_tree.tcl flow/lib/clock_tree.tcl
-UNIT_ROUTE_INPUTS = flow/tlb_unit/route.mk flow/tlb_unit/global_route_pre.tcl flow/tlb_unit/detail_route_pre.tcl
+UNIT_ROUTE_INPUTS = flow/tlb_unit/route.mk flow/tlb_unit/global_route_pre.tcl flow/tlb_unit/global_route_repair.tcl \
+	flow/tlb_unit/detail_route_pre.tcl flow/lib/connect_supplies.tcl
 
 build/tlb_unit/synth.hash: flow-force
 	$(call stage_hash,$(UNIT_SYNTH_INPUTS))
@@ -93,7 +94,7 @@ build/tlb_unit/grt.odb: build/tlb_unit/cts.odb build/tlb_unit/route.hash
 	cp $(UNIT_RESULTS)/5_1_grt.odb $@
 
 # The top's detailed route is the longest step of the two levels.
-UNIT_ROUTE_CORES ?= 8
+UNIT_ROUTE_CORES ?= 12
 build/tlb_unit/detail.hash: flow-force
 	$(call stage_hash,flow/tlb_unit/route.mk, route-threads $(UNIT_ROUTE_CORES))
 

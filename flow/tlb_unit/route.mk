@@ -1,14 +1,18 @@
 # tlb_unit routing and finishing
 
-# Repair at global route chased the skew that the router's estimate gives a
-# few congested clock nets, with the worst slack swinging between -48 and
-# -154 ps. The routed top is repaired by ECO on extracted parasitics instead.
+# The flow's own repair at global route chased the skew that the router's
+# estimate gave a few congested clock nets (t04), so it is skipped. Our hook
+# repairs slew and load on the global routes, then setup and hold, each
+# bounded, hold with a margin for the detailed route. The ECO on extracted
+# parasitics takes what is left.
 export SKIP_INCREMENTAL_REPAIR = 1
+export UNIT_GRT_SLEW_MARGIN = 10
+export UNIT_GRT_REPAIR_ITERATIONS = 2000
+export UNIT_GRT_HOLD_MARGIN = 15
+export UNIT_GRT_HOLD_PASSES = 1500
 
 export PRE_GLOBAL_ROUTE_TCL = flow/tlb_unit/global_route_pre.tcl
-
-# cells added by repair join the supplies
-export POST_GLOBAL_ROUTE_TCL = flow/lib/connect_supplies.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/tlb_unit/global_route_repair.tcl
 
 # Fill goes in ahead of detailed routing, so the router sees the fill cells'
 # metal and a later insertion cannot break spacing to wires.

@@ -365,7 +365,9 @@ metal change on the routed databases of s08 and t08.
      - serious
      - Clock nets are routed on the upper layers: M3 and above in the slice,
        where M4 and above left one leaf east of the SRAM block without a
-       vertical layer (s09, first route), and M4 and above at the top.
+       vertical layer (s09, first route), and M4 and above at the top. The
+       router holds only the nets that drive no register to this range
+       (row 47).
      - clock reports of the routed top (``make unit-final-clock-reports``);
        clocks check of the slice's and the top's recorded runs
    * - 39
@@ -407,10 +409,21 @@ metal change on the routed databases of s08 and t08.
        ``tlb_written`` registers (95 instances). Mapped onto spares from the
        A1 netlist, the change needs 769 gates and 12 flops, more than the
        slice holds.
+       Kept to the tree stage by a dont_touch set ahead of the removal (a
+       trial build of the slice on the branch ``a0-a1-terms``: 14 instances
+       held, 92 more instances kept, 55.5% after the tree against s09's
+       55.3%), the terms and registers survive, but the change still needs
+       623 gates and no flops. Synthesis of the A1 RTL folds the allocate
+       term into per-entry copies of the allocate logic, and the cone
+       mapping substitutes whole A1 nets, so 16 of its 17 fixes rebuild a
+       copy of 100 to 143 cells.
      - serious
-     - Open. The terms must survive to the routed A0 database (a load on a
-       spare or an exclusion from the removal), which changes the A0 layout
-       and so waits for a rebuild of both levels.
+     - Open. Keeping the terms is not enough: the allocate request that
+       every entry reads must itself be a kept net in both revisions, so
+       that synthesis cannot fold the change into the entries and the A1
+       cone ends at that net and at the retry decision. This changes the
+       A0 netlist and layout, needs its own design review and waits for a
+       rebuild of both levels.
      - not covered; the A1 rehearsal stops at its limit of 30 gates
    * - 44
      - The sticky bounce flag of revision A1 collects a bounce from each of
@@ -431,3 +444,33 @@ metal change on the routed databases of s08 and t08.
        pin shapes (via in pin from M2), since the XOR through M1 must be
        empty.
      - not covered
+   * - 46
+     - Band nets that the placement repair had buffered to the slew limit
+       with a 20% margin came out up to 0.59 ns once routed (t09). The
+       global router takes some of them far round the crowded middle of the
+       band: a BUFx3 at 117 um from its five loads got 540 um of route
+       guides, and the next gate took 609 ps (t10). Every net that the
+       router lays again incrementally after a repair can detour the same
+       way.
+     - serious
+     - Partly. Slew, load, setup and hold are repaired on the global
+       routes' own parasitics, each repair followed by a full global route
+       of every net (t10: setup -198.4 to -88.8 ps, slew misses 138 to 65
+       at global route). The crowding of the band, which causes the
+       detours, is not removed.
+     - not covered; t10 stopped at global route, and the electrical and
+       slack rows of the pending list stand
+   * - 47
+     - The global router applies the clock layer range only to clock nets
+       that drive no register, so the top's leaves route on M2 and M3 with
+       the signals. The register tree's leaves span up to 81 um, and a
+       page-walk cache leaf of 80 um missed the clock slew limit at TT
+       (88.9 ps, t09). Splitting every leaf over 30 um, as in the slice,
+       loaded the parent nets to 445 ps of slew, and splitting those over
+       60 um left a hold miss of 87 ps between two neighbouring port
+       registers on opposite halves of the tree that the repair could not
+       mend (t10, stopped at global route).
+     - moderate
+     - Open. The leaves must be clustered to a span that M2 can carry at
+       the tree stage, where the balance is set, rather than split after it.
+     - not covered; the clock slew row of the pending list

@@ -419,32 +419,32 @@ placed with 34 SRAMs. After the first synthesis ``MERGE_ENTRIES`` is set between
 comes nearest 113,000, and the setting is checked at the first placement.
 
 The built unit is larger, with ``MERGE_ENTRIES`` at its floor of 12. Counted
-on the final databases of runs s08 and t08 (``make cell-count``, fill and
+on the final databases of runs s09 and t09 (``make cell-count``, fill and
 decap left out, well taps included):
 
 ==========================  ===========  ===========
 part                        slice        top
 ==========================  ===========  ===========
-logic from synthesis        19,387       23,002
+logic from synthesis        19,712       23,002
 scan flops                  4,976        8,719
 well taps                   3,266        7,075
-repair and port buffers     991          4,769
-hold buffers                1,389        1,937
-clock tree                  1,009        1,750
+repair and port buffers     1,230        5,884
+hold buffers                1,715        4,501
+clock tree                  1,035        1,810
 spares and constant ties    857          1,317
-placed                      31,875       48,569
+placed                      32,791       52,308
 ==========================  ===========  ===========
 
-Four slices and the top place 176,069 cells, against the 113,000 planned.
-The slice's logic is near its estimate: its merge table (7,306 cells), lookup
-(6,749) and walker (5,475) make most of it, and scan, taps and buffers add
+Four slices and the top place 183,472 cells, against the 113,000 planned.
+The slice's logic is near its estimate: its merge table (7,367 cells), lookup
+(6,875) and walker (5,528) make most of it, and scan, taps and buffers add
 the rest. The top is twice its estimate because its own logic holds the
 eight port queues with their reply slots, the four response queues and the
 page-walk cache's input queues, which the estimate did not count, and the
-band's length adds repair buffers on every crossbar net. The corrected
-planned size is therefore about 32,000 cells per slice and 49,000 at the
-top, 176,000 placed. The design is neither padded nor cut to meet the old
-figure.
+band's length adds repair and hold buffers on every crossbar net. The
+corrected planned size is therefore about 33,000 cells per slice and 52,000
+at the top, 183,000 placed. The design is neither padded nor cut to meet the
+old figure.
 
 Timing budgets
 --------------

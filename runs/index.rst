@@ -182,6 +182,15 @@ area). A dash means the stage did not produce the figure.
      - 0
      - 0 router
      - 392.904 x 192.24 um, 52,308 cells
+   * - `t10 <t10_top_global_route_repair.rst>`_
+     - top
+     - global route with repair (stopped before detailed route)
+     - -88.8
+     - -3,559
+     - -19.6
+     - 0
+     - --
+     - 392.904 x 192.24 um, 65 slew misses at global route
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

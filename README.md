@@ -15,10 +15,13 @@ passed its recorded sign-off run s09 (`SIGNOFF PASS`, 28 checks), built at
 f5d744f to the tree stage and at 9f9e877 from global route to its views,
 with synthesis unchanged since d0c374f. The top `tlb_unit` was built again
 on s09's views in run t09 (634623b to global route, then routed on twelve
-threads), but its sign-off run was not made in this round: its last
-recorded run is t08, on the slice of s08, which ended `SIGNOFF OPEN`. The
-misses of t09's partial run stand in `signoff/pending` and below. Figures come from the
-runs named in the last column, whose records in `runs/` give their commits.
+threads), but only a partial sign-off run was made on it: its last recorded
+run is t08, on the slice of s08, which ended `SIGNOFF OPEN`. The misses of
+t09's partial run stand in `signoff/pending` and below. The top's global
+route now repairs slew, setup and hold on its own routes (run t10), which
+was judged at global route only and not routed further, because the crowded
+band still leaves setup at -88.8 ps there. Figures come from the runs named
+in the last column, whose records in `runs/` give their commits.
 
 ![The routed slice, run s09](runs/s09_tlb_slice_routed.png)
 
@@ -31,7 +34,7 @@ runs named in the last column, whose records in `runs/` give their commits.
 | port skew | at most 50 ps about the mean | slice 39.5 ps; top 66.2 ps at SS on one of 1,172 port registers (a spare flop), within 50 ps at TT and FF | s09, t08 |
 | hit latency at the pins | at most 9 cycles | 8 cycles, checked exactly by the bench | bench `workload` |
 | lookups per 1,000 cycles | at least 3,800 | 4,000 | bench `workload`, b01 |
-| placed cells | about 113,000 | over: 32,791 per routed slice, 48,569 in the top (fill and decap left out) | s09, t08 |
+| placed cells | about 113,000 | over: 32,791 per routed slice, 52,308 in the top (fill and decap left out), 183,472 in all | s09, t09 |
 | slice utilization | 56% routed, spares included | 55.6% routed (the floorplan check accepts 55.5 to 56%) | s09 |
 | channels between slices | at most 10 um | 7.992 um each | t08 |
 | SLVT share | at most 32% of cells | slice 20.4%, top 7.0% | s09, t08 |
@@ -72,7 +75,12 @@ Closed at this commit:
   placement repair, hold margins of 15 ps, clock nets routed on the upper
   layers (M3 and above in the slice, M4 and above at the top), a repeater on
   each half of the top's H-tree trunk, chains that never end on a spare flop,
-  and the slice outline set again for 56% (s09, t09).
+  and the slice outline set again for 56% (s09, t09). The router holds only
+  clock nets that drive no register to those layers (review row 47).
+- Repair of the top on its global routes (slew and load, then setup, then
+  hold, each repair followed by a full global route), which took the global
+  route from -198.4 to -88.8 ps of setup and from 138 to 65 slew misses
+  (t10, at global route).
 - The slice is signed off: its recorded run s09 ends `SIGNOFF PASS` with 28
   checks passed, setup +7.2 ps at SS, hold +6.1 ps at FF, clock slew 36.4 ps
   and port skew 39.5 ps, and mutants 26 of 30 and 19 of 20. Its floorplan
@@ -86,11 +94,12 @@ Closed at this commit:
   slice's chains and through all twenty chains of the top, the top's
   channels, spares, pins and layers, SLVT share at either level, the top's
   feed points, the slice abstract against the routed slice, and flat timing
-  across the hierarchy. On s09 the floorplan check and SLVT pass, and on t09
-  the top check, SLVT and the abstract check pass. On t08 the reset check,
-  the scan shift through all twenty chains and the feed points passed, and
-  flat timing failed on the top's hold and setup; these were not run on s09
-  and t09.
+  across the hierarchy. On s09 the floorplan check, SLVT and the scan shift
+  through its four chains pass; on t09 with s09 the top check, SLVT, the
+  abstract check, the feed points and the scan shift through all twenty
+  chains pass, and the four-state reset check passes on the RTL. Flat timing
+  fails on t09 with the top's own misses (setup -34.3 ps and hold -24.0 ps at
+  SS, hold -20.2 ps at FF, -12.9 ps across the slice boundary at SS).
 
 Open:
 
@@ -101,7 +110,15 @@ Open:
   on band nets and six clock pins over the clock slew limit at TT; port skew
   and the levels check pass (t09). The last recorded top run, t08, missed
   hold by up to 54.1 ps at SS and 33.3 ps at FF, setup by 6.4 ps, the slew
-  limit on 64 pins and port skew on one spare flop.
+  limit on 64 pins and port skew on one spare flop. The misses come from
+  the band's crowding: the router leads nets far round its middle, and the
+  repair on the global routes (t10) moves the detours rather than removing
+  them. The locked outline leaves room for a band 5.4 um taller (12% more
+  horizontal tracks), a floorplan change that waits for its review.
+- Six clock pins of the page-walk cache miss the clock slew limit at TT on
+  a leaf of 80 um routed on M2 and M3. Splitting leaves after the tree broke
+  hold (t10), so the leaves must be clustered smaller at the tree stage
+  (review row 47).
 - The hold ECO's buffer step cannot route only its own nets: the detailed
   router visits every tile in its first pass, and a probe ended with spacing
   violations in untouched areas (review row 42). Hold is repaired ahead of
@@ -113,8 +130,11 @@ Open:
   change cannot be metal-only on the present A0 (the terms that it needs
   were removed as dead logic at the floorplan, review row 43), that the
   sticky flag on spares misses setup at SS by 873 ps (row 44), and that the
-  patch's pin access adds M1 shapes (row 45). The rehearsal scripts are on
-  the branch `a1-eco-rehearsal`, outside make.
+  patch's pin access adds M1 shapes (row 45). A trial build of the slice that
+  keeps the terms (branch `a0-a1-terms`, to the tree stage) still needs 623
+  spare gates, because synthesis folds the change into every merge entry's
+  allocate logic; A0 must keep the allocate request as one net (row 43). The
+  rehearsal scripts are on the branch `a1-eco-rehearsal`, outside make.
 
 CI (`make ci`) passed from a clean clone of commit 66a0d6b, seven steps in
 12 minutes on an otherwise idle machine. The commit that carries this

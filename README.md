@@ -136,9 +136,9 @@ Open:
   allocate logic; A0 must keep the allocate request as one net (row 43). The
   rehearsal scripts are on the branch `a1-eco-rehearsal`, outside make.
 
-CI (`make ci`) passed from a clean clone of commit 66a0d6b, seven steps in
-12 minutes on an otherwise idle machine. The commit that carries this
-sentence changes only this file.
+CI (`make ci`) passed from a clean clone of commit 3f17ee7, seven steps in
+about 7 minutes on a machine loaded with other runs. The commit that carries
+this sentence changes only this file.
 
 ## Tools
 

@@ -48,7 +48,7 @@ flow-force:
 SLICE_RTL = $(or $(VERILOG_FILES),rtl/tlb_pkg.sv rtl/sram_256x34.sv rtl/sram_256x64.sv rtl/clock_gate.sv \
 	$(sort $(wildcard rtl/slice_*.sv)) rtl/tlb_slice.sv)
 SLICE_SYNTH_INPUTS = flow/tlb_slice/config.mk $(SLICE_RTL)
-SLICE_FLOORPLAN_INPUTS = flow/tlb_slice/floorplan.mk flow/tlb_slice/setup.tcl \
+SLICE_FLOORPLAN_INPUTS = flow/tlb_slice/floorplan.mk flow/tlb_slice/floorplan_pre.tcl flow/tlb_slice/setup.tcl \
 	flow/tlb_slice/floorplan.tcl flow/tlb_slice/pdn.tcl constraints/tlb_slice.sdc \
 	$(addprefix flow/lib/,macros.tcl pins.tcl scan.tcl tapcell.tcl wire_rc.tcl)
 SLICE_PLACE_INPUTS = flow/tlb_slice/place.mk flow/tlb_slice/place.tcl flow/lib/spares.tcl flow/lib/fanout_limit.tcl \

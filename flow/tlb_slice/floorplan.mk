@@ -5,6 +5,7 @@
 export DIE_AREA = 0 0 90.234 141.21
 export CORE_AREA = 1.08 1.08 89.154 140.13
 
+export PRE_FLOORPLAN_TCL = flow/tlb_slice/floorplan_pre.tcl
 export FOOTPRINT_TCL = flow/tlb_slice/floorplan.tcl
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0

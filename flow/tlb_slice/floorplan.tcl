@@ -2,6 +2,15 @@
 
 source flow/tlb_slice/setup.tcl
 
+# The A1 registers are dont_touch only to outlive the removal of dead logic.
+# Scan replacement, chain stitching and the clock tree reconnect every flop,
+# and ODB refuses to destroy a dont_touch instance, so their flag is lifted here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 scan_replace_flops
 
 # SRAM block

@@ -11,6 +11,7 @@
     "rtl/slice_lookup.sv",
     "rtl/slice_lru.sv",
     "rtl/slice_merge.sv",
+    "rtl/slice_merge_decision.sv",
     "rtl/slice_merge_entry.sv",
     "rtl/slice_response.sv",
     "rtl/slice_round_robin.sv",

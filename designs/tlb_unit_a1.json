@@ -11,6 +11,7 @@
     "build/a1/rtl/slice_lookup.sv",
     "build/a1/rtl/slice_lru.sv",
     "build/a1/rtl/slice_merge.sv",
+    "build/a1/rtl/slice_merge_decision.sv",
     "build/a1/rtl/slice_merge_entry.sv",
     "build/a1/rtl/slice_response.sv",
     "build/a1/rtl/slice_round_robin.sv",

@@ -124,10 +124,15 @@ with no entry and no free entry gets cause 2. An entry stays matchable until
 every lookup that read its set before the fill has passed S3, so a miss in that
 window still joins the walk.
 
-The no-fill match is reduced to two signals, one over entries whose
-``tlb_written`` flag is set and one over the others, and A0 ORs both into retry
-cause 0. Both reductions carry a keep attribute to avoid synthesis merging them,
-because revision A1 takes them apart (see `Revision A1`_).
+Two reductions of the no-fill match are made: ``match_only_no_fill`` (a
+no-fill entry matches and no other entry does) and ``no_fill_written`` (a
+matching no-fill entry has written the lookup array). The allocate, retry and
+retry-cause decision sits in a small module of its own, ``slice_merge_decision``,
+which synthesis keeps as a unit. The entries read its one ``allocate`` net, and
+A0 reads only the first reduction, so cause 0 follows ``match_only_no_fill``.
+Both reductions carry keep attributes and the floorplan keeps the second one and
+the twelve ``tlb_written`` flags that feed it, although A0 leaves them without
+a load, because revision A1 reads them (see `Revision A1`_).
 
 Walker
 ~~~~~~
@@ -576,10 +581,21 @@ before a fill can find the fill's entry marked by an ASID shootdown of another
 ASID, whose sweep keeps the written translation. Allocating would put the page in
 a second way, and if the PTE had changed, two ways would hit with different
 words. The retried request hits the written entry instead. In A0 every such miss
-retries, and under back-to-back shootdowns they can starve. The change moves the reduction
-over unwritten no-fill entries from the retry decision into the allocate
-decision, a rewire of the two kept signals and a few gates. At most one entry
-per page is then free of no-fill, so a merge never has two candidates.
+retries, and under back-to-back shootdowns they can starve. The change is
+confined to ``slice_merge_decision``: its block term becomes
+``match_only_no_fill & no_fill_written`` instead of ``match_only_no_fill``. At
+most one entry per page is then free of no-fill, so a merge never has two
+candidates.
+
+The A0 netlist is built for this patch. Without the module boundary,
+synthesis folds the block term into every entry's copy of the allocate logic,
+and the patch taken from the A1 netlist rebuilt those copies (623 gates in a
+trial on an earlier A0). With the boundary the parent's logic is the same in
+both revisions, and the patch is the changed cones of the module's four
+outputs down to its six inputs. The A0 module maps to six cells, so the patch
+is expected at under ten gates. The boundary also stops synthesis from
+optimizing the merge path across it, which costs the slice a few picoseconds
+on the merge and allocate path (run s10 gives the figure).
 
 *Top: sticky bounce flag.* Register 0x02 (``REG_BOUNCE_STATUS``) bit 0 is set by
 any bounce and cleared by a configuration read of 0x02, which returns the value
@@ -595,7 +611,7 @@ tool maps them alone).
 =======================  ===========  =================================
 change                   spare flops  gates (limit 30)
 =======================  ===========  =================================
-allocate on no-fill      0            at most 6, mostly rewiring
+allocate on no-fill      0            under 10, the module's cones
 sticky bounce flag       1            about 20
 =======================  ===========  =================================
 

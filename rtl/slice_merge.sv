@@ -91,10 +91,7 @@ module slice_merge
   logic any_merge_match;
   logic any_merge;
   (* keep *) logic match_only_no_fill;
-  /* verilator lint_off UNUSEDSIGNAL */
   (* keep *) logic no_fill_written;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic allocate_blocked_by_no_fill;
   logic free_entry;
   logic allocate;
   logic retry;
@@ -191,12 +188,10 @@ module slice_merge
   assign any_merge_match = |merge_match;
   assign any_merge = |merge;
 
-  // A miss whose page is held only by a no-fill entry is retried. Both terms
-  // carry keep attributes so that revision A1 can turn this retry into an
-  // allocation unless that entry has already written the lookup array.
+  // Both no-fill terms carry keep attributes, because revision A1's decision
+  // reads them.
   assign match_only_no_fill = |no_fill_match & ~any_merge_match;
   assign no_fill_written = |(no_fill_match & tlb_written);
-  assign allocate_blocked_by_no_fill = match_only_no_fill;
 
   always_comb begin
     logic seen;
@@ -208,19 +203,19 @@ module slice_merge
     free_entry = seen;
   end
 
-  assign allocate = m_valid & ~any_merge_match & ~allocate_blocked_by_no_fill & free_entry;
-  assign allocate_entry = first_free & {ENTRIES{allocate}};
-  assign retry = m_valid & ~any_merge & ~allocate;
+  slice_merge_decision u_decision (
+    .m_valid(m_valid),
+    .any_merge_match(any_merge_match),
+    .any_merge(any_merge),
+    .free_entry(free_entry),
+    .match_only_no_fill(match_only_no_fill),
+    .no_fill_written(no_fill_written),
+    .allocate(allocate),
+    .retry(retry),
+    .retry_cause(retry_cause)
+  );
 
-  always_comb begin
-    if (allocate_blocked_by_no_fill) begin
-      retry_cause = RETRY_NO_FILL;
-    end else if (any_merge_match) begin
-      retry_cause = RETRY_WAITERS_FULL;
-    end else begin
-      retry_cause = RETRY_TABLE_FULL;
-    end
-  end
+  assign allocate_entry = first_free & {ENTRIES{allocate}};
 
   // The outcome is registered before it reaches the response queue, which
   // keeps the merge decision off the queue's write path.

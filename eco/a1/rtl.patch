@@ -1,32 +1,29 @@
---- a/rtl/slice_merge.sv
-+++ b/rtl/slice_merge.sv
-@@ -91,9 +91,7 @@
-   logic any_merge_match;
-   logic any_merge;
-   (* keep *) logic match_only_no_fill;
+--- a/rtl/slice_merge_decision.sv
++++ b/rtl/slice_merge_decision.sv
+@@ -10,9 +10,7 @@
+   input  logic any_merge,
+   input  logic free_entry,
+   input  logic match_only_no_fill,
 -  /* verilator lint_off UNUSEDSIGNAL */
-   (* keep *) logic no_fill_written;
+   input  logic no_fill_written,
 -  /* verilator lint_on UNUSEDSIGNAL */
-   logic allocate_blocked_by_no_fill;
-   logic free_entry;
-   logic allocate;
-@@ -191,12 +189,12 @@
-   assign any_merge_match = |merge_match;
-   assign any_merge = |merge;
+   output logic allocate,
+   output logic retry,
+   output retry_cause_t retry_cause
+@@ -20,9 +18,10 @@
  
--  // A miss whose page is held only by a no-fill entry is retried. Both terms
--  // carry keep attributes so that revision A1 can turn this retry into an
--  // allocation unless that entry has already written the lookup array.
+   logic allocate_blocked_by_no_fill;
+ 
+-  // A miss whose page is held only by a no-fill entry is retried. Revision A1
+-  // allocates instead, unless that entry has already written the lookup array.
+-  assign allocate_blocked_by_no_fill = match_only_no_fill;
 +  // A miss whose page is held only by no-fill entries allocates a new entry.
 +  // It is retried if one of them has written the lookup array, because a second
 +  // entry would fill the page into a second way.
-   assign match_only_no_fill = |no_fill_match & ~any_merge_match;
-   assign no_fill_written = |(no_fill_match & tlb_written);
--  assign allocate_blocked_by_no_fill = match_only_no_fill;
 +  assign allocate_blocked_by_no_fill = match_only_no_fill & no_fill_written;
  
-   always_comb begin
-     logic seen;
+   assign allocate = m_valid & ~any_merge_match & ~allocate_blocked_by_no_fill & free_entry;
+   assign retry = m_valid & ~any_merge & ~allocate;
 --- a/rtl/unit_config_decoder.sv
 +++ b/rtl/unit_config_decoder.sv
 @@ -85,12 +85,14 @@

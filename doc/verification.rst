@@ -348,7 +348,7 @@ bar                    26 of 30        14 of 20
 
 The two mutants that ``drain`` catches both free a walk whose merge entry is
 still answering its waiters. In one, the release of merge entry 1 also releases
-walk 5 (``slice_merge.sv``, line 308). In the other, merge entry 10 is released
+walk 5 (``slice_merge.sv``, line 303). In the other, merge entry 10 is released
 whenever it holds no waiter, in any state, and so frees the walk that its stale
 walk number names (``slice_merge_entry.sv``, line 97). A waiting miss then
 restarts that walk, which clears its fault flag, and the remaining waiters of
@@ -399,7 +399,7 @@ design,bench,coverage,mutants``) reached only 25 of 30 over all modules. Four
 of its survivors are in the table above (the retry bypass moved from line 81
 to 83 when the response status bits changed), and one was new to the list.
 In that one, the release term of merge entry 10 for walk 2 (``slice_merge.sv``,
-line 308) is stuck at 1. Once entry 10 has started walk 2, the walk is given
+line 303) is stuck at 1. Once entry 10 has started walk 2, the walk is given
 back as soon as it has a result, even while the entry that owns it still has
 waiters to answer. A waiting miss can then restart it and overwrite the
 result under them.
@@ -507,7 +507,7 @@ bar                               26 of 30        14 of 20
 =================================  ==========================================  ==========================================
 module and line                    change                                      run that now fails
 =================================  ==========================================  ==========================================
-``slice_merge.sv``, 308            The release of one merge entry of slice 2   ``credits`` and ``shootdown``, with seven
+``slice_merge.sv``, 303            The release of one merge entry of slice 2   ``credits`` and ``shootdown``, with seven
                                    never frees walk 6.                         L2 reads outstanding on slice 2 at the
                                                                                end.
 ``slice_lru.sv``, 34               In slice 3, a touch of way 0 or 1 clears    ``credits``. Way 3 is then never a

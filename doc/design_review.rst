@@ -418,13 +418,15 @@ metal change on the routed databases of s08 and t08.
        mapping substitutes whole A1 nets, so 16 of its 17 fixes rebuild a
        copy of 100 to 143 cells.
      - serious
-     - Open. Keeping the terms is not enough: the allocate request that
-       every entry reads must itself be a kept net in both revisions, so
-       that synthesis cannot fold the change into the entries and the A1
-       cone ends at that net and at the retry decision. This changes the
-       A0 netlist and layout, needs its own design review and waits for a
-       rebuild of both levels.
-     - not covered; the A1 rehearsal stops at its limit of 30 gates
+     - Fixed in the RTL and the floorplan. A keep attribute on the net
+       was not enough, since synthesis kept the net but let the entries
+       read copies of its logic. The allocate, retry and retry-cause
+       decision is now a module of its own that synthesis keeps, so the
+       entries read its one allocate net and the A1 patch changes only that
+       module. The floorplan holds the A1 terms and the ``tlb_written``
+       flags with dont_touch, and dead-logic removal now takes 3 instances,
+       none of them in the no-fill logic. Reviewed as rows 48 to 50.
+     - the slice build of run s10; the A1 gate count of row 50
    * - 44
      - The sticky bounce flag of revision A1 collects a bounce from each of
        the eight ports, spread over 75 to 300 um of the band, into one spare
@@ -474,3 +476,56 @@ metal change on the routed databases of s08 and t08.
      - Open. The leaves must be clustered to a span that M2 can carry at
        the tree stage, where the balance is set, rather than split after it.
      - not covered; the clock slew row of the pending list
+
+Review of the A1 preparation and the top's placement
+----------------------------------------------------
+
+The kept decision module of the slice (row 43) and two changes of the top
+that were tried after run t10, a band raised to the outline's limit and a
+lower placement density, were reviewed by reviewers who saw only the
+requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 48
+     - The bench's A1 fault patch still edited the block term in
+       ``slice_merge.sv``, which moved into the decision module, so it no
+       longer applied and the one fault test of the A1 allocate rule was
+       lost. Three line citations of the verification notes pointed at the
+       wrong line after the move.
+     - moderate
+     - Fixed. The fault patch edits the decision module, and the citations
+       follow the moved lines.
+     - ``make bench-a1-faults`` (four faults caught, the run without a fault
+       passes)
+   * - 49
+     - A0 leaves ``no_fill_written`` without a load, so no A0 timing check
+       sees its cone. Before wires it arrives at 398.4 ps against 404.6 ps
+       for ``match_only_no_fill``, and in A1 it feeds the allocate decision
+       of all twelve entries. A1 can add only wire and spare gates, while
+       A0's setup closed through threshold-voltage swaps that A1 cannot use.
+     - moderate
+     - Open. The arrival of both terms and the slack through the decision
+       module are read on the routed A0 slice, and the A1 patch is routed
+       and timed on it before A0 is final.
+     - not covered yet; the A1 rehearsal on the routed slice of s10
+   * - 50
+     - Three of the A0 module's six cells (AND3, AOI211, AND2) have no spare
+       of their type. Rebuilt from its six inputs on the spare types, the A1
+       module takes 9 to 11 gates over at least three clusters, not the
+       "under ten" of the plan. Patched at the module's input instead (a
+       spare NAND2 of the two terms and a spare INV, with every load of
+       ``match_only_no_fill`` moved to the INV), it takes two gates and is
+       equivalent to the A1 module on all 64 input combinations.
+     - minor
+     - Plan amended to at most 11 gates by the module's cones and two at
+       its input. The patch is still taken from the A1 netlist by the
+       rehearsal's cone search.
+     - the A1 rehearsal's gate count on s10

@@ -592,10 +592,12 @@ synthesis folds the block term into every entry's copy of the allocate logic,
 and the patch taken from the A1 netlist rebuilt those copies (623 gates in a
 trial on an earlier A0). With the boundary the parent's logic is the same in
 both revisions, and the patch is the changed cones of the module's four
-outputs down to its six inputs. The A0 module maps to six cells, so the patch
-is expected at under ten gates. The boundary also stops synthesis from
-optimizing the merge path across it, which costs the slice a few picoseconds
-on the merge and allocate path (run s10 gives the figure).
+outputs down to its six inputs. Three of the A0 module's six cells have no
+spare of their type, so rebuilt on the spare types the module takes 9 to 11
+gates. Patched at the module's input instead, with a spare NAND2 of the two
+terms and a spare INV in place of ``match_only_no_fill``, it takes two. A0
+leaves ``no_fill_written`` without a load, so no A0 timing check sees it, and
+its arrival and the slack through the module are read on the routed A0 slice.
 
 *Top: sticky bounce flag.* Register 0x02 (``REG_BOUNCE_STATUS``) bit 0 is set by
 any bounce and cleared by a configuration read of 0x02, which returns the value
@@ -611,7 +613,7 @@ tool maps them alone).
 =======================  ===========  =================================
 change                   spare flops  gates (limit 30)
 =======================  ===========  =================================
-allocate on no-fill      0            under 10, the module's cones
+allocate on no-fill      0            2 to 11
 sticky bounce flag       1            about 20
 =======================  ===========  =================================
 

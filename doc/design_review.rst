@@ -512,10 +512,15 @@ requirements and the changed plan.
        of all twelve entries. A1 can add only wire and spare gates, while
        A0's setup closed through threshold-voltage swaps that A1 cannot use.
      - moderate
-     - Open. The arrival of both terms and the slack through the decision
-       module are read on the routed A0 slice, and the A1 patch is routed
-       and timed on it before A0 is final.
-     - not covered yet; the A1 rehearsal on the routed slice of s10
+     - Open. On the global route of s10 the A0 paths through the module
+       hold +68.1 ps at SS, and ``no_fill_written`` arrives 22.6 ps before
+       ``match_only_no_fill``. The rehearsal's patch (three spares of the
+       nearest cluster, 10 to 12 um from the module) read -38.7 ps with its
+       nets routed globally, and the two-gate patch at the module's input
+       -1.0 ps. A1 needs more margin on this path in A0 or a spare set
+       beside the module, which means one more A0 build of the slice.
+     - the A1 rehearsal on the global route of s10 (setup at SS, not
+       routed in detail)
    * - 50
      - Three of the A0 module's six cells (AND3, AOI211, AND2) have no spare
        of their type. Rebuilt from its six inputs on the spare types, the A1
@@ -526,6 +531,8 @@ requirements and the changed plan.
        equivalent to the A1 module on all 64 input combinations.
      - minor
      - Plan amended to at most 11 gates by the module's cones and two at
-       its input. The patch is still taken from the A1 netlist by the
-       rehearsal's cone search.
-     - the A1 rehearsal's gate count on s10
+       its input. The rehearsal's cone search on s10 rebuilt
+       ``retry_cause[1]`` from a NAND2, an INV and a NOR2 (three gates, one
+       fix for all 34 changed endpoints, proved equivalent to the A1
+       netlist by ABC).
+     - the A1 rehearsal on the global route of s10 (3 gates)

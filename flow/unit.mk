@@ -40,7 +40,7 @@ UNIT_SYNTH_INPUTS = flow/tlb_unit/config.mk flow/tlb_unit/synth_canonicalize.tcl
 UNIT_FLOORPLAN_INPUTS = flow/tlb_unit/floorplan.mk flow/tlb_unit/setup.tcl \
 	flow/tlb_unit/floorplan.tcl flow/tlb_unit/pdn.tcl constraints/tlb_unit.sdc \
 	$(addprefix flow/lib/,macros.tcl pins.tcl scan.tcl tapcell.tcl wire_rc.tcl) $(UNIT_SLICE_VIEWS)
-UNIT_PLACE_INPUTS = flow/tlb_unit/place.mk flow/tlb_unit/place.tcl flow/tlb_unit/place_repair.tcl \
+UNIT_PLACE_INPUTS = flow/tlb_unit/place.mk flow/tlb_unit/global_place_pre.tcl flow/tlb_unit/place.tcl flow/tlb_unit/place_repair.tcl \
 	flow/lib/fanout_limit.tcl
 UNIT_CLOCK_INPUTS = flow/tlb_unit/clock.mk flow/tlb_unit/clock_pre.tcl flow/tlb_unit/clock.tcl \
 	flow/tlb_unit/clock_tree.tcl flow/lib/clock_tree.tcl

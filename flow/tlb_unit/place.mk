@@ -1,8 +1,10 @@
 # tlb_unit placement
 
-# The band is sized by its wires, not its cells, so the placer is given room
-# to spread the port logic along the north edge.
-export PLACE_DENSITY = 0.50
+# The band's cells take about a third of its free area. At 50% the placer
+# packed them into the middle two thirds and left the west end empty (t09),
+# so it aims at 40% and spreads them over the whole band.
+export PLACE_DENSITY = 0.40
+export PRE_GLOBAL_PLACE_TCL = flow/tlb_unit/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = flow/tlb_unit/place.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -536,3 +536,49 @@ requirements and the changed plan.
        fix for all 34 changed endpoints, proved equivalent to the A1
        netlist by ABC).
      - the A1 rehearsal on the global route of s10 (3 gates)
+   * - 51
+     - Raising the band to the outline's limit (50.49 um) adds 160 tracks,
+       while the placed top has 1,327 nets across the centre line, 290 more
+       than the plan's count. At the plan's 78% they would need a 57.3 um
+       band and an 80,412 um2 die, over the limit. The extra demand comes
+       from the placement: at a density of 0.50 the band's cells were packed
+       into its middle and the west 60 um held 2 to 10% cells.
+     - serious
+     - The band stays at 45.09 um. Global placement is kept in the band by
+       blockages over the channels, end strips and south margin, with a
+       density of 0.40. Placed and routed globally at both heights, the
+       taller band took the band's cells over 90% from 17.2 to 11.3% but
+       gave no better setup at the first global route (-136.6 against
+       -94.0 ps).
+     - run t11 (placement and global route at both heights)
+   * - 52
+     - At 197.64 um the outline leaves the slice no room to grow by more
+       than one site (a slice 0.108 um wider gives 77,739 um2), and the
+       floorplan script never compares the die with the limit.
+     - moderate
+     - Not adopted, since the band stays at 45.09 um, where a slice up to
+       92.9 um wide still fits. The floorplan's own check against the limit
+       is not written.
+     - not covered; the outline goal of sign-off
+   * - 53
+     - On the taller die the committed feed points (VDD at y = 5.12 + 20k um)
+       leave each VDD strap's north end 11.44 um from a feed, over the
+       10 um reach.
+     - moderate
+     - Not adopted with the band. The feed points follow the die through
+       ``make power-sources`` if the outline changes.
+     - not covered; the feed-point check
+   * - 54
+     - The integration notes gave the block as 368 x 192 um with pin groups
+       of 46 um, the plan's figures, while the block is 392.904 x 192.24 um
+       with groups of 49 um.
+     - moderate
+     - Fixed in the integration notes.
+     - not covered by a check
+   * - 55
+     - The top floorplan note opened with a 395.7 um die and kept a track
+       table for the 45 um band's plan figures.
+     - minor
+     - Opening corrected. The note's tables stay those of the 90.94 um slice,
+       as it says.
+     - not covered by a check

@@ -1,7 +1,7 @@
 Edremit-TLB top floorplan
 =========================
 
-The top of ``tlb_unit`` is a 395.7 x 192.2 um block (2.06:1) with the four
+The top of ``tlb_unit`` is a 392.9 x 192.2 um block (2.04:1) with the four
 hardened slices in one row along its south edge and a band of top logic above
 them along the north edge. The band holds the port stages, both crossbars, the
 configuration decoder with the home map, the shootdown sequencer and the

@@ -483,7 +483,8 @@ Review of the A1 preparation and the top's placement
 The kept decision module of the slice (row 43) and two changes of the top
 that were tried after run t10, a band raised to the outline's limit and a
 lower placement density, were reviewed by reviewers who saw only the
-requirements and the changed plan.
+requirements and the changed plan. Rows 56 and 57 come from the slice's
+run s10 and row 58 from the top's run t11.
 
 .. list-table::
    :header-rows: 1
@@ -582,3 +583,33 @@ requirements and the changed plan.
      - Opening corrected. The note's tables stay those of the 90.94 um slice,
        as it says.
      - not covered by a check
+   * - 56
+     - The slice's leaves are split after the tree, at global route, into
+       groups of at most 30 um. The split moves a leaf buffer to the middle
+       of its new group, away from the parent net that the tree stage
+       balanced. In s10 one such leaf buffer took 77.5 ps from its parent at
+       SS, and 10 of the 410 port registers stood up to 58.1 ps from their
+       mean (limit 50 ps).
+     - moderate
+     - Open. The split moves to the tree stage, ahead of the balance and the
+       hold repair, in the next slice build (as for the top, row 47).
+     - the slice's port-skew row of the pending list
+   * - 57
+     - The kept decision module, the kept A1 terms and more hold buffers put
+       about 1% more cell area into the slice, which routes at 56.6% on
+       s09's outline against the specification's 56%.
+     - moderate
+     - Open. The next slice build widens the outline by 0.6 um (12,826 um2,
+       inside the locked 13,130 um2), which moves the die by 2.4 um.
+     - the floorplan check (fails on s10)
+   * - 58
+     - The tree builder leaves the top's register leaves as strips up to
+       104 um long over the band, far beyond its cluster diameter of 15 um.
+       Hung from one tap per eighth of the band, the leaves shrink (half
+       perimeter over 60 um: 20 to 4), but the taps are joined by the tree
+       builder and the tree stage then needed 3,188 hold buffers against
+       168.
+     - moderate
+     - Open. A trunk to the zone taps balanced by construction, as for the
+       slices' H-tree, before the taps are adopted.
+     - run t11 (tree stage only)

@@ -191,6 +191,24 @@ area). A dash means the stage did not produce the figure.
      - 0
      - --
      - 392.904 x 192.24 um, 65 slew misses at global route
+   * - `s10 <s10_slice_kept_decision.rst>`_
+     - slice
+     - sign-off (recorded), port skew over at SS and TT
+     - +8.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 90.234 x 141.21 um, 56.6% routed
+   * - `t11 <t11_top_placement.rst>`_
+     - top
+     - global route with repair, on the tree-stage views of s10 (not routed)
+     - -87.6
+     - --
+     - +5.4
+     - 0
+     - --
+     - 392.904 x 192.24 um, 48 slew misses at global route; band 50.49 um and a tap per zone tried
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

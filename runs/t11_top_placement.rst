@@ -1,5 +1,5 @@
 t11: the top's placement kept in the band, a taller band and a tap per zone
-=========================================================================
+===========================================================================
 
 Commit: synthesis and floorplan at the commit that carries this record, on
 the tree-stage views of the slice of s10; placement, tree and global route
@@ -92,7 +92,18 @@ first global route, setup (ps)  -198.4      -94.0
 slew repair, setup (ps)         -115.6      -138.6
 setup repair, setup (ps)        -66.8       -53.5
 setup repair, hold (ps)         -41.0       -68.2
+hold repair, setup (ps)         -88.8       -87.6
+hold repair, hold (ps)          -19.6       +5.4
+slew misses at the end          65          48
+worst slew at the end (ns)      0.410       0.574
 ==============================  ==========  ==========
+
+The placement rule halves the first route's setup miss, but after the
+repairs and their full reroutes setup ends where t10e ended, now on the
+response crossbar (``gen_queue[1].u_queue.read_pointer[1]`` to
+``xbar_rsp_data[483]``). Hold is met at global route (+5.4 ps, 26 buffers,
+not all within the 15 ps margin), and there are fewer slew misses, with a
+worse worst one. The band's crowding still sets the top's setup.
 
 The tree stage's hold repair stopped short (``RSZ-0064``) on the scan input
 ports of the east edge, whose first flops sit beside the pins
@@ -129,5 +140,5 @@ What was not run
 ----------------
 
 No detailed route, extraction or sign-off was run on any of these, so the
-pending list keeps t09's figures. The global route of the zone taps had not
-finished when this record was written.
+pending list keeps t09's figures. The global route of the zone taps was
+stopped, to leave the cores to the slice's route and sign-off.

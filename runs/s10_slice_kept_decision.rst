@@ -1,0 +1,116 @@
+s10: slice with the merge decision kept as a module
+===================================================
+
+Commit: every stage at 0778f95 (merged into main by 5cd3489, whose slice
+inputs are the same), from an empty build folder. Placement to global route
+on four threads and detailed route on eight, beside the top's trials of t11.
+
+Changes
+-------
+
+Revision A1's slice change could not be made in metal on s09's layout: the
+floorplan removed the two no-fill terms that it needs as dead logic, and
+synthesis folded the block term into each merge entry's allocate logic
+(review row 43). Two changes went into this run, neither of which changes
+the function:
+
+- The allocate, retry and retry-cause decision is a module of its own,
+  ``slice_merge_decision``, which synthesis keeps. A keep attribute on the
+  net alone was tried first: synthesis kept the net but let the entries
+  read copies of its logic, so the kept net had one load.
+- A hook before the floorplan sets dont_touch on the two no-fill terms'
+  drivers and the twelve ``tlb_written`` flags. Dead-logic removal now takes
+  3 instances instead of 95.
+
+Placement to route
+------------------
+
+================================  ============  ============
+figure                            s09           s10
+================================  ============  ============
+worst slack at global route       +0.2 ps       -0.2 ps
+global route overflow             0             0
+leaves split at global route      --            60
+detailed route passes             7             8
+================================  ============  ============
+
+The detailed route converged in eight passes (2 h 43 min, slower than s09's
+1 h 25 min because the top's trials ran beside it)::
+
+    iteration    0       1      2      3   4  5  6  7
+    violations   13,045  1,982  1,498  47  4  2  2  0
+
+On extracted parasitics the ECO took setup from -6.6 to +6.2 ps with 20
+threshold-voltage swaps (three more for slew, four undone for hold). Its
+own extraction after the swaps read hold at -1.5 ps, where before them it
+read +9.2 ps. Sign-off's extraction reads hold at +9.0 ps.
+
+Sign-off
+--------
+
+The recorded sign-off run of this layout (``signoff run
+signoff/tlb_slice.toml -j 8 --record``) ends as shown below. Slack,
+electrical, equivalence against the new RTL, LVS and the bench pass, and
+so does every check but the clocks::
+
+    fail port_skew/func/SS/clk_mem: 0.058114 ns (at most 0.05),
+         u_walker/l2_arrival[25]$_DFF_P_/CLK at 0.3283, mean 0.2702;
+         10 of 410 port registers over
+    fail port_skew/func/TT/clk_mem: 0.050059 ns (at most 0.05), ...
+         1 of 410 port registers over
+
+The late port register hangs from ``clknet_leaf_76_clk_mem_regs``, a leaf
+of seven loads (four spare flops, the port register and a CKINVDCx11 that
+the tree builder put there as a dummy load). Its leaf buffer takes 77.5 ps
+from its parent's output at SS, against 29 to 46 ps for the other stages of
+the path, because the leaf split at global route moved the buffer to the
+middle of its new group, far from the parent net that the tree stage had
+balanced. s09 had the same split and read 39.5 ps. The split belongs at the
+tree stage, before the balance and the hold repair, which is the same
+finding as the top's review row 47.
+
+Project checks on the final database:
+
+==============================  =====================================
+check                           result
+==============================  =====================================
+floorplan check                 FAIL: utilization 56.6% (cells 4,492 um2, at most 56%)
+SLVT share                      pass, 18.5% (5,599 of 30,231 cells)
+scan shift, four chains         pass, 1,291 flops each
+spares                          792 cells in 88 clusters, 2.36%
+==============================  =====================================
+
+The slice holds 30,231 cells (3,266 taps, fill and decap left out), with
+2,211 hold buffers, 792 spare cells and 1,084 clock cells. The kept terms
+and the decision module's boundary add about 100 cells, and the hold
+buffers grew, so the outline of s09 now routes at 56.6%, above the
+specification's 56%. The outline's lock allows 13,130 um2; a slice 0.6 um
+wider (12,826 um2) would bring it back to 56%.
+
+Revision A1 on this layout
+--------------------------
+
+The A1 rehearsal's cone search, run on a copy of the global-route database,
+rebuilt the A0 net ``u_merge/retry_cause[1]`` from a spare NAND2, INV and
+NOR2 of cluster 11, 10 to 12 um from the decision module. Three gates
+replace 623 before the change, and ABC proves the patched netlist equivalent
+to the resynthesized A1 netlist. Setup through the patch misses at SS on the
+global routes:
+
+=======================================  ===========
+path through the decision module          setup (SS)
+=======================================  ===========
+A0                                       +68.1 ps
+A1, the search's three-gate patch        -38.7 ps
+A1, a two-gate patch at the input        -1.0 ps
+=======================================  ===========
+
+A0 must keep more than 68 ps on these paths, or a spare set beside the
+module, for the metal change to close (review row 49).
+
+What was not run
+----------------
+
+The A1 patch was not routed in detail or extracted. No ECO was tried for
+the port skew, since the flow's ECO cannot route changed clock nets alone
+(review row 42); the next build moves the leaf split to the tree stage.

@@ -10,18 +10,18 @@ shootdown sequencer and a decoder for in-band configuration packets. It is
 built in ASAP7 at 1.0 GHz as two levels: the hardened slice `tlb_slice`, placed
 four times, and the top `tlb_unit`.
 
-**Status: the slice is signed off, the unit is not.** The slice `tlb_slice`
-passed its recorded sign-off run s09 (`SIGNOFF PASS`, 28 checks), built at
-f5d744f to the tree stage and at 9f9e877 from global route to its views,
-with synthesis unchanged since d0c374f. The top `tlb_unit` was built again
-on s09's views in run t09 (634623b to global route, then routed on twelve
-threads), but only a partial sign-off run was made on it: its last recorded
-run is t08, on the slice of s08, which ended `SIGNOFF OPEN`. The misses of
-t09's partial run stand in `signoff/pending` and below. The top's global
-route now repairs slew, setup and hold on its own routes (run t10), which
-was judged at global route only and not routed further, because the crowded
-band still leaves setup at -88.8 ps there. Figures come from the runs named
-in the last column, whose records in `runs/` give their commits.
+**Status: neither level is signed off on the present RTL.** The slice
+passed its recorded sign-off run s09 on the RTL as it stood before the merge
+decision was made a module of its own for revision A1. Rebuilt with that
+change from an empty build folder in run s10 (0778f95, merged by 5cd3489),
+it passes slack, electrical, equivalence, LVS and routing, but misses port
+skew at SS and TT (58.1 ps against 50 ps on 10 of 410 port registers) and
+routes at 56.6% against the specification's 56%. The top `tlb_unit` was
+last routed in t09 and last signed off in a recorded run in t08 (`SIGNOFF
+OPEN`). Its placement is now held in the band, which was judged at global
+route in run t11 and not routed further, because setup there still stands
+at -87.6 ps. Figures come from the runs named in the last column, whose
+records in `runs/` give their commits.
 
 ![The routed slice, run s09](runs/s09_tlb_slice_routed.png)
 
@@ -29,16 +29,16 @@ in the last column, whose records in `runs/` give their commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +7.2 ps; top -6.4 ps on six endpoints | s09, t08 |
-| hold | SS and FF, 8 ps uncertainty | slice +6.1 ps; top -54.1 ps at SS (372 endpoints), -33.3 ps at FF (569 endpoints) | s09, t08 |
-| port skew | at most 50 ps about the mean | slice 39.5 ps; top 66.2 ps at SS on one of 1,172 port registers (a spare flop), within 50 ps at TT and FF | s09, t08 |
+| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +8.2 ps; top -6.4 ps on six endpoints | s10, t08 |
+| hold | SS and FF, 8 ps uncertainty | slice +9.0 ps; top -54.1 ps at SS (372 endpoints), -33.3 ps at FF (569 endpoints) | s10, t08 |
+| port skew | at most 50 ps about the mean | slice 58.1 ps at SS on 10 of 410 port registers, 50.06 ps at TT on one (39.5 ps in s09); top 66.2 ps at SS on one of 1,172 port registers (a spare flop), within 50 ps at TT and FF | s10, s09, t08 |
 | hit latency at the pins | at most 9 cycles | 8 cycles, checked exactly by the bench | bench `workload` |
 | lookups per 1,000 cycles | at least 3,800 | 4,000 | bench `workload`, b01 |
-| placed cells | about 113,000 | over: 32,791 per routed slice, 52,308 in the top (fill and decap left out), 183,472 in all | s09, t09 |
-| slice utilization | 56% routed, spares included | 55.6% routed (the floorplan check accepts 55.5 to 56%) | s09 |
+| placed cells | about 113,000 | over: 33,497 per routed slice with 3,266 taps, 52,308 in the top (fill and decap left out), 186,296 in all | s10, t09 |
+| slice utilization | 56% routed, spares included | 56.6% routed, over (the floorplan check accepts 55.5 to 56%); 55.6% in s09 | s10 |
 | channels between slices | at most 10 um | 7.992 um each | t08 |
-| SLVT share | at most 32% of cells | slice 20.4%, top 7.0% | s09, t08 |
-| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.42%, 88 clusters, all cells in reach; top 2.54%, 137 clusters, farthest cell 17.5 um from a cluster | s09, t08 |
+| SLVT share | at most 32% of cells | slice 18.5%, top 7.0% | s10, t08 |
+| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.36%, 88 clusters; top 2.54%, 137 clusters, farthest cell 17.5 um from a cluster | s10, t08 |
 | static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.64% at 48.9 mW; top 1.22% at 214.9 mW, 204.0 mW of it in the slices | s09, t08 |
 | outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 90.234 x 141.21 um (12,742 um2); die 392.256 x 192.24 um (75,407 um2) in t08, 392.904 x 192.24 um (75,532 um2) from t09 on | s09, t08, t09 |
 
@@ -51,8 +51,8 @@ estimates.
 Closed at this commit:
 
 - Interface specification, plan, integration notes, floorplans and the design
-  review table (`doc/`), with closure rows 27 to 45 from the runs, the
-  changed plan and the A1 rehearsal.
+  review table (`doc/`), with closure rows 27 to 58 from the runs, the
+  changed plans and the A1 rehearsals.
 - RTL of both levels at full size, with the SRAMs and clock gates behind
   wrappers and the project's own SRAM models. After RTL freeze one change was
   made, on a failing bench case: walk starts are held in the cycle in which a
@@ -81,10 +81,22 @@ Closed at this commit:
   hold, each repair followed by a full global route), which took the global
   route from -198.4 to -88.8 ps of setup and from 138 to 65 slew misses
   (t10, at global route).
-- The slice is signed off: its recorded run s09 ends `SIGNOFF PASS` with 28
-  checks passed, setup +7.2 ps at SS, hold +6.1 ps at FF, clock slew 36.4 ps
-  and port skew 39.5 ps, and mutants 26 of 30 and 19 of 20. Its floorplan
-  check passes at 55.6% routed, and SLVT stands at 20.4%.
+- The slice's RTL before the kept decision module was signed off: its
+  recorded run s09 ends `SIGNOFF PASS` with 28 checks passed, setup +7.2 ps
+  at SS, hold +6.1 ps at FF, clock slew 36.4 ps and port skew 39.5 ps, and
+  mutants 26 of 30 and 19 of 20.
+- The slice's merge decision (allocate, retry and retry cause) is a module
+  of its own that synthesis keeps, and the floorplan holds the two no-fill
+  terms and the twelve `tlb_written` flags that revision A1 reads (review
+  rows 43 and 48 to 50). The A1 patch changes only that module. On the
+  global route of s10 the A1 rehearsal's cone search patched the change
+  with 3 spare gates (623 before), proved equivalent to the A1 netlist by
+  ABC. The bench, coverage and mutants pass on both revisions of the new
+  RTL, and `make bench-a1-faults` catches its four faults.
+- The top's global placement is kept in the band by blockages over the
+  channels, end strips and south margin, lifted once it has run, with the
+  L2 port buffers moved under their pins (t11). At a density of 0.30 the
+  placer had put up to 8,369 cells below the band.
 - The top's last recorded sign-off run (t08, on s08's slice) passed 25
   checks, among them LVS, routing, DRC, equivalence, rtl, gate simulation,
   crossings, power, IR drop, bench, coverage, mutants (28 of 30 and 17 of
@@ -94,8 +106,9 @@ Closed at this commit:
   slice's chains and through all twenty chains of the top, the top's
   channels, spares, pins and layers, SLVT share at either level, the top's
   feed points, the slice abstract against the routed slice, and flat timing
-  across the hierarchy. On s09 the floorplan check, SLVT and the scan shift
-  through its four chains pass; on t09 with s09 the top check, SLVT, the
+  across the hierarchy. On s10 SLVT (18.5%) and the scan shift through its
+  four chains pass, and the floorplan check fails on utilization (56.6%);
+  on s09 all three passed. On t09 with s09 the top check, SLVT, the
   abstract check, the feed points and the scan shift through all twenty
   chains pass, and the four-state reset check passes on the RTL. Flat timing
   fails on t09 with the top's own misses (setup -34.3 ps and hold -24.0 ps at
@@ -103,38 +116,45 @@ Closed at this commit:
 
 Open:
 
-- The top is not signed off. Run t09 was routed on s09's views with the
-  changes above, but its full sign-off run was not made in this round. A
-  partial run (slack, electrical, clocks and levels) gave setup -21.8 ps at
-  SS on 71 endpoints, hold -24.0 ps at SS and -20.2 ps at FF, 129 slew misses
-  on band nets and six clock pins over the clock slew limit at TT; port skew
-  and the levels check pass (t09). The last recorded top run, t08, missed
-  hold by up to 54.1 ps at SS and 33.3 ps at FF, setup by 6.4 ps, the slew
-  limit on 64 pins and port skew on one spare flop. The misses come from
-  the band's crowding: the router leads nets far round its middle, and the
-  repair on the global routes (t10) moves the detours rather than removing
-  them. The locked outline leaves room for a band 5.4 um taller (12% more
-  horizontal tracks), a floorplan change that waits for its review.
-- Six clock pins of the page-walk cache miss the clock slew limit at TT on
-  a leaf of 80 um routed on M2 and M3. Splitting leaves after the tree broke
-  hold (t10), so the leaves must be clustered smaller at the tree stage
-  (review row 47).
+- The slice on the present RTL is not signed off. Its recorded run s10
+  misses port skew at SS (58.1 ps on 10 of 410 port registers) and TT
+  (50.06 ps on one). The leaf split at global route moved a leaf buffer far
+  from the parent net that the tree stage had balanced, so the split moves
+  to the tree stage (review row 56). The slice routes at 56.6% against
+  56%, and the next build widens its outline by 0.6 um (row 57).
+- Revision A1's slice change closes in gates but not in time: through the
+  rehearsal's 3-gate patch setup reads -38.7 ps at SS on the global routes
+  of s10, and -1.0 ps through a two-gate patch at the module's input, while
+  A0 holds +68.1 ps on those paths. A0 needs more margin there or a spare
+  set beside the module (row 49), which is one more build of the slice.
+- The top is not signed off. Run t09 was routed on s09's views, and its
+  partial sign-off run gave setup -21.8 ps at SS on 71 endpoints, hold
+  -24.0 ps at SS and -20.2 ps at FF, 129 slew misses on band nets and six
+  clock pins over the clock slew limit at TT; port skew and the levels
+  check pass (t09). The last recorded top run, t08, missed hold by up to
+  54.1 ps at SS and 33.3 ps at FF, setup by 6.4 ps, the slew limit on 64
+  pins and port skew on one spare flop. The misses come from the band's
+  crowding. With the placement held in the band (t11) the global route's
+  repair ends at setup -87.6 ps and hold +5.4 ps, with 48 slew misses. A
+  band raised to the outline's limit took a third of the hottest cells
+  away but gave no better setup, so the band stays at 45.09 um (row 51).
+- The top's register leaves are strips up to 104 um long. Hung from one tap
+  per eighth of the band they shrink (half perimeter over 60 um: 20 to 4),
+  but the taps then need a trunk balanced by construction, since the tree
+  stage took 3,188 hold buffers with them (t11, rows 47 and 58).
 - The hold ECO's buffer step cannot route only its own nets: the detailed
   router visits every tile in its first pass, and a probe ended with spacing
   violations in untouched areas (review row 42). Hold is repaired ahead of
-  the route instead, which closed it in the slice, and the step stays off.
+  the route instead, and the step stays off.
 - The placed total is well above the planned 113,000 cells even with the
   lowest allowed merge table, because the top's port queues, reply slots and
   response queues make its own logic twice the estimate.
-- Revision A1 is not made. A rehearsal on s08 and t08 showed that the slice
-  change cannot be metal-only on the present A0 (the terms that it needs
-  were removed as dead logic at the floorplan, review row 43), that the
-  sticky flag on spares misses setup at SS by 873 ps (row 44), and that the
-  patch's pin access adds M1 shapes (row 45). A trial build of the slice that
-  keeps the terms (branch `a0-a1-terms`, to the tree stage) still needs 623
-  spare gates, because synthesis folds the change into every merge entry's
-  allocate logic; A0 must keep the allocate request as one net (row 43). The
-  rehearsal scripts are on the branch `a1-eco-rehearsal`, outside make.
+- Revision A1 is not made. Besides the slice change's timing above, the
+  sticky flag on spares missed setup at SS by 873 ps in a rehearsal on t08
+  (row 44), and the patch's pin access adds M1 shapes (row 45). The
+  rehearsal scripts are on the branch `a1-eco-rehearsal`, outside make; the
+  branches `top-band-50` and `top-zone-taps` hold the taller band and the
+  zone taps of t11.
 
 CI (`make ci`) passed from a clean clone of commit 3f17ee7, seven steps in
 about 7 minutes on a machine loaded with other runs. The commit that carries

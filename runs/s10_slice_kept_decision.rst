@@ -49,9 +49,13 @@ Sign-off
 --------
 
 The recorded sign-off run of this layout (``signoff run
-signoff/tlb_slice.toml -j 8 --record``) ends as shown below. Slack,
-electrical, equivalence against the new RTL, LVS and the bench pass, and
-so does every check but the clocks::
+signoff/tlb_slice.toml -j 8 --record``, 20 minutes) ends ``SIGNOFF FAIL
+tlb_slice: 27 passed; failed: clocks``. Slack (setup +8.2 ps, hold +9.0 ps),
+electrical, equivalence against the new RTL, LVS, DRC, routing, the bench,
+gate simulation, IR drop (0.67% at 49.0 mW) and mutants (26 of 30 and 19 of
+20) pass, as does clock slew (33.1 ps at TT). The pending rows of the port
+skew were written after the run had started, so it ends FAIL rather than
+OPEN::
 
     fail port_skew/func/SS/clk_mem: 0.058114 ns (at most 0.05),
          u_walker/l2_arrival[25]$_DFF_P_/CLK at 0.3283, mean 0.2702;
@@ -114,3 +118,8 @@ What was not run
 The A1 patch was not routed in detail or extracted. No ECO was tried for
 the port skew, since the flow's ECO cannot route changed clock nets alone
 (review row 42); the next build moves the leaf split to the tree stage.
+
+The routed slice:
+
+.. image:: s10_tlb_slice_routed.png
+   :width: 50%

@@ -14,16 +14,16 @@ four times, and the top `tlb_unit`.
 passed its recorded sign-off run s09 on the RTL as it stood before the merge
 decision was made a module of its own for revision A1. Rebuilt with that
 change from an empty build folder in run s10 (0778f95, merged by 5cd3489),
-it passes slack, electrical, equivalence, LVS and routing, but misses port
-skew at SS and TT (58.1 ps against 50 ps on 10 of 410 port registers) and
-routes at 56.6% against the specification's 56%. The top `tlb_unit` was
+its recorded sign-off run ends `SIGNOFF FAIL` with 27 checks passed and one
+failed: port skew at SS and TT (58.1 ps against 50 ps on 10 of 410 port
+registers). It also routes at 56.6% against the specification's 56%. The top `tlb_unit` was
 last routed in t09 and last signed off in a recorded run in t08 (`SIGNOFF
 OPEN`). Its placement is now held in the band, which was judged at global
 route in run t11 and not routed further, because setup there still stands
 at -87.6 ps. Figures come from the runs named in the last column, whose
 records in `runs/` give their commits.
 
-![The routed slice, run s09](runs/s09_tlb_slice_routed.png)
+![The routed slice, run s10](runs/s10_tlb_slice_routed.png)
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ records in `runs/` give their commits.
 | channels between slices | at most 10 um | 7.992 um each | t08 |
 | SLVT share | at most 32% of cells | slice 18.5%, top 7.0% | s10, t08 |
 | spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.36%, 88 clusters; top 2.54%, 137 clusters, farthest cell 17.5 um from a cluster | s10, t08 |
-| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.64% at 48.9 mW; top 1.22% at 214.9 mW, 204.0 mW of it in the slices | s09, t08 |
+| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.67% at 49.0 mW; top 1.22% at 214.9 mW, 204.0 mW of it in the slices | s10, t08 |
 | outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 90.234 x 141.21 um (12,742 um2); die 392.256 x 192.24 um (75,407 um2) in t08, 392.904 x 192.24 um (75,532 um2) from t09 on | s09, t08, t09 |
 
 The kit's SRAMs have typical timing views only, so every slack on a path

@@ -584,15 +584,17 @@ run s10 and row 58 from the top's run t11.
        as it says.
      - not covered by a check
    * - 56
-     - The slice's leaves are split after the tree, at global route, into
-       groups of at most 30 um. The split moves a leaf buffer to the middle
-       of its new group, away from the parent net that the tree stage
-       balanced. In s10 one such leaf buffer took 77.5 ps from its parent at
-       SS, and 10 of the 410 port registers stood up to 58.1 ps from their
-       mean (limit 50 ps).
+     - Ten of the slice's 410 port registers stood up to 58.1 ps from their
+       mean at SS in s10 (limit 50 ps). On placement estimates the tree
+       database already spreads them 48.6 ps. The last buffer of the tree
+       builder's H-tree above the worst one stands 40 to 58 um from its six
+       leaf buffers, so that subtree is late, and its leaf stage takes
+       63.5 ps (77.5 ps routed) against 20 to 30 ps elsewhere. The leaf
+       split at global route changes the spread by 0.1 ps.
      - moderate
-     - Open. The split moves to the tree stage, ahead of the balance and the
-       hold repair, in the next slice build (as for the top, row 47).
+     - Open. The tree stage must check the port registers' spread and
+       bring a displaced H-tree buffer back over its leaves before the
+       balance and the hold repair.
      - the slice's port-skew row of the pending list
    * - 57
      - The kept decision module, the kept A1 terms and more hold buffers put

@@ -67,11 +67,16 @@ The late port register hangs from ``clknet_leaf_76_clk_mem_regs``, a leaf
 of seven loads (four spare flops, the port register and a CKINVDCx11 that
 the tree builder put there as a dummy load). Its leaf buffer takes 77.5 ps
 from its parent's output at SS, against 29 to 46 ps for the other stages of
-the path, because the leaf split at global route moved the buffer to the
-middle of its new group, far from the parent net that the tree stage had
-balanced. s09 had the same split and read 39.5 ps. The split belongs at the
-tree stage, before the balance and the hold repair, which is the same
-finding as the top's review row 47.
+the path. The cause is already in the tree database: on placement estimates
+the same stage takes 63.5 ps and the port registers spread 48.6 ps about
+their mean, with or without the leaf split of global route (a probe applied
+the split to the tree database both as it is and with the new buffer left
+beside the old one, and the spread moved by 0.1 ps). The leaf's parent,
+``clkbuf_4_13__f_clk_mem_regs``, the last buffer of the tree builder's
+H-tree, stands at (26.3, 99.9) um, 40 to 58 um west of its six leaf buffers
+(x = 63 to 85 um), so its whole subtree is late. That distance matches an
+SRAM column's width, which suggests that the buffer's place fell on an SRAM
+and was legalized beside it; this was not traced further. s09 read 39.5 ps.
 
 Project checks on the final database:
 
@@ -117,7 +122,7 @@ What was not run
 
 The A1 patch was not routed in detail or extracted. No ECO was tried for
 the port skew, since the flow's ECO cannot route changed clock nets alone
-(review row 42); the next build moves the leaf split to the tree stage.
+(review row 42).
 
 The routed slice:
 

@@ -118,10 +118,10 @@ Open:
 
 - The slice on the present RTL is not signed off. Its recorded run s10
   misses port skew at SS (58.1 ps on 10 of 410 port registers) and TT
-  (50.06 ps on one). The leaf split at global route moved a leaf buffer far
-  from the parent net that the tree stage had balanced, so the split moves
-  to the tree stage (review row 56). The slice routes at 56.6% against
-  56%, and the next build widens its outline by 0.6 um (row 57).
+  (50.06 ps on one). The tree stage already spreads them 48.6 ps: an
+  H-tree buffer of the tree builder stands 40 to 58 um from its leaves, and
+  the subtree below it is late (review row 56). The slice routes at 56.6%
+  against 56%, and the next build widens its outline by 0.6 um (row 57).
 - Revision A1's slice change closes in gates but not in time: through the
   rehearsal's 3-gate patch setup reads -38.7 ps at SS on the global routes
   of s10, and -1.0 ps through a two-gate patch at the module's input, while

@@ -592,9 +592,11 @@ run s10 and row 58 from the top's run t11.
        63.5 ps (77.5 ps routed) against 20 to 30 ps elsewhere. The leaf
        split at global route changes the spread by 0.1 ps.
      - moderate
-     - Open. The tree stage must check the port registers' spread and
-       bring a displaced H-tree buffer back over its leaves before the
-       balance and the hold repair.
+     - Open. The buffer stands at the edge of the data SRAMs with its
+       leaves on their far side, and the tree builder's obstruction option
+       changes nothing. The tree stage must check the port registers'
+       spread and bring such a buffer next to its leaves before the balance
+       and the hold repair.
      - the slice's port-skew row of the pending list
    * - 57
      - The kept decision module, the kept A1 terms and more hold buffers put

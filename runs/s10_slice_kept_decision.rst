@@ -75,8 +75,11 @@ beside the old one, and the spread moved by 0.1 ps). The leaf's parent,
 ``clkbuf_4_13__f_clk_mem_regs``, the last buffer of the tree builder's
 H-tree, stands at (26.3, 99.9) um, 40 to 58 um west of its six leaf buffers
 (x = 63 to 85 um), so its whole subtree is late. That distance matches an
-SRAM column's width, which suggests that the buffer's place fell on an SRAM
-and was legalized beside it; this was not traced further. s09 read 39.5 ps.
+SRAM column's width: the buffer stands at the west edge of the data SRAMs
+(x = 28.4 to 61.9 um) and its leaves east of them. The tree builder already
+counts the SRAMs as blockages (its ``-obstruction_aware`` is obsolete and
+always on): the tree stage run again from s10's placement with that option
+gave the same buffer place and the same spread. s09 read 39.5 ps.
 
 Project checks on the final database:
 

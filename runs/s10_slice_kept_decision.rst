@@ -120,6 +120,21 @@ A1, a two-gate patch at the input        -1.0 ps
 A0 must keep more than 68 ps on these paths, or a spare set beside the
 module, for the metal change to close (review row 49).
 
+Trial of the next build's changes
+---------------------------------
+
+Three changes were taken to the tree stage on the branch ``slice-s11``
+(four threads, at the end of the session): the outline 0.6 um wider
+(90.828 um), a ``set_max_delay`` of 920 ps through the decision module's
+outputs in the flow's own mode only (80 ps kept in hand for revision A1,
+sign-off's modes keep the full period), and the leaf split's new buffer left
+beside the old one. At the tree stage the decision paths held +43.8 ps
+against the 920 ps, that is +123.8 ps against the period, and the slice stood
+at 55.7% (4,465 um2 of cells) against s10's 55.8% (4,433 um2) at the same
+stage. s10 gained 0.8 points from the tree to the route, so the wider outline
+alone would still route near 56.5%, and the next build needs about 1.2 um
+more width or fewer cells. The trial was not taken further.
+
 What was not run
 ----------------
 

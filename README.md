@@ -156,8 +156,9 @@ Open:
   branches `top-band-50` and `top-zone-taps` hold the taller band and the
   zone taps of t11.
 
-CI (`make ci`) passed from a clean clone of commit 3f17ee7, seven steps in
-about 7 minutes on a machine loaded with other runs. The commit that carries
+CI (`make ci`) passed from a clean clone of commit efec0e2, seven steps in
+17 minutes on a machine loaded with other runs. The commits after it change
+only documents, run records and the pending list, and the one that carries
 this sentence changes only this file.
 
 ## Tools

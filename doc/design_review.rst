@@ -596,7 +596,10 @@ run s10 and row 58 from the top's run t11.
        leaves on their far side, and the tree builder's obstruction option
        changes nothing. The tree stage must check the port registers'
        spread and bring such a buffer next to its leaves before the balance
-       and the hold repair.
+       and the hold repair. A probe that moved the 23 clock buffers standing
+       over 20 um from their loads' centroid onto it cut the spread at the
+       tree stage from 48.6 to 27.4 ps (s10's tree database, placement
+       estimates).
      - the slice's port-skew row of the pending list
    * - 57
      - The kept decision module, the kept A1 terms and more hold buffers put

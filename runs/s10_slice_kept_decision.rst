@@ -81,6 +81,14 @@ counts the SRAMs as blockages (its ``-obstruction_aware`` is obsolete and
 always on): the tree stage run again from s10's placement with that option
 gave the same buffer place and the same spread. s09 read 39.5 ps.
 
+A probe on s10's tree database moved every clock buffer that stood more
+than 20 um from the centroid of its loads onto that centroid (23 buffers,
+the H-tree's root and branch buffers, the walker's gated trees and the SRAM
+clock buffers among them, moved 20 to 82 um) and legalized them. On
+placement estimates the port registers' spread fell from 48.6 to 27.4 ps
+about their mean, and the mean rose by 10 ps. The probe did not rebalance
+the tree or look at the SRAMs' clock, so it shows the cause, not the fix.
+
 Project checks on the final database:
 
 ==============================  =====================================

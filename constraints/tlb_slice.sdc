@@ -87,3 +87,12 @@ set_input_delay {*}$outside -max 450 $l2_inputs
 set_input_delay {*}$outside -min 0 $l2_inputs
 set_output_delay {*}$outside -max 450 $l2_outputs
 set_output_delay {*}$outside -min 0 $l2_outputs
+
+# The flow keeps 80 ps in hand on the paths through the merge decision,
+# because revision A1 rebuilds the decision's block term from spare gates in
+# metal and cannot resize anything (review row 49). Sign-off's modes time
+# these paths at the full period.
+if {$mode eq "flow"} {
+  set decision_outputs [get_pins -of_objects [get_cells u_merge/u_decision/*] -filter "direction == output"]
+  set_max_delay 920 -through $decision_outputs
+}

@@ -157,7 +157,10 @@ proc attach_macro_clocks {pins} {
 # half perimeter, in halves along its longer side, until none does. The tree
 # builder sizes a leaf by the buffer's load limit alone, and a BUFx12 leaf of
 # a gated tree, with its flops spread over 40 by 26 um, reached 100 ps of
-# clock slew at the typical corner.
+# clock slew at the typical corner. The new buffer stands beside the old one,
+# so the parent net keeps the length that the tree stage balanced. Moved to
+# the middle of its half, a leaf buffer took 77.5 ps from its parent and put
+# a port register 58 ps off the mean (s10).
 proc split_clock_leaves {max_span} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -210,21 +213,14 @@ proc split_clock_leaves {max_span} {
         $pin connect $sibling_net
       }
     }
-    foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] owner [list $buffer $sibling] {
-      set x 0
-      set y 0
-      foreach sink $part {
-        set x [expr {$x + [lindex $sink 0]}]
-        set y [expr {$y + [lindex $sink 1]}]
-        if {$owner eq $sibling} {
-          set iterm [lindex $sink 2]
-          $iterm disconnect
-          $iterm connect $sibling_net
-        }
-      }
-      $owner setPlacementStatus PLACED
-      $owner setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+    foreach sink [lrange $sinks $half end] {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $sibling_net
     }
+    set box [$buffer getBBox]
+    $sibling setLocation [$box xMax] [$box yMin]
+    $sibling setPlacementStatus PLACED
     lappend queue $buffer $sibling
     incr added
   }

@@ -2,6 +2,11 @@
 
 attach_macro_clocks $::sram_clock_pins
 
+# Tree buffers far from their loads go onto the loads' centroid (see the
+# procedure), before registers are moved and chains restitched by leaf.
+centre_clock_buffers 20.0
+detailed_placement
+
 # The tree builder can leave a far register on a trunk net beside the leaf
 # buffers, where it sees the trunk's slew at its far end (a spare flop read
 # 133 ps at the typical corner). Each such register moves to the nearest leaf
@@ -69,7 +74,20 @@ repair_design_helper
 # again once the tree exists, and timing is repaired against them.
 set ::clock_tree_built 1
 source constraints/tlb_slice.sdc
+
+# Early port leaves get delay buffers (see the procedure), and the budgets
+# are then read again from the new mean.
+file delete -force $::env(REPORTS_DIR)/port_spread.rpt
+estimate_parasitics -placement
+report_port_spread "tree builder, buffers centred" $::env(REPORTS_DIR)/port_spread.rpt
+balance_port_leaves 25 BUFx4f_ASAP7_75t_L 8
+detailed_placement
+source constraints/tlb_slice.sdc
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 global_connect
+
+# port registers' clock spread at the end of the tree stage
+estimate_parasitics -placement
+report_port_spread "tree stage" $::env(REPORTS_DIR)/port_spread.rpt

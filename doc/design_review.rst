@@ -620,3 +620,100 @@ run s10 and row 58 from the top's run t11.
      - Open. A trunk to the zone taps balanced by construction, as for the
        slices' H-tree, before the taps are adopted.
      - run t11 (tree stage only)
+
+Review of the slice's build s11
+-------------------------------
+
+The changes of the slice's build s11 (a wider outline, tree buffers moved
+onto their loads, delay ahead of early port leaves, and 80 ps kept in hand
+through the merge decision in the flow's mode) were reviewed by a reviewer
+who saw only the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 59
+     - The utilization window of 55.5 to 56% cannot hold on both the placed
+       and the routed slice, since the slice grows by about 60 um2 from the
+       tree to the route.
+     - low
+     - No change. The floorplan check holds every database to 56% at most
+       and only the routed one to 55.5% at least.
+     - ``make check-floorplan`` (placed) and ``check-floorplan-final``
+   * - 60
+     - The routed area is predicted from one run's growth (s10), and the
+       window is only 40 um2 wide at the new outline. New repairs after the
+       tree could push the slice out of it either way.
+     - moderate
+     - Measured on the routed slice, and the outline set again from that
+       figure if it falls outside.
+     - run s11, floorplan check on the final database
+   * - 61
+     - At 91.638 um the slices stand 99.638 um apart, which is not a whole
+       number of M3 or M5 pitches, so three of the four slices would have
+       their pins off the top's tracks.
+     - high
+     - No change. The top's floorplan rounds every slice's x to the
+       0.432 um grid and stops when a slice pin is still off the top's M5
+       tracks, so the channels differ by up to 0.43 um.
+     - the top's floorplan stage (run t12)
+   * - 62
+     - A load centroid can fall inside the SRAM block or far from a
+       minority of loads, so a moved buffer can leave some clock pins with
+       a slow edge, and it makes every leaf below it later.
+     - moderate
+     - The moves are listed in the tree stage's log, and the clock slew at
+       every register pin is judged by sign-off at the typical corner.
+     - sign-off's clock slew on run s11
+   * - 63
+     - Delay ahead of a leaf costs hold on scan hops from an unchanged leaf,
+       and ahead of a clock gate it would cost the gate's enable hold.
+     - moderate
+     - The buffers go ahead of leaf buffers only, below any clock gate. The
+       flow's mode leaves scan enable free, so one repair covers the shift
+       hops' hold with the functional paths.
+     - sign-off's hold in both modes on run s11
+   * - 64
+     - Late port leaves are not mended. After the balance the latest port
+       registers stand about 35 ps after the mean, and s10 gained 9.5 ps
+       from the tree stage to sign-off, which leaves about 5 ps. The leaf
+       split at global route and the typical and fast corners are not
+       measured by the tree stage.
+     - high
+     - The spread is measured again on the global-route database at every
+       corner. A remedy for late leaves (a stronger or better placed parent)
+       is open.
+     - sign-off's port skew on run s11
+   * - 65
+     - One mean arrival for every corner would hide hold at the fast corner
+       on input paths and make output hold too strict, and the top would
+       inherit the error.
+     - low
+     - No change. The budgets name a reference register nearest the mean
+       at every corner, so the latency term follows each corner.
+     - flat timing across the levels at SS and FF
+   * - 66
+     - The 80 ps kept for revision A1 is set only in the flow's mode, so
+       sign-off never checks it, and the exception could match nothing on a
+       flat database or more pins than intended.
+     - moderate
+     - The slack through the decision's outputs at the full period is
+       measured on the routed slice at SS and written in the run record.
+       On the tree database the exception matched the module's six output
+       pins and read 920 ps as its required delay.
+     - run s11 record
+   * - 67
+     - The 80 ps and the spare count rest on one rehearsal: a larger patch
+       from the A1 netlist or farther spares on the new outline would need
+       more, and the spares are 2 to 3% of the cells only at the slice's
+       real count.
+     - moderate
+     - A1 change 1 is run on the routed slice of s11, and the spares are
+       counted against its cells.
+     - A1 change 1 on s11

@@ -106,6 +106,17 @@ sites, 12,742 um2) gives a free core of 7,938 um2, which puts the routed slice
 at 55.8% for that area and within the 55.5 to 56% that the floorplan check
 accepts for anything from 4,407 to 4,445 um2.
 
+Routed at that outline (s10), the slice held 4,492 um2 and stood at 56.6%,
+because the kept merge decision, the A1 terms and more hold buffers added
+about 1%. The next build also keeps 80 ps in hand on the decision's paths
+and adds delay buffers to early clock leaves, and a trial of those changes
+held 4,467 um2 at the tree stage. With s10's growth of 63 um2 from the tree
+to the routed slice we expect about 4,530 um2. A die of 91.638 x 141.21 um
+(1,697 sites, 12,940 um2) gives a core of 89.478 x 139.05 um and a free core
+of 8,133 um2, which puts 4,530 um2 at 55.7% and accepts anything from 4,514
+to 4,554 um2. One site column more or less moves the figure by about 0.05
+points.
+
 SRAM block
 ----------
 

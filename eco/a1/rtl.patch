@@ -10,9 +10,12 @@
    output logic allocate,
    output logic retry,
    output retry_cause_t retry_cause
-@@ -20,9 +18,10 @@
+@@ -20,9 +18,12 @@
  
-   logic allocate_blocked_by_no_fill;
+-  logic allocate_blocked_by_no_fill;
++  // The block term is kept as a net of its own, so that the metal change can
++  // take it from the A1 netlist at this module's input.
++  (* keep *) logic allocate_blocked_by_no_fill;
  
 -  // A miss whose page is held only by a no-fill entry is retried. Revision A1
 -  // allocates instead, unless that entry has already written the lookup array.

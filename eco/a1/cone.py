@@ -6,8 +6,9 @@ A1 nets whose values match an A0 net are taken as existing in A0. For each A0
 net or register input that must change, the A1 net that gives its new value
 is found, and its fan-in cone down to existing nets is the patch.
 
-  eco_cone.py patch   --a0 A0.v --a1 A1.v --liberty LIB... --out DIR
-  eco_cone.py compare --a0 PATCHED.v --a1 A1.v --liberty LIB... --out DIR [--rename A1=A0 ...]
+  cone.py patch   --a0 A0.v --a1 A1.v --liberty LIB... --out DIR
+  cone.py gates   --mapped MAPPED.v --plan DIR/patch.json --liberty LIB... --out-tcl PATCH.tcl
+  cone.py compare --a0 PATCHED.v --a1 A1.v --liberty LIB... --out DIR [--rename A1=A0 ...]
 """
 
 import argparse
@@ -572,7 +573,7 @@ def formal_check(directory, first, second):
     failing = re.search(r'Verification failed for at least \d+ outputs:\s*(\S+)', result.stdout)
     pattern = re.search(r'Input pattern:\s*(.*)', result.stdout)
     if not failing or not pattern:
-        raise SystemExit('eco_cone: ABC gave no answer:\n' + result.stdout[-2000:] + result.stderr[-2000:])
+        raise SystemExit('cone: ABC gave no answer:\n' + result.stdout[-2000:] + result.stderr[-2000:])
     variables = {name: key for key, name in first.variables.items()}
     keys = {name: key for key, name in first.keys.items()}
     bits = {}
@@ -620,7 +621,7 @@ def patch(args):
             difference = endpoint_value(a0, nets0, key) ^ targets[key]
             say('  changed %s on %d of %d patterns' % (key, bin(difference).count('1'), WIDTH))
         if len(changed) > 400:
-            raise SystemExit('eco_cone: %d changed endpoints, too many for a metal change' % len(changed))
+            raise SystemExit('cone: %d changed endpoints, too many for a metal change' % len(changed))
 
         # A1-only registers that the change reads become spare flops
         reads = set()
@@ -654,24 +655,25 @@ def patch(args):
                     matched[pins[output]] = (['NEW:%s.%s' % (register, output)], False)
         say('A1 nets with an A0 net of the same value: %d of %d' % (len(matched), len(nets1)))
 
+        # gates of an A1 cone down to untainted A0 nets, and the nets that it reads
         def cone_cost(net, tainted):
-            cone, stack, seen = 0, [net], set()
+            cone, stack, seen, inputs = 0, [net], set(), 0
             while stack:
                 current = stack.pop()
                 if current in seen:
                     continue
                 seen.add(current)
                 if current != net and current in matched and any(n not in tainted for n in matched[current][0]):
+                    inputs += 1
                     continue
                 index = a1.gate_of.get(current)
                 if index is None:
                     continue
-                inputs = a1.gates[index][3]
-                if inputs and isinstance(inputs[0], tuple):
+                if a1.gates[index][3] and isinstance(a1.gates[index][3][0], tuple):
                     continue
                 cone += 1
-                stack.extend(n for n in inputs if isinstance(n, str))
-            return cone
+                stack.extend(n for n in a1.gates[index][3] if isinstance(n, str))
+            return cone, inputs
 
         current = dict(nets0)
 
@@ -700,12 +702,12 @@ def patch(args):
         while remaining:
             rounds += 1
             if rounds > args.rounds:
-                raise SystemExit('eco_cone: no rectification after %d rounds; left %s' % (args.rounds, remaining[:10]))
+                raise SystemExit('cone: no rectification after %d rounds; left %s' % (args.rounds, remaining[:10]))
             best = None
             tried = 0
             for net in candidates(remaining):
-                tainted = transitive_fanout(a0, net)
-                keys = [key for n in tainted for key in endpoint_keys.get(n, [])]
+                fanout = transitive_fanout(a0, net)
+                keys = [key for n in fanout for key in endpoint_keys.get(n, [])]
                 fixed = [key for key in keys if key in remaining]
                 if not fixed or (best and len(fixed) < -best[0][0]):
                     continue
@@ -735,15 +737,21 @@ def patch(args):
                         sources.append((source, True))
                 if not sources:
                     continue
-                scored = sorted((cone_cost(source, tainted) + (1 if inverted else 0), source, inverted)
-                                for source, inverted in sources[:300])
-                cost, source, inverted = scored[0]
-                score = (-len(fixed), cost)
+                # The A0 net keeps its driver and only its loads move, so the
+                # patch may read its old value. Of equal cones, the one that
+                # reads fewer nets touches fewer wires.
+                tainted = fanout - {net}
+                scored = []
+                for source, inverted in sources[:300]:
+                    gates, inputs = cone_cost(source, tainted)
+                    scored.append((gates + (1 if inverted else 0), inputs, source, inverted))
+                cost, inputs, source, inverted = min(scored)
+                score = (-len(fixed), cost, inputs)
                 if best is None or score < best[0]:
                     best = (score, net, source, inverted, fixed)
             say('round %d: %d candidates tried' % (rounds, tried))
             if best is None:
-                raise SystemExit('eco_cone: no A0 net can take the change for %s' % remaining[:10])
+                raise SystemExit('cone: no A0 net can take the change for %s' % remaining[:10])
             score, net, source, inverted, fixed = best
             value = nets1[source] ^ (MASK if inverted else 0)
             current.update(a0.resimulate(current, {net: value}))
@@ -768,7 +776,7 @@ def patch(args):
         counterexamples += 1
         say('counterexample %d at %s on %d inputs' % (counterexamples, key, len(pattern)))
         if counterexamples > args.counterexamples:
-            raise SystemExit('eco_cone: no proved fix after %d counterexamples' % args.counterexamples)
+            raise SystemExit('cone: no proved fix after %d counterexamples' % args.counterexamples)
         add_counterexample(values, pattern, counterexamples)
 
     write_patch(args, cells, a0, a1, nets0, fixes, matched, say)
@@ -779,7 +787,7 @@ def write_patch(args, cells, a0, a1, nets0, fixes, matched, say):
     tainted = set()
     for fix in fixes:
         if fix['kind'] == 'net':
-            tainted |= transitive_fanout(a0, fix['a0'])
+            tainted |= transitive_fanout(a0, fix['a0']) - {fix['a0']}
     stop = {}
     for net, (nets, inverted) in matched.items():
         kept = [n for n in nets if n not in tainted]
@@ -923,10 +931,10 @@ def gates(args):
         if net in inputs:
             return 'input %s' % net
         if net in ("1'0", "1'1"):
-            raise SystemExit('eco_cone: the mapped patch needs a constant on %s' % net)
+            raise SystemExit('cone: the mapped patch needs a constant on %s' % net)
         return 'net %s' % net
 
-    lines = ['# generated by eco_cone.py gates from %s' % os.path.basename(args.mapped)]
+    lines = ['# generated by eco/a1/cone.py gates from %s' % os.path.basename(args.mapped)]
     lines.append('set patch_inputs {')
     for port, entry in sorted(inputs.items()):
         lines.append('  {%s %s {%s}}' % (port, tcl_word(entry['net']), ' '.join(tcl_word(n) for n in entry['equivalents'])))
@@ -952,254 +960,14 @@ def gates(args):
     print('gates: %d spare gates in %s' % (count, args.out_tcl))
 
 
-# Routing of two DEF files, net by net
-
-def def_routes(path):
-    routes = {}
-    section = None
-    name = None
-    with open(path) as file:
-        for line in file:
-            stripped = line.strip()
-            if stripped.startswith('NETS ') or stripped.startswith('SPECIALNETS '):
-                section = stripped.split()[0]
-                continue
-            if stripped.startswith('END NETS') or stripped.startswith('END SPECIALNETS'):
-                section = None
-                continue
-            if section is None:
-                continue
-            if stripped.startswith('- '):
-                name = section + ':' + stripped.split()[1]
-                routes[name] = []
-                continue
-            if name and re.match(r'(\+ (ROUTED|FIXED|COVER|SHIELD)|NEW) ', stripped):
-                routes[name].append(re.sub(r'^\+ (ROUTED|FIXED|COVER|SHIELD) ', 'NEW ', stripped).rstrip(' ;'))
-    return routes
-
-
-def wires(args):
-    before = def_routes(args.a0)
-    after = def_routes(args.a1)
-    touched = set(open(args.touched).read().split()) if args.touched else set()
-    changed, m1 = [], []
-    for name in sorted(set(before) | set(after)):
-        old = set(before.get(name, []))
-        new = set(after.get(name, []))
-        if old == new:
-            continue
-        net = name.split(':', 1)[1]
-        if net not in touched:
-            changed.append(name)
-        difference = old ^ new
-        if any(re.match(r'NEW M1 ', segment) for segment in difference):
-            m1.append((name, sum(1 for s in difference if s.startswith('NEW M1 '))))
-    print('wires: %d nets, %d touched; %d other nets have another route' % (len(after), len(touched), len(changed)))
-    for name in changed[:20]:
-        print('  changed %s' % name)
-    print('wires: %d nets with M1 shapes or VIA12 added or removed' % len(m1))
-    for name, count in m1[:20]:
-        print('  M1 %s: %d' % (name, count))
-
-
-# Held nets: every routed net but the touched ones becomes a special net with
-# its shapes as special wires, so that a router sees them as fixed metal.
-
-def tech_widths(lef):
-    widths, layer = {}, None
-    for line in open(lef):
-        found = re.match(r'\s*LAYER\s+(\S+)\s*$', line)
-        if found:
-            layer = found.group(1)
-            continue
-        width = re.match(r'\s*WIDTH\s+([0-9.]+)\s*;', line)
-        if layer and width and layer not in widths:
-            widths[layer] = float(width.group(1))
-        if re.match(r'\s*END\s+', line):
-            layer = None
-    return widths
-
-
-def def_sections(text):
-    """Text before NETS, the net records, and the text after END NETS."""
-    start = text.index('\nNETS ')
-    body_start = text.index('\n', start + 1) + 1
-    end = text.index('\nEND NETS')
-    records, record = [], []
-    for line in text[body_start:end].split('\n'):
-        record.append(line)
-        if line.rstrip().endswith(';'):
-            records.append('\n'.join(record))
-            record = []
-    return text[:start + 1], records, text[end + 1:]
-
-
-def net_name(record):
-    return record.split()[1]
-
-
-def routing_split(record):
-    found = re.search(r'\s\+ (ROUTED|FIXED|COVER) ', record)
-    if not found:
-        return record.rstrip().rstrip(';').rstrip(), []
-    header = record[:found.start()]
-    routing = record[found.start():].strip().rstrip(';').strip()
-    routing = re.sub(r'^\+ (ROUTED|FIXED|COVER) ', 'NEW ', routing)
-    statements = [s.strip() for s in re.split(r'(?:^|\s)NEW\s', routing) if s.strip()]
-    return header, statements
-
-
-def held(args):
-    text = open(args.a0).read()
-    touched = set(open(args.touched).read().split())
-    dbu = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
-    widths = {layer: int(round(width * dbu)) for layer, width in tech_widths(args.tech_lef).items()}
-    rules = {}
-    for name, body in re.findall(r'\n\s*- (\S+)((?:\s*\+ LAYER \S+ WIDTH \d+[^\n]*)+)', text[text.find('NONDEFAULTRULES'):text.find('END NONDEFAULTRULES')] if 'NONDEFAULTRULES' in text else ''):
-        rules[name] = {layer: int(width) for layer, width in re.findall(r'LAYER (\S+) WIDTH (\d+)', body)}
-    before, records, after = def_sections(text)
-
-    # Nets whose wires lie wholly away from the touched nets' pins are held
-    # without their wires: the router never goes there, and their shapes
-    # would take memory that the machine's other jobs need.
-    places = {}
-    for name, x, y in re.findall(r'\n\s*- (\S+) \S+[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', text[text.index('\nCOMPONENTS '):text.index('\nEND COMPONENTS')]):
-        places[name] = (int(x), int(y))
-    xs, ys = [], []
-    for record in records:
-        if net_name(record) in touched:
-            for instance in re.findall(r'\(\s*(\S+)\s+\S+\s*\)', routing_split(record)[0]):
-                if instance in places:
-                    xs.append(places[instance][0])
-                    ys.append(places[instance][1])
-    margin = args.margin * dbu
-    region = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
-
-    def away(statements):
-        coordinates = [int(value) for statement in statements for value in re.findall(r'\(\s*(-?\d+)\s+(?:-?\d+|\*)', statement)]
-        rows = [int(value) for statement in statements for value in re.findall(r'\(\s*(?:-?\d+|\*)\s+(-?\d+)', statement)]
-        if not coordinates or not rows:
-            return False
-        return (max(coordinates) < region[0] or min(coordinates) > region[2] or
-                max(rows) < region[1] or min(rows) > region[3])
-
-    regular, special = [], []
-    dropped = 0
-    for record in records:
-        name = net_name(record)
-        header, statements = routing_split(record)
-        if name in touched:
-            regular.append(header.rstrip() + ' ;')
-            continue
-        if not statements:
-            regular.append(record)
-            continue
-        if away(statements):
-            special.append(re.sub(r'\+ NONDEFAULTRULE \S+', '', header).rstrip() + ' ;')
-            dropped += 1
-            continue
-        rule = re.search(r'\+ NONDEFAULTRULE (\S+)', header)
-        layer_widths = dict(widths)
-        if rule:
-            layer_widths.update(rules[rule.group(1)])
-            header = header.replace(rule.group(0), '')
-        wiring, rects = [], []
-        for statement in statements:
-            tokens = statement.split()
-            layer = tokens[0]
-            tokens = tokens[1:]
-            width = layer_widths[layer]
-            if tokens and tokens[0] == 'TAPER':
-                width = widths[layer]
-                tokens = tokens[1:]
-            rect = re.search(r'\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)', ' '.join(tokens))
-            if rect:
-                x, y, x0, y0, x1, y1 = map(int, rect.groups())
-                rects.append('+ RECT %s ( %d %d ) ( %d %d )' % (layer, x + x0, y + y0, x + x1, y + y1))
-                continue
-            points, items, index = [], [], 0
-            joined = ' '.join(tokens)
-            for point, via in re.findall(r'(\([^)]*\))|([A-Za-z_]\w*)', joined):
-                if point:
-                    values = point.strip('() ').split()
-                    if len(values) == 2:
-                        values.append(str(width // 2))
-                    items.append('( %s )' % ' '.join(values))
-                else:
-                    items.append(via)
-            wiring.append('%s %d %s' % (layer, width, ' '.join(items)))
-        lines = [header.rstrip()]
-        lines.extend('      ' + rect for rect in rects)
-        if wiring:
-            lines.append('      + ROUTED ' + wiring[0])
-            lines.extend('      NEW ' + item for item in wiring[1:])
-        special.append('\n'.join(lines) + ' ;')
-    special_start = before.index('\nSPECIALNETS ')
-    count_end = before.index('\n', special_start + 1)
-    count = int(re.search(r'SPECIALNETS (\d+)', before[special_start:count_end]).group(1))
-    end_special = before.index('\nEND SPECIALNETS')
-    before = (before[:special_start] + '\nSPECIALNETS %d ;' % (count + len(special)) +
-              before[count_end:end_special] + '\n' + '\n'.join(special) + before[end_special:])
-    with open(args.out_def, 'w') as file:
-        file.write(before + 'NETS %d ;\n' % len(regular) + '\n'.join(regular) + '\n' + after)
-    print('held: %d nets held as special nets, %d of them without wires away from %s; %d regular nets left'
-          % (len(special), dropped, region, len(regular)))
-
-
-# Routed touched nets from the scratch DEF, as wire encoder calls for the database
-
-def splice(args):
-    touched = set(open(args.touched).read().split())
-    before, records, after = def_sections(open(args.a1).read())
-    lines = ['# generated by eco_cone.py splice from %s' % os.path.basename(args.a1),
-             'set tech [[ord::get_db] getTech]', 'set encoder [odb::dbWireEncoder]']
-    routed = 0
-    for record in records:
-        name = net_name(record)
-        if name not in touched:
-            continue
-        header, statements = routing_split(record)
-        lines.append('set net [[ord::get_db_block] findNet {%s}]' % name)
-        lines.append('if {[$net getWire] ne "NULL"} {odb::dbWire_destroy [$net getWire]}')
-        if not statements:
-            continue
-        routed += 1
-        lines.append('$encoder begin [odb::dbWire_create $net]')
-        for statement in statements:
-            tokens = statement.split()
-            lines.append('$encoder newPath [$tech findLayer %s] ROUTED' % tokens[0])
-            rest = ' '.join(tokens[1:])
-            if rest.startswith('TAPER'):
-                raise SystemExit('splice: taper on a touched net %s' % name)
-            last = [None, None]
-            for point, rect, via in re.findall(r'(\([^)]*\))(?:\s*RECT\s*(\([^)]*\)))?|([A-Za-z_]\w*)', rest):
-                if point:
-                    values = point.strip('() ').split()
-                    x = last[0] if values[0] == '*' else int(values[0])
-                    y = last[1] if values[1] == '*' else int(values[1])
-                    last = [x, y]
-                    lines.append('$encoder addPoint %d %d%s' % (x, y, ' ' + values[2] if len(values) > 2 else ''))
-                    if rect:
-                        lines.append('$encoder addRect %s' % rect.strip('() '))
-                elif via:
-                    lines.append('$encoder addTechVia [$tech findVia %s]' % via)
-        lines.append('$encoder end')
-    open(args.out_tcl, 'w').write('\n'.join(lines) + '\n')
-    print('splice: %d touched nets routed in %s' % (routed, args.out_tcl))
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument('command', choices=['patch', 'compare', 'gates', 'wires', 'held', 'splice'])
+    parser.add_argument('command', choices=['patch', 'compare', 'gates'])
     parser.add_argument('--a0')
     parser.add_argument('--a1')
     parser.add_argument('--mapped')
     parser.add_argument('--plan')
     parser.add_argument('--out-tcl')
-    parser.add_argument('--touched', help='file of touched net names')
-    parser.add_argument('--tech-lef')
-    parser.add_argument('--out-def')
-    parser.add_argument('--margin', type=int, default=20, help='um around the touched pins')
     parser.add_argument('--rounds', type=int, default=40)
     parser.add_argument('--liberty', nargs='+')
     parser.add_argument('--out', default='.')
@@ -1209,8 +977,7 @@ def main():
     parser.add_argument('--ignore', nargs='*', default=[], help='endpoints left out, as patterns')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    {'patch': patch, 'compare': compare, 'gates': gates, 'wires': wires, 'held': held,
-     'splice': splice}[args.command](args)
+    {'patch': patch, 'compare': compare, 'gates': gates}[args.command](args)
 
 
 if __name__ == '__main__':

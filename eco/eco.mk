@@ -15,3 +15,100 @@ $(A1_RTL_FILES): $(A1_DIR)/rtl.stamp
 
 .PHONY: a1-rtl
 a1-rtl: $(A1_DIR)/rtl.stamp
+
+# Revision A1, slice: the metal change on A0's routed slice
+A1_SLICE_DIR := build/tlb_slice_a1
+A1_THREADS ?= 2
+A1_SPARE_LIMIT := 30
+A1_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+A1_SLICE_RTL := $(addprefix $(A1_DIR)/rtl/,tlb_pkg.sv sram_256x34.sv sram_256x64.sv clock_gate.sv \
+	$(notdir $(sort $(wildcard rtl/slice_*.sv))) tlb_slice.sv)
+A1_MACRO_LIBS = $(A1_PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(A1_PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+A1_SLOW_LIBS = $(foreach flavour,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword \
+	$(sort $(wildcard $(A1_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_2*.lib*)))))
+
+# A1 netlist by the flow's synthesis steps, so that its registers carry A0's names
+$(A1_SLICE_DIR)/a1.v: $(A1_DIR)/rtl.stamp eco/a1/synth.tcl
+	mkdir -p $(A1_SLICE_DIR)/logs
+	ECO_DESIGN=tlb_slice ECO_RTL="$(A1_SLICE_RTL)" ECO_LIBS="$(A1_SLOW_LIBS) $(A1_MACRO_LIBS)" ECO_BLACKBOXES= \
+		ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_HIERARCHICAL=1 ECO_KEEP_SIZE=1000 ECO_NETLIST=$@ FLOW_HOME=$(FLOW_HOME) \
+		yosys -q -l $(A1_SLICE_DIR)/logs/synth.log -c eco/a1/synth.tcl > $(A1_SLICE_DIR)/logs/synth.out 2>&1 \
+		|| { tail -20 $(A1_SLICE_DIR)/logs/synth.log; exit 1; }
+
+# A0's final database is a prerequisite only while it is missing. Its own rule
+# hangs on stage digests that a build folder seeded with A0's results lacks,
+# and would rebuild A0 from synthesis, so a digest of its content stands in for
+# its date.
+A1_SLICE_BASE := build/tlb_slice/final.odb
+$(A1_SLICE_DIR)/base.hash: flow-force $(if $(wildcard $(A1_SLICE_BASE)),,$(A1_SLICE_BASE))
+	$(call stage_hash,$(A1_SLICE_BASE))
+
+A1_SLICE_SCRIPTS = eco/a1/slice.tcl eco/a1/metal.tcl eco/a1/cone.py eco/a1/map.tcl flow/lib/spares.tcl \
+	flow/lib/wire_rc.tcl constraints/tlb_slice.sdc
+$(A1_SLICE_DIR)/final.odb: $(A1_SLICE_DIR)/base.hash $(A1_SLICE_DIR)/a1.v $(A1_SLICE_SCRIPTS)
+	mkdir -p $(A1_SLICE_DIR)/logs
+	ECO_ODB=$(A1_SLICE_BASE) ECO_A1_NETLIST=$(A1_SLICE_DIR)/a1.v ECO_DIR=$(A1_SLICE_DIR)/work \
+		ECO_RESULTS=$(A1_SLICE_DIR) ECO_SDC=constraints/tlb_slice.sdc ECO_SPARE_LIMIT=$(A1_SPARE_LIMIT) \
+		ECO_THREADS=$(A1_THREADS) PLATFORM_DIR=$(A1_PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -threads $(A1_THREADS) -exit eco/a1/slice.tcl \
+		> $(A1_SLICE_DIR)/logs/slice.log 2>&1 || { tail -20 $(A1_SLICE_DIR)/logs/slice.log; exit 1; }
+	grep -E '^eco: (no_fill|  )|^compare:' $(A1_SLICE_DIR)/logs/slice.log
+$(A1_SLICE_DIR)/final.def $(A1_SLICE_DIR)/final.v: $(A1_SLICE_DIR)/final.odb
+
+# parasitics and the patched paths' timing, a session a corner
+a1_slice_timing = ECO_ODB=$(A1_SLICE_DIR)/final.odb ECO_SDC=constraints/tlb_slice.sdc ECO_CORNER=$(1) \
+	ECO_SPEF=$(A1_SLICE_DIR)/final.spef ECO_DIR=$(A1_SLICE_DIR)/work ECO_THREADS=$(A1_THREADS) \
+	PLATFORM_DIR=$(A1_PLATFORM_DIR) openroad -no_init -no_splash -threads $(A1_THREADS) -exit eco/a1/extract.tcl \
+	> $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; \
+	grep -E '^eco: ' $(2).log; mv $(2).log $(2).rpt
+$(A1_SLICE_DIR)/final.spef: $(A1_SLICE_DIR)/final.odb eco/a1/extract.tcl eco/a1/metal.tcl
+	$(call a1_slice_timing,SS,$(A1_SLICE_DIR)/timing_slow)
+$(A1_SLICE_DIR)/timing_slow.rpt: $(A1_SLICE_DIR)/final.spef
+$(A1_SLICE_DIR)/timing_fast.rpt: $(A1_SLICE_DIR)/final.spef
+	$(call a1_slice_timing,FF,$(A1_SLICE_DIR)/timing_fast)
+
+# layout by the flow's own merge, with fixed dates
+A1_SLICE_ORFS_RESULTS = $(A1_SLICE_DIR)/results/asap7/tlb_slice/base
+$(A1_SLICE_DIR)/final.gds: $(A1_SLICE_DIR)/final.def
+	mkdir -p $(A1_SLICE_ORFS_RESULTS) $(A1_SLICE_DIR)/logs
+	cp $(A1_SLICE_DIR)/final.def $(A1_SLICE_ORFS_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tlb_slice/config.mk \
+		WORK_HOME=$(A1_SLICE_DIR) FLOW_HOME=$(FLOW_HOME) do-gds > $(A1_SLICE_DIR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(A1_SLICE_DIR)/logs/gds.log; exit 1; }
+	cp $(A1_SLICE_ORFS_RESULTS)/6_final.gds $@
+	python3 flow/lib/gds_fixed_date.py $@
+
+# The compare must reject A0's own netlist, which lacks the change.
+.PHONY: eco-a1-slice-rejects
+eco-a1-slice-rejects: $(A1_SLICE_DIR)/final.odb
+	python3 eco/a1/cone.py compare --a0 $(A1_SLICE_DIR)/work/a0.v --a1 $(A1_SLICE_DIR)/a1.v \
+		--liberty $(A1_SLOW_LIBS) --out $(A1_SLICE_DIR)/rejects --ignore 'port:scan_out*' \
+		> $(A1_SLICE_DIR)/logs/rejects.log 2>&1; test $$? -ne 0
+	grep '^compare' $(A1_SLICE_DIR)/logs/rejects.log
+	grep -q '^compare: ABC counterexample at' $(A1_SLICE_DIR)/logs/rejects.log
+
+# hand-off views, each timing model in a session of its own corner
+a1_slice_view = mkdir -p $(dir $(3)) && VIEW_ODB=$(A1_SLICE_DIR)/final.odb VIEW_SPEF=$(A1_SLICE_DIR)/final.spef \
+	VIEW_CORNER=$(1) VIEW_LIB=$(3) VIEW_LEF=$(2) VIEW_SDC=constraints/tlb_slice.sdc PLATFORM_DIR=$(A1_PLATFORM_DIR) \
+	openroad -no_init -no_splash -threads $(A1_THREADS) -exit flow/lib/views.tcl > $(basename $(3)).log 2>&1 \
+	|| { tail -20 $(basename $(3)).log; exit 1; }
+A1_SLICE_VIEW_INPUTS = $(A1_SLICE_DIR)/final.odb $(A1_SLICE_DIR)/final.spef flow/lib/views.tcl constraints/tlb_slice.sdc
+A1_SLICE_VIEWS = $(addprefix $(A1_SLICE_DIR)/views/tlb_slice,.lef _slow.lib _typical.lib _fast.lib .v .spef .gds .sdc)
+$(A1_SLICE_DIR)/views/tlb_slice.lef: $(A1_SLICE_DIR)/views/tlb_slice_slow.lib
+$(A1_SLICE_DIR)/views/tlb_slice_slow.lib: $(A1_SLICE_VIEW_INPUTS)
+	$(call a1_slice_view,SS,$(A1_SLICE_DIR)/views/tlb_slice.lef,$@)
+$(A1_SLICE_DIR)/views/tlb_slice_typical.lib: $(A1_SLICE_VIEW_INPUTS)
+	$(call a1_slice_view,TT,,$@)
+$(A1_SLICE_DIR)/views/tlb_slice_fast.lib: $(A1_SLICE_VIEW_INPUTS)
+	$(call a1_slice_view,FF,,$@)
+$(A1_SLICE_DIR)/views/tlb_slice.%: $(A1_SLICE_DIR)/final.%
+	mkdir -p $(dir $@)
+	cp $< $@
+$(A1_SLICE_DIR)/views/tlb_slice.sdc: constraints/tlb_slice.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: eco-a1-slice views-a1-slice
+eco-a1-slice: $(A1_SLICE_DIR)/final.odb $(A1_SLICE_DIR)/final.gds $(A1_SLICE_DIR)/timing_slow.rpt \
+	$(A1_SLICE_DIR)/timing_fast.rpt
+views-a1-slice: $(A1_SLICE_VIEWS)

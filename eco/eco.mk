@@ -70,7 +70,7 @@ $(A1_SLICE_DIR)/timing_fast.rpt: $(A1_SLICE_DIR)/final.spef
 # layout by the flow's own merge, with fixed dates
 A1_SLICE_ORFS_RESULTS = $(A1_SLICE_DIR)/results/asap7/tlb_slice/base
 $(A1_SLICE_DIR)/final.gds: $(A1_SLICE_DIR)/final.def
-	mkdir -p $(A1_SLICE_ORFS_RESULTS) $(A1_SLICE_DIR)/logs
+	mkdir -p $(A1_SLICE_ORFS_RESULTS) $(A1_SLICE_DIR)/logs/asap7/tlb_slice/base
 	cp $(A1_SLICE_DIR)/final.def $(A1_SLICE_ORFS_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tlb_slice/config.mk \
 		WORK_HOME=$(A1_SLICE_DIR) FLOW_HOME=$(FLOW_HOME) do-gds > $(A1_SLICE_DIR)/logs/gds.log 2>&1 \

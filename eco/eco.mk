@@ -43,7 +43,7 @@ A1_SLICE_BASE := build/tlb_slice/final.odb
 $(A1_SLICE_DIR)/base.hash: flow-force $(if $(wildcard $(A1_SLICE_BASE)),,$(A1_SLICE_BASE))
 	$(call stage_hash,$(A1_SLICE_BASE))
 
-A1_SLICE_SCRIPTS = eco/a1/slice.tcl eco/a1/metal.tcl eco/a1/cone.py eco/a1/map.tcl flow/lib/spares.tcl \
+A1_SLICE_SCRIPTS = eco/a1/slice.tcl eco/a1/metal.tcl eco/a1/cone.py eco/a1/map.tcl eco/a1/route_held.tcl flow/lib/spares.tcl \
 	flow/lib/wire_rc.tcl constraints/tlb_slice.sdc
 $(A1_SLICE_DIR)/final.odb: $(A1_SLICE_DIR)/base.hash $(A1_SLICE_DIR)/a1.v $(A1_SLICE_SCRIPTS)
 	mkdir -p $(A1_SLICE_DIR)/logs

@@ -56,28 +56,37 @@ estimate_parasitics -placement
 eco_patch_timing "placement estimate" {slow fast}
 
 # Touched nets routed again
-# Every net with guides is laid again by the detailed router, so guides are
-# made for all nets and then kept on the touched nets alone. The other nets
-# keep their wires.
+# Read from the database, the detailed router visits every tile and took over
+# twenty minutes a tenth of the slice on two threads, so the touched nets are
+# routed in a session of their own on a DEF in which every other net near
+# them is held as a special net. Their wires then come back into this
+# database.
 set prints [eco_wire_prints]
 set touched_names [lmap net $::eco_touched {$net getName}]
+set file [open $eco_dir/touched.txt w]
+puts $file [join $touched_names "\n"]
+close $file
 foreach net $::eco_touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-set_global_routing_layer_adjustment M2-M6 0.25
-set_routing_layers -signal M2-M6 -clock M3-M6
-global_route -allow_congestion
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getName] ni $touched_names} {
-    $net clearGuides
+write_def $eco_dir/patched.def
+set lefs [concat [list $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef] \
+  [lmap flavour {R L SL} {set file $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef}] \
+  [list $::env(PLATFORM_DIR)/lef/fakeram7_256x34.lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef]]
+eco_run python3 eco/a1/cone.py held --a0 $eco_dir/patched.def --touched $eco_dir/touched.txt \
+  --tech-lef [lindex $lefs 0] --out-def $eco_dir/held.def
+set ::env(ECO_LEFS) $lefs
+eco_run openroad -no_init -no_splash -threads $::env(ECO_THREADS) -exit eco/a1/route_held.tcl
+eco_run python3 eco/a1/cone.py splice --a1 $eco_dir/held_routed.def --touched $eco_dir/touched.txt \
+  --out-tcl $eco_dir/wires.tcl
+source $eco_dir/wires.tcl
+foreach net $::eco_touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    error "eco: touched net [$net getName] has no wire after the route"
   }
-}
-detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
 }
 
 # The router must leave every untouched net as it was.

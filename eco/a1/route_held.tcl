@@ -1,0 +1,19 @@
+# Touched nets of a metal change routed alone, every other net held as a special net
+# Environment: ECO_DIR (held.def in, held_routed.def out), ECO_LEFS (technology
+# LEF first) and ECO_THREADS
+
+set_thread_count $::env(ECO_THREADS)
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_DIR)/held.def
+
+# routing layers and adjustment of the slice's flow
+set_global_routing_layer_adjustment M2-M6 0.25
+set_routing_layers -signal M2-M6 -clock M3-M6
+global_route -allow_congestion
+detailed_route -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "eco: the touched nets are not all routed"
+}
+write_def $::env(ECO_DIR)/held_routed.def

@@ -56,11 +56,11 @@ estimate_parasitics -placement
 eco_patch_timing "placement estimate" {slow fast}
 
 # Touched nets routed again
-# Read from the database, the detailed router visits every tile and took over
-# twenty minutes a tenth of the slice on two threads, so the touched nets are
-# routed in a session of their own on a DEF in which every other net near
-# them is held as a special net. Their wires then come back into this
-# database.
+# Read from the database, the detailed router visits every tile: on two
+# threads its first pass covered a fifth of the slice in 22 minutes. The
+# touched nets are routed instead in a session of their own, on a DEF in
+# which every other net near them is held as a special net, and their wires
+# then come back into this database.
 set prints [eco_wire_prints]
 set touched_names [lmap net $::eco_touched {$net getName}]
 set file [open $eco_dir/touched.txt w]

@@ -200,6 +200,15 @@ area). A dash means the stage did not produce the figure.
      - 0
      - 0
      - 90.234 x 141.21 um, 56.6% routed
+   * - `a01 <a01_slice_metal_change.rst>`_
+     - slice A1
+     - metal change on s10, routed and extracted
+     - +6.3
+     - 0
+     - +9.0
+     - --
+     - --
+     - s10's layout, 2 spare gates
    * - `t11 <t11_top_placement.rst>`_
      - top
      - global route with repair, on the tree-stage views of s10 (not routed)

@@ -122,11 +122,13 @@ Open:
   H-tree buffer of the tree builder stands 40 to 58 um from its leaves, and
   the subtree below it is late (review row 56). The slice routes at 56.6%
   against 56%, and the next build widens its outline by 0.6 um (row 57).
-- Revision A1's slice change closes in gates but not in time: through the
-  rehearsal's 3-gate patch setup reads -38.7 ps at SS on the global routes
-  of s10, and -1.0 ps through a two-gate patch at the module's input, while
-  A0 holds +68.1 ps on those paths. A0 needs more margin there or a spare
-  set beside the module (row 49), which is one more build of the slice.
+- Revision A1's slice change is a make stage (`make eco-a1-slice`). On the
+  routed s10 slice it takes the change at the decision module's input with
+  two spare gates, and the patched netlist is equivalent to the A1 netlist.
+  Re-extracted, the patched paths keep +6.6 ps of setup at SS (A0 has
+  +72.0 ps there) and +61.2 ps of hold at FF. The next A0 slice keeps 80 ps
+  in hand on these paths (row 49). The M1 XOR against A0 is not empty: three
+  via landings at the decision cells' pins moved.
 - The top is not signed off. Run t09 was routed on s09's views, and its
   partial sign-off run gave setup -21.8 ps at SS on 71 endpoints, hold
   -24.0 ps at SS and -20.2 ps at FF, 129 slew misses on band nets and six
@@ -149,12 +151,11 @@ Open:
 - The placed total is well above the planned 113,000 cells even with the
   lowest allowed merge table, because the top's port queues, reply slots and
   response queues make its own logic twice the estimate.
-- Revision A1 is not made. Besides the slice change's timing above, the
-  sticky flag on spares missed setup at SS by 873 ps in a rehearsal on t08
-  (row 44), and the patch's pin access adds M1 shapes (row 45). The
-  rehearsal scripts are on the branch `a1-eco-rehearsal`, outside make; the
-  branches `top-band-50` and `top-zone-taps` hold the taller band and the
-  zone taps of t11.
+- Revision A1 is not made. The top's sticky flag on spares missed setup at
+  SS by 873 ps in a rehearsal on t08 (row 44), and the patch's pin access
+  adds M1 shapes (row 45). The top's rehearsal scripts are on the branch
+  `a1-eco-rehearsal`, outside make; the branches `top-band-50` and
+  `top-zone-taps` hold the taller band and the zone taps of t11.
 
 CI (`make ci`) passed from a clean clone of commit efec0e2, seven steps in
 17 minutes on a machine loaded with other runs. The commits after it change
@@ -176,6 +177,7 @@ Verilator, Icarus Verilog, KLayout, OpenSTA, Python 3 with pytest, and
 | `make ci` | the test command of continuous integration (about 15 minutes from a clean clone on an idle machine) |
 | `make bench` | builds the testbench with Verilator and runs every test |
 | `make a1-rtl`, `make bench-a1`, `make bench-a1-rejects`, `make bench-a1-faults` | the revision A1 RTL copy under `build/a1/`, the bench on it, the A1 cases on the A0 RTL, and four faults in the A1 copy; the last two must fail the A1 cases |
+| `make eco-a1-slice`, `make views-a1-slice`, `make eco-a1-slice-rejects` | revision A1's slice change on the routed A0 slice, with its GDS, parasitics, patched-path timing and hand-off views under `build/tlb_slice_a1/`; the last must see the compare reject A0's own netlist |
 | `make model-test` | tests of the reference model |
 | `make model` | the protocol models, outside CI (about 11 minutes) |
 | `make place-slice`, `make cts-slice`, `make route-slice`, `make eco-slice`, `make final-slice`, `make views-slice` | the slice's flow by stage |

@@ -1,10 +1,13 @@
 a01: revision A1's slice change on the routed s10 slice
 =======================================================
 
-Commit: the A1 stage at ee7b7b9, on copies of s10's ``final.odb``,
-``final.gds`` and ``final.spef`` (s10's slice RTL is the same as the RTL
-at that commit). ``make eco-a1-slice`` on two threads, beside the top's
-trials.
+Commit: 91607d3, on copies of s10's ``final.odb``, ``final.gds`` and
+``final.spef`` (s10's slice RTL is the same as the RTL at that commit).
+``make eco-a1-slice views-a1-slice eco-a1-slice-rejects`` from an empty
+``build/tlb_slice_a1`` took 12 minutes on two threads beside the top's
+trials: A1 synthesis, the change, GDS, parasitics, timing at SS and FF,
+views and the compare's reject case. The GDS merged again from the A1 DEF
+is the same byte for byte.
 
 Change
 ------

@@ -68,7 +68,11 @@ worst hold slack of the slice, FF                  +9.0      +9.0
 
 The worst patched path runs from ``u_merge/m_request[25]`` to
 ``g_entry[9].u_entry.waiter_valid[7]``. The patch costs 65.4 ps there,
-close to the rehearsal's 69 ps on global routes.
+close to the rehearsal's 69 ps on global routes. The slice's worst path in
+A1 is the input ``sd_data[41]`` to ``u_invalidate.arrival_asid[5]``, whose
+cells and wires A1 does not touch. Its input delay starts 3.3 ps later,
+because the register clock pin nearest the mean clock arrival, which the
+constraints take as the reference, is another one on the A1 parasitics.
 
 Not checked
 -----------

@@ -218,6 +218,15 @@ area). A dash means the stage did not produce the figure.
      - 0
      - --
      - 392.904 x 192.24 um, 48 slew misses at global route; band 50.49 um and a tap per zone tried
+   * - `t12 <t12_top_on_s11_tree_views.rst>`_
+     - top
+     - global route (stopped, GRT-0229)
+     - -224.6 (first route)
+     - --
+     - -93.0 (first route)
+     - --
+     - --
+     - 4,888 hold buffers at the tree stage; on s11's tree-stage views
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

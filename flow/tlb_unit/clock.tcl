@@ -20,6 +20,11 @@ repair_design_helper
 set ::clock_tree_built 1
 source $::env(UNIT_SDC)
 
+# The trunk reaches every tap alike, but the gated branches below the gate
+# taps and the tree builder's subtrees differ in depth, so early taps and
+# clock gates are delayed to the latest (placement estimates, slow corner).
+balance_zone_taps 5.0 20.0 $::unit(delay_buffer) 8
+
 # The register tree, its clock gates' trees and the SRAMs all hang from
 # clk_mem beside the H-tree's root, so they are delayed together against it.
 balance_register_tree slow $::env(UNIT_SLICE_LIB_SLOW) 10.0 30

@@ -7,6 +7,9 @@ set ::unit(delay_buffer) BUFx4f_ASAP7_75t_L
 set ::unit(htree_leaf_rise) 3.0
 set ::unit(south_tap_buffer) BUFx12f_ASAP7_75t_L
 set ::unit(south_tap_depth) 3.0
+set ::unit(band_zones) 8
+set ::unit(trunk_buffer) BUFx12f_ASAP7_75t_L
+set ::unit(trunk_repeat) 60.0
 
 proc new_buffer {master_name name x y input_net output_net} {
   set block [ord::get_db_block]
@@ -279,4 +282,257 @@ proc tap_registers_below_band {} {
     puts [format "clock: %d registers below the band on a tap at %.2f %.2f" [llength $iterms] $x [expr {$band_y + 1.0}]]
   }
   return $nets
+}
+
+# The band's registers and clock gates hang from taps, two in each zone of the
+# band: one for the free registers and one for the clock gates. The gated
+# registers come later than the free ones by the gate and their own tree, and
+# with a tap of their own either side can be delayed by buffers ahead of its
+# tap. Zones hold about equal numbers of flops, a clock gate counting for the
+# flops behind it, so the tree builder's subtrees are about equally deep.
+# Built over the whole band, the builder's leaves grew into strips up to 104
+# um long (t11).
+proc tap_band_zones {zones} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk_mem] getNet]
+
+  # sinks by x, a clock gate weighted by its fanout
+  set sinks {}
+  set total 0
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match clkbuf_south_tap_* [$inst getName]]} {
+      continue
+    }
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    set weight 1
+    if {$gate} {
+      set weight [expr {[llength [[driven_net $inst] getITerms]] - 1}]
+    }
+    lassign [box_centre [$inst getBBox]] x y
+    lappend sinks [list $x $y $weight $gate $iterm]
+    incr total $weight
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+
+  # zones of equal weight
+  set groups [dict create]
+  set zone 0
+  set filled 0
+  foreach sink $sinks {
+    set weight [lindex $sink 2]
+    if {$zone < $zones - 1 && $filled + $weight / 2.0 > ($zone + 1) * double($total) / $zones} {
+      incr zone
+    }
+    incr filled $weight
+    dict lappend groups $zone $sink
+  }
+
+  set taps [dict create]
+  dict for {zone members} $groups {
+    foreach kind {registers gates} gate {0 1} {
+      set group {}
+      set weight 0
+      foreach sink $members {
+        if {[lindex $sink 3] == $gate} {
+          lappend group $sink
+          incr weight [lindex $sink 2]
+        }
+      }
+      if {[llength $group] == 0} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 0]}]
+        set sum_y [expr {$sum_y + [lindex $sink 1]}]
+      }
+      set x [um [expr {$sum_x / [llength $group]}]]
+      set y [um [expr {$sum_y / [llength $group]}]]
+      set net [new_clock_net clknet_band_${kind}_$zone]
+      set tap [new_buffer $::unit(trunk_buffer) clkbuf_band_${kind}_$zone $x $y $clock_net $net]
+      foreach sink $group {
+        [lindex $sink 4] disconnect
+        [lindex $sink 4] connect $net
+      }
+      dict lappend taps $zone $tap
+      puts [format "clock: band zone %d, %d %s (%d flops) on a tap at %.2f %.2f" $zone [llength $group] $kind $weight $x $y]
+    }
+  }
+  return $taps
+}
+
+# The trunk from clk_mem to the zone taps: a binary tree of buffers along the
+# middle of the band, with a node at the centre of every span of zones, so
+# each tap is reached through the same buffers and the same wire length. A
+# wire longer than the repeat length gets a buffer at its middle, at every
+# branch of that level alike. Each south tap hangs from the trunk's node above
+# it.
+proc build_register_trunk {taps zones} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set x0 [um [$core xMin]]
+  set width [expr {[um [$core dx]] / $zones}]
+  set slices [instances_by_index $::unit(slice_master)]
+  set y [expr {[um [[[lindex $slices 0] getBBox] yMax]] + $::unit(band_height) / 2}]
+  set clock_net [[$block findBTerm clk_mem] getNet]
+
+  set south {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_south_tap_* [$inst getName]]} {
+      lassign [box_centre [$inst getBBox]] x
+      set zone [expr {min($zones - 1, max(0, int(([um $x] - $x0) / $width)))}]
+      dict lappend south $zone $iterm
+    }
+  }
+
+  set root_x [expr {$x0 + $zones * $width / 2}]
+  set net [new_clock_net clknet_trunk_root]
+  new_buffer $::unit(trunk_buffer) clkbuf_trunk_root $root_x $y $clock_net $net
+  set queue [list [list 0 $zones $root_x $net]]
+  set count 1
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] first last x input
+    set queue [lrange $queue 1 end]
+    if {$last - $first == 1} {
+      foreach tap [dict get $taps $first] {
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $input
+      }
+      if {[dict exists $south $first]} {
+        foreach iterm [dict get $south $first] {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      continue
+    }
+    set middle [expr {($first + $last) / 2}]
+    foreach span [list [list $first $middle] [list $middle $last]] {
+      lassign $span lo hi
+      set child_x [expr {$x0 + ($lo + $hi) * $width / 2}]
+      set name trunk_${lo}_$hi
+      set feed $input
+      if {abs($child_x - $x) > $::unit(trunk_repeat)} {
+        set feed [new_clock_net clknet_${name}_repeat]
+        new_buffer $::unit(trunk_buffer) clkbuf_${name}_repeat [expr {($x + $child_x) / 2}] $y $input $feed
+        incr count
+      }
+      set output [new_clock_net clknet_$name]
+      new_buffer $::unit(trunk_buffer) clkbuf_$name $child_x $y $feed $output
+      incr count
+      lappend queue [list $lo $hi $child_x $output]
+    }
+  }
+  puts [format "clock: register trunk of %d buffers, root at %.2f %.2f" $count $root_x $y]
+}
+
+# Clock nets that a clock gate drives
+proc gated_clock_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [driven_net $inst]
+      if {$net ne "NULL"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# Registers below a clock net, through buffers alone
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $inst
+    } elseif {[is_clock_buffer $inst] && [driven_net $inst] ne "NULL"} {
+      lappend found {*}[registers_below [driven_net $inst]]
+    }
+  }
+  return $found
+}
+
+# Delay ahead of early taps and clock gates. Each band register tap, south tap
+# and clock gate whose registers arrive on average more than tolerance ps
+# before the target gets buffers ahead of its clock input, one for each step
+# ps it is early, and the round is repeated. The target is the 90th percentile
+# of the taps' and gates' means at the slow corner in the first round, so
+# that one far gated tree does not delay all the others; later ones are
+# counted, not mended. A target taken again each round rose with the delayed
+# gates (343 to 353 ps in three rounds).
+proc balance_zone_taps {tolerance step master_name rounds} {
+  set block [ord::get_db_block]
+  set units [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    if {!$gate && ![string match clkbuf_band_registers_* $name] && ![string match clkbuf_south_tap_* $name]} {
+      continue
+    }
+    set pins {}
+    foreach register [registers_below [driven_net $inst]] {
+      lappend pins [get_pins [$register getName]/CLK]
+    }
+    if {[llength $pins] > 0} {
+      dict set units $name [list [expr {$gate ? "CLK" : "A"}] $pins]
+    }
+  }
+
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    lassign [clock_corner] corner mean
+    set means [dict create]
+    dict for {name unit} $units {
+      set sum 0.0
+      foreach pin [lindex $unit 1] {
+        set sum [expr {$sum + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk_mem $corner]}]
+      }
+      dict set means $name [expr {$sum / [llength [lindex $unit 1]] * 1e12}]
+    }
+    set sorted [lsort -real [dict values $means]]
+    if {$round == 1} {
+      set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+    }
+    set early {}
+    set late 0
+    dict for {name value} $means {
+      if {$value < $target - $tolerance} {
+        lappend early $name
+      } elseif {$value > $target + $tolerance} {
+        incr late
+      }
+    }
+    puts [format "clock: round %d, %d taps and gates from %.1f to %.1f ps, target %.1f ps, %d early, %d late" \
+      $round [dict size $means] [lindex $sorted 0] [lindex $sorted end] $target [llength $early] $late]
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach name $early {
+      set inst [$block findInst $name]
+      set pin [$inst findITerm [lindex [dict get $units $name] 0]]
+      set box [$inst getBBox]
+      set count [expr {max(1, int(($target - [dict get $means $name]) / $step))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set net [new_clock_net clknet_zone_delay_$added]
+        new_buffer $master_name clkbuf_zone_delay_$added [um [$box xMin]] [um [$box yMin]] [$pin getNet] $net
+        $pin disconnect
+        $pin connect $net
+        incr added
+      }
+    }
+  }
+  puts "clock: $added delay buffers ahead of early taps and clock gates"
+  return $added
 }

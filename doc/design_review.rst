@@ -617,9 +617,15 @@ run s10 and row 58 from the top's run t11.
        builder and the tree stage then needed 3,188 hold buffers against
        168.
      - moderate
-     - Open. A trunk to the zone taps balanced by construction, as for the
-       slices' H-tree, before the taps are adopted.
-     - run t11 (tree stage only)
+     - Partly. Two taps per zone of equal flop count (free registers and
+       clock gates) hang from a binary trunk along the band, the tree
+       builder runs below the taps only, and early taps and clock gates get
+       delay ahead of them. On t12's placement the misses between registers
+       fell from 140 to 14 at SS and the leaves over 60 um from 21 to 5,
+       but the hold repair still took 3,487 buffers against 4,888, because
+       most of it serves input ports and the 15 ps margin. The 168 of t11
+       came from a repair that had stopped short. Not yet routed.
+     - run t13 (tree stage only)
 
 Review of the slice's build s11
 -------------------------------

@@ -234,8 +234,21 @@ The H-tree is kept away from the tree builder because the builder balances
 every branch it sees. Given the slices, or an H-tree leading to them, it took
 their insertion delay as a target and padded the register branches with 128
 delay buffers, which gave 600 ps of latency and left the clock gates' branches
-up to 156 ps apart (run t03). Without them it balances only the clock gates'
-trees against the ungated registers, as intended.
+up to 156 ps apart (run t03).
+
+The register tree has a trunk of its own. The band is cut into eight zones
+of about 1,100 flops each, a clock gate counting for the flops behind it,
+and each zone has two taps at the centroids of their sinks, one for the free
+registers and one for the clock gates. A binary tree of BUFx12 along the
+middle of the band reaches the taps from ``clk_mem``, with a node at the
+centre of each span of zones and a repeater halfway along the two 98 um
+branches of the first level, so every tap sees the same buffers and wire.
+The registers below the band hang from taps at its south edge, fed from the
+trunk's node above them. The tree builder builds only below the register
+and south taps and behind each clock gate, and it does not balance those
+trees against each other. The flow therefore measures the mean arrival
+below every tap and clock gate at SS and puts delay buffers ahead of the
+early ones, up to a common target (run t13).
 
 A slice's registers see the H-tree's delay plus the slice's own insertion
 delay, which its timing model folds into every arc of the slice's Liberty

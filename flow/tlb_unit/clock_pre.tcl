@@ -22,9 +22,11 @@ build_register_trunk $taps $::unit(band_zones)
 
 # The tree builder builds below the taps alone. Given clk_mem it would buffer
 # the trunk again, and a net behind a clock gate gets a tree only if listed.
+# A gate tap drives its zone's clock gates without a tree, which takes two
+# levels off the gated branches.
 set tap_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clknet_(band|south_tap)_} [$net getName]]} {
+  if {[regexp {^clknet_(band_registers|south_tap)_} [$net getName]]} {
     lappend tap_nets [$net getName]
   }
 }

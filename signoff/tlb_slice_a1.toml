@@ -1,9 +1,19 @@
-# Revision A1 of the slice, on the patched RTL copy that make a1-rtl writes
-# under build/a1. The layout files and the [frozen] table follow from the
-# metal change on the A0 database and are not set yet, so only the function
-# checks can run.
+# Revision A1 of the slice: the metal change of eco/a1 on A0's routed slice.
+# Equivalence compares the patched layout with the resynthesised A1 netlist.
 include = "signoff/tlb_slice.limits.toml"
 design = "designs/tlb_slice_a1.json"
+
+[files]
+synth = "build/tlb_slice_a1/a1.v"
+odb = "build/tlb_slice_a1/final.odb"
+gds = "build/tlb_slice_a1/final.gds"
+
+# A metal-only change: every cell, fill and clock-tree element stays where A0
+# has it, and nothing on M1 or below differs.
+[frozen]
+start = "build/tlb_slice/final.odb"
+keep = ["placement", "base_layers", "clock_tree", "pins", "outline"]
+layers = ["Gate", "Active", "V0", "M1"]
 
 # slice budgets from the plan: the L2 port abuts the L2 slice, the top takes
 # 0.70 ns of every other path for its wire and its own register or queue

@@ -444,8 +444,12 @@ metal change on the routed databases of s08 and t08.
      - moderate
      - Open. The patch's access to spare pins must stay on the cells' own M1
        pin shapes (via in pin from M2), since the XOR through M1 must be
-       empty.
-     - not covered
+       empty. The A1 stage on s11 still adds five M1-to-M2 vias, on the two
+       spares, their tie net and two of the decision module's nets, which
+       sign-off's frozen check lists. A0 would need a via on every spare
+       pin, and the change would have to keep A0's via on each pin that it
+       reconnects.
+     - sign-off's frozen check on A1 (run a02)
    * - 46
      - Band nets that the placement repair had buffered to the slew limit
        with a 20% margin came out up to 0.59 ns once routed (t09). The
@@ -592,23 +596,19 @@ run s10 and row 58 from the top's run t11.
        63.5 ps (77.5 ps routed) against 20 to 30 ps elsewhere. The leaf
        split at global route changes the spread by 0.1 ps.
      - moderate
-     - Open. The buffer stands at the edge of the data SRAMs with its
-       leaves on their far side, and the tree builder's obstruction option
-       changes nothing. The tree stage must check the port registers'
-       spread and bring such a buffer next to its leaves before the balance
-       and the hold repair. A probe that moved the 23 clock buffers standing
-       over 20 um from their loads' centroid onto it cut the spread at the
-       tree stage from 48.6 to 27.4 ps (s10's tree database, placement
-       estimates).
-     - the slice's port-skew row of the pending list
+     - Closed. The tree stage moves every tree buffer over 20 um from its
+       loads' centroid onto it, delays early port leaves, and writes the
+       port registers' spread. s11's sign-off reads 38.7 ps at the worst
+       corner.
+     - run s11, sign-off's clocks
    * - 57
      - The kept decision module, the kept A1 terms and more hold buffers put
        about 1% more cell area into the slice, which routes at 56.6% on
        s09's outline against the specification's 56%.
      - moderate
-     - Open. The next slice build widens the outline by 0.6 um (12,826 um2,
-       inside the locked 13,130 um2), which moves the die by 2.4 um.
-     - the floorplan check (fails on s10)
+     - Open. s11 widened the outline to 91.638 um and routed at 55.4%,
+       0.1 point under the check's floor of 55.5% (row 60).
+     - the floorplan check (fails on s10 and s11)
    * - 58
      - The tree builder leaves the top's register leaves as strips up to
        104 um long over the band, far beyond its cluster diameter of 15 um.
@@ -657,8 +657,10 @@ who saw only the requirements and the changed plan.
        window is only 40 um2 wide at the new outline. New repairs after the
        tree could push the slice out of it either way.
      - moderate
-     - Measured on the routed slice, and the outline set again from that
-       figure if it falls outside.
+     - Open. s11 routed at 4,504 um2 against the 4,530 expected, 55.4%,
+       under the floor. Its growth from the tree to the route was smaller
+       than s10's. Three site columns less (91.476 um) give 55.5% on the
+       same area.
      - run s11, floorplan check on the final database
    * - 61
      - At 91.638 um the slices stand 99.638 um apart, which is not a whole
@@ -674,8 +676,9 @@ who saw only the requirements and the changed plan.
        minority of loads, so a moved buffer can leave some clock pins with
        a slow edge, and it makes every leaf below it later.
      - moderate
-     - The moves are listed in the tree stage's log, and the clock slew at
-       every register pin is judged by sign-off at the typical corner.
+     - The moves are listed in the tree stage's log (16 in s11), and the
+       clock slew at every register pin is judged by sign-off at the
+       typical corner: 29.9 ps in s11.
      - sign-off's clock slew on run s11
    * - 63
      - Delay ahead of a leaf costs hold on scan hops from an unchanged leaf,
@@ -683,7 +686,9 @@ who saw only the requirements and the changed plan.
      - moderate
      - The buffers go ahead of leaf buffers only, below any clock gate. The
        flow's mode leaves scan enable free, so one repair covers the shift
-       hops' hold with the functional paths.
+       hops' hold with the functional paths. s11's sign-off passes hold in
+       both modes at every corner (+3.1 ps), with 2,709 hold buffers
+       against s10's 2,211.
      - sign-off's hold in both modes on run s11
    * - 64
      - Late port leaves are not mended. After the balance the latest port
@@ -692,9 +697,10 @@ who saw only the requirements and the changed plan.
        split at global route and the typical and fast corners are not
        measured by the tree stage.
      - high
-     - The spread is measured again on the global-route database at every
-       corner. A remedy for late leaves (a stronger or better placed parent)
-       is open.
+     - On s11's global route the latest port registers stood +36.6, +30.9
+       and +28.3 ps after the mean at SS, TT and FF, and sign-off read
+       38.7 ps at the worst corner, inside the limit. A remedy for late
+       leaves (a stronger or better placed parent) is open.
      - sign-off's port skew on run s11
    * - 65
      - One mean arrival for every corner would hide hold at the fast corner
@@ -710,9 +716,10 @@ who saw only the requirements and the changed plan.
        flat database or more pins than intended.
      - moderate
      - The slack through the decision's outputs at the full period is
-       measured on the routed slice at SS and written in the run record.
-       On the tree database the exception matched the module's six output
-       pins and read 920 ps as its required delay.
+       measured on the routed slice at SS and written in the run record:
+       +107.5 ps in func mode on s11, and +27.5 ps in the flow's mode,
+       whose required time is exactly 80 ps earlier. The exception matched
+       the module's six output pins.
      - run s11 record
    * - 67
      - The 80 ps and the spare count rest on one rehearsal: a larger patch
@@ -720,6 +727,8 @@ who saw only the requirements and the changed plan.
        more, and the spares are 2 to 3% of the cells only at the slice's
        real count.
      - moderate
-     - A1 change 1 is run on the routed slice of s11, and the spares are
-       counted against its cells.
-     - A1 change 1 on s11
+     - A1 change 1 on s11 took two spare gates at the decision module's
+       input, 12.3 um from the farthest cell they drive, with +37.8 ps of
+       setup through the patch at SS. The 792 spares are 2.6% of s11's
+       30,367 cells.
+     - A1 change 1 on s11 (run a02)

@@ -209,6 +209,24 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - s10's layout, 2 spare gates
+   * - `s11 <s11_slice_port_skew.rst>`_
+     - slice
+     - sign-off (recorded), slew over on 48 scan-enable pins at SS
+     - +13.8
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 91.638 x 141.21 um, 55.4% routed
+   * - `a02 <a02_slice_metal_change_s11.rst>`_
+     - slice A1
+     - sign-off (recorded) of the metal change on s11, frozen M1 and slew over
+     - +37.8 through the patch
+     - --
+     - +92.8 through the patch at FF
+     - --
+     - --
+     - s11's layout, 2 spare gates
    * - `t11 <t11_top_placement.rst>`_
      - top
      - global route with repair, on the tree-stage views of s10 (not routed)

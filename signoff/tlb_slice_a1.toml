@@ -13,7 +13,7 @@ gds = "build/tlb_slice_a1/final.gds"
 [frozen]
 start = "build/tlb_slice/final.odb"
 keep = ["placement", "base_layers", "clock_tree", "pins", "outline"]
-layers = ["Gate", "Active", "V0", "M1"]
+layers = ["V0", "M1"]
 
 # slice budgets from the plan: the L2 port abuts the L2 slice, the top takes
 # 0.70 ns of every other path for its wire and its own register or queue

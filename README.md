@@ -13,34 +13,39 @@ four times, and the top `tlb_unit`.
 **Status: neither level is signed off on the present RTL.** The slice
 passed its recorded sign-off run s09 on the RTL as it stood before the merge
 decision was made a module of its own for revision A1. Rebuilt with that
-change from an empty build folder in run s10 (0778f95, merged by 5cd3489),
-its recorded sign-off run ends `SIGNOFF FAIL` with 27 checks passed and one
-failed: port skew at SS and TT (58.1 ps against 50 ps on 10 of 410 port
-registers). It also routes at 56.6% against the specification's 56%. The top `tlb_unit` was
-last routed in t09 and last signed off in a recorded run in t08 (`SIGNOFF
-OPEN`). Its placement is now held in the band, which was judged at global
-route in run t11 and not routed further, because setup there still stands
-at -87.6 ps. Figures come from the runs named in the last column, whose
-records in `runs/` give their commits.
+module and a clock tree balanced for its port registers, from an empty build
+folder in run s11 (70753dc), its recorded sign-off run ends `SIGNOFF FAIL`
+with 27 checks passed and one failed: the slew on 48 scan-enable pins of the
+walker (0.3403 ns against 0.32 ns at SS), all on one net whose loads the
+global route's setup repair merged. Port skew, which failed in s10, now
+passes at 38.7 ps. The slice routes at 55.4%, 0.1 point under the floor of
+the project's check. Revision A1's slice change is made on s11 in two spare
+gates and proved equivalent to the A1 netlist (run a02), but its sign-off
+fails on five new vias on M1 and the same slew. The top `tlb_unit` was last
+routed in t09 and last signed off in a recorded run in t08 (`SIGNOFF
+OPEN`); on s11's tree-stage views its tree stage took 4,888 hold buffers and
+its global route stopped (t12), and a register tree balanced by
+construction was tried at the tree stage (t13). Figures come from the runs
+named in the last column, whose records in `runs/` give their commits.
 
-![The routed slice, run s10](runs/s10_tlb_slice_routed.png)
+![The routed slice, run s11](runs/s11_tlb_slice_routed.png)
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +8.2 ps; top -6.4 ps on six endpoints | s10, t08 |
-| hold | SS and FF, 8 ps uncertainty | slice +9.0 ps; top -54.1 ps at SS (372 endpoints), -33.3 ps at FF (569 endpoints) | s10, t08 |
-| port skew | at most 50 ps about the mean | slice 58.1 ps at SS on 10 of 410 port registers, 50.06 ps at TT on one (39.5 ps in s09); top 66.2 ps at SS on one of 1,172 port registers (a spare flop), within 50 ps at TT and FF | s10, s09, t08 |
+| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +13.8 ps; top -6.4 ps on six endpoints | s11, t08 |
+| hold | SS and FF, 8 ps uncertainty | slice +3.1 ps; top -54.1 ps at SS (372 endpoints), -33.3 ps at FF (569 endpoints) | s11, t08 |
+| port skew | at most 50 ps about the mean | slice 38.7 ps (58.1 ps in s10); top 66.2 ps at SS on one of 1,172 port registers (a spare flop), within 50 ps at TT and FF | s11, s10, t08 |
 | hit latency at the pins | at most 9 cycles | 8 cycles, checked exactly by the bench | bench `workload` |
 | lookups per 1,000 cycles | at least 3,800 | 4,000 | bench `workload`, b01 |
-| placed cells | about 113,000 | over: 33,497 per routed slice with 3,266 taps, 52,308 in the top (fill and decap left out), 186,296 in all | s10, t09 |
-| slice utilization | 56% routed, spares included | 56.6% routed, over (the floorplan check accepts 55.5 to 56%); 55.6% in s09 | s10 |
+| placed cells | about 113,000 | over: 33,633 per routed slice with 3,266 taps, 52,308 in the top (fill and decap left out), 186,840 in all | s11, t09 |
+| slice utilization | 56% routed, spares included | 55.4% routed, under the floorplan check's 55.5 to 56% (56.6% in s10, 55.6% in s09) | s11 |
 | channels between slices | at most 10 um | 7.992 um each | t08 |
-| SLVT share | at most 32% of cells | slice 18.5%, top 7.0% | s10, t08 |
-| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.36%, 88 clusters; top 2.54%, 137 clusters, farthest cell 17.5 um from a cluster | s10, t08 |
-| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.67% at 49.0 mW; top 1.22% at 214.9 mW, 204.0 mW of it in the slices | s10, t08 |
-| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 90.234 x 141.21 um (12,742 um2); die 392.256 x 192.24 um (75,407 um2) in t08, 392.904 x 192.24 um (75,532 um2) from t09 on | s09, t08, t09 |
+| SLVT share | at most 32% of cells | slice 18.7%, top 7.0% | s11, t08 |
+| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.6% (792 cells); top 2.54%, 137 clusters, farthest cell 17.5 um from a cluster | s11, t08 |
+| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.79% at 49.1 mW; top 1.22% at 214.9 mW, 204.0 mW of it in the slices | s11, t08 |
+| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 91.638 x 141.21 um (12,940 um2); die 392.256 x 192.24 um (75,407 um2) in t08, 392.904 x 192.24 um (75,532 um2) in t09 | s11, t08, t09 |
 
 The kit's SRAMs have typical timing views only, so every slack on a path
 through an SRAM, the SRAM power and the IR drop that follows from it are
@@ -51,7 +56,7 @@ estimates.
 Closed at this commit:
 
 - Interface specification, plan, integration notes, floorplans and the design
-  review table (`doc/`), with closure rows 27 to 58 from the runs, the
+  review table (`doc/`), with closure rows 27 to 67 from the runs, the
   changed plans and the A1 rehearsals.
 - RTL of both levels at full size, with the SRAMs and clock gates behind
   wrappers and the project's own SRAM models. After RTL freeze one change was
@@ -93,6 +98,18 @@ Closed at this commit:
   with 3 spare gates (623 before), proved equivalent to the A1 netlist by
   ABC. The bench, coverage and mutants pass on both revisions of the new
   RTL, and `make bench-a1-faults` catches its four faults.
+- The slice's port registers are balanced at the tree stage: tree buffers
+  far from their loads move onto their centroid, and early port leaves are
+  delayed (review rows 56 and 62 to 64). s11's sign-off reads 38.7 ps of
+  port skew against s10's 58.1 ps, with clock slew 29.9 ps and hold met.
+- Revision A1's slice change is a make stage (`make eco-a1-slice
+  views-a1-slice eco-a1-slice-rejects`) on A0's final database. From the
+  resynthesised A1 RTL it takes the change at the decision module's input
+  in two spare gates, routes only the five touched nets and proves the
+  patched netlist equivalent to the A1 netlist, and its reject case fails on
+  A0's netlist. On s11 the patched paths keep +37.8 ps of setup at SS,
+  since the flow kept 80 ps in hand there (a02; sign-off's equivalence
+  passes).
 - The top's global placement is kept in the band by blockages over the
   channels, end strips and south margin, lifted once it has run, with the
   L2 port buffers moved under their pins (t11). At a density of 0.30 the
@@ -106,9 +123,9 @@ Closed at this commit:
   slice's chains and through all twenty chains of the top, the top's
   channels, spares, pins and layers, SLVT share at either level, the top's
   feed points, the slice abstract against the routed slice, and flat timing
-  across the hierarchy. On s10 SLVT (18.5%) and the scan shift through its
-  four chains pass, and the floorplan check fails on utilization (56.6%);
-  on s09 all three passed. On t09 with s09 the top check, SLVT, the
+  across the hierarchy. On s11 SLVT (18.7%) passes and the floorplan check
+  fails on utilization (55.4%, under its floor of 55.5%); on s10 the scan
+  shift through its four chains passed, and on s09 all three passed. On t09 with s09 the top check, SLVT, the
   abstract check, the feed points and the scan shift through all twenty
   chains pass, and the four-state reset check passes on the RTL. Flat timing
   fails on t09 with the top's own misses (setup -34.3 ps and hold -24.0 ps at
@@ -116,19 +133,19 @@ Closed at this commit:
 
 Open:
 
-- The slice on the present RTL is not signed off. Its recorded run s10
-  misses port skew at SS (58.1 ps on 10 of 410 port registers) and TT
-  (50.06 ps on one). The tree stage already spreads them 48.6 ps: an
-  H-tree buffer of the tree builder stands 40 to 58 um from its leaves, and
-  the subtree below it is late (review row 56). The slice routes at 56.6%
-  against 56%, and the next build widens its outline by 0.6 um (row 57).
-- Revision A1's slice change is a make stage (`make eco-a1-slice`). On the
-  routed s10 slice it takes the change at the decision module's input with
-  two spare gates, and the patched netlist is equivalent to the A1 netlist.
-  Re-extracted, the patched paths keep +6.6 ps of setup at SS (A0 has
-  +72.0 ps there) and +61.2 ps of hold at FF. The next A0 slice keeps 80 ps
-  in hand on these paths (row 49). The M1 XOR against A0 is not empty: three
-  via landings at the decision cells' pins moved.
+- The slice on the present RTL is not signed off. Its recorded run s11
+  fails on the slew of 48 scan-enable pins (0.3403 ns against 0.32 ns at
+  SS). The placement repair's fanout limit gave their net 24 loads, and the
+  global route's setup repair removed the sibling buffer and merged them
+  into 47 (159 buffers removed there). The next build keeps the limit
+  through that repair. The slice routes at 55.4%, under the floor of 55.5%
+  (review rows 57 and 60). The scan shift flush and flat timing were not run
+  on s11.
+- Revision A1 is not signed off. On s11 its sign-off fails the frozen check
+  on five new M1-to-M2 vias at the reconnected pins (review row 45) and
+  the same slew. Its run also named two layers, Gate and Active, that the
+  layout lacks; the configuration now names V0 and M1. The top's change 2,
+  the XOR target and the hand-off release are not made.
 - The top is not signed off. Run t09 was routed on s09's views, and its
   partial sign-off run gave setup -21.8 ps at SS on 71 endpoints, hold
   -24.0 ps at SS and -20.2 ps at FF, 129 slew misses on band nets and six
@@ -140,10 +157,15 @@ Open:
   repair ends at setup -87.6 ps and hold +5.4 ps, with 48 slew misses. A
   band raised to the outline's limit took a third of the hottest cells
   away but gave no better setup, so the band stays at 45.09 um (row 51).
-- The top's register leaves are strips up to 104 um long. Hung from one tap
-  per eighth of the band they shrink (half perimeter over 60 um: 20 to 4),
-  but the taps then need a trunk balanced by construction, since the tree
-  stage took 3,188 hold buffers with them (t11, rows 47 and 58).
+- The top on s11's tree-stage views took 4,888 hold buffers at the tree
+  stage, its first global route read -224.6 ps, and the global route
+  stopped with GRT-0229 after the setup repair (t12). A register tree with a
+  trunk balanced by construction to two taps per zone of equal flop count
+  (t13, now the flow's tree) cut the tree stage's hold misses between
+  registers from 140 to 14 and its hold buffers to 3,487, but most of the
+  remaining hold repair serves input ports, whose budgets count from a
+  reference register with no common-path credit, and the 15 ps margin on
+  scan hops. It has not been taken to global route.
 - The hold ECO's buffer step cannot route only its own nets: the detailed
   router visits every tile in its first pass, and a probe ended with spacing
   violations in untouched areas (review row 42). Hold is repaired ahead of
@@ -151,11 +173,10 @@ Open:
 - The placed total is well above the planned 113,000 cells even with the
   lowest allowed merge table, because the top's port queues, reply slots and
   response queues make its own logic twice the estimate.
-- Revision A1 is not made. The top's sticky flag on spares missed setup at
-  SS by 873 ps in a rehearsal on t08 (row 44), and the patch's pin access
-  adds M1 shapes (row 45). The top's rehearsal scripts are on the branch
-  `a1-eco-rehearsal`, outside make; the branches `top-band-50` and
-  `top-zone-taps` hold the taller band and the zone taps of t11.
+- The top's A1 change (the sticky flag on spares) missed setup at SS by
+  873 ps in a rehearsal on t08 (row 44). The top's rehearsal scripts are on
+  the branch `a1-eco-rehearsal`, outside make; the branches `top-band-50`
+  and `top-zone-taps` hold the taller band and the zone taps of t11.
 
 CI (`make ci`) passed from a clean clone of commit efec0e2, seven steps in
 17 minutes on a machine loaded with other runs. The commits after it change

@@ -76,8 +76,13 @@ pins of the walker see 0.3403 ns of slew at SS in both modes, against
 All 48 hang on one net, driven by ``fanout5087``, a BUFx2 that the
 placement repair put in the scan-enable tree, with 47 loads and 47 to 59 fF.
 The ECO stage swapped it to SLVT for that slew, which was not enough. The
-miss must be mended where the net is made (a fanout limit on the scan-enable
-tree, or the global-route repair on the real layer RC), in the next build.
+net had 24 loads after placement and the tree stage; the setup repair after
+global routing removed 159 buffers, among them its sibling, and merged the
+two nets. The global route's repair now keeps every buffer. Run again on
+s11's tree database with that change, the net keeps its 24 loads, 5
+scan-enable nets stand over 24 loads against 14, and the global route ends
+at -4.0 ps against -3.4 ps. Placement already leaves two such nets over 24
+(47 loads at most), which the next build must still look at.
 Setup +13.8 ps, hold +3.1 ps, IR drop 0.79% at 49.1 mW, mutants 26 of 30
 (control 19 of 20) as in s10; DRC, LVS,
 equivalence, gate simulation and mutants pass.

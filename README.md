@@ -137,8 +137,9 @@ Open:
   fails on the slew of 48 scan-enable pins (0.3403 ns against 0.32 ns at
   SS). The placement repair's fanout limit gave their net 24 loads, and the
   global route's setup repair removed the sibling buffer and merged them
-  into 47 (159 buffers removed there). The next build keeps the limit
-  through that repair. The slice routes at 55.4%, under the floor of 55.5%
+  into 47 (159 buffers removed there). The repair now keeps every buffer,
+  which keeps that net at 24 loads when run again on s11's tree database;
+  the slice has not been rebuilt with it. The slice routes at 55.4%, under the floor of 55.5%
   (review rows 57 and 60). The scan shift flush and flat timing were not run
   on s11.
 - Revision A1 is not signed off. On s11 its sign-off fails the frozen check

@@ -39,9 +39,10 @@ about 70 ps at SS. On s10, without that margin, the same patch kept
 Sign-off
 --------
 
+``SIGNOFF FAIL tlb_slice_a1``, 27 passed, failed: frozen, electrical.
 Sign-off's equivalence check proves the patched layout against the
 resynthesised A1 netlist, and routing, DRC, LVS, slack and the function
-checks pass. Two checks fail.
+checks pass.
 
 - frozen: the change adds five M1-to-M2 vias, on the two spares, their
   tie net and the two decision nets whose loads moved (review row 45)::

@@ -247,10 +247,10 @@ area). A dash means the stage did not produce the figure.
      - 4,888 hold buffers at the tree stage; on s11's tree-stage views
    * - `t13 <t13_top_trunk.rst>`_
      - top
-     - tree stage (two trials)
-     - 0.0
+     - tree stage (two trials), first global route of trial 2
+     - -192.6 (first route)
      - --
-     - -71.3 before repair
+     - -98.5 (first route)
      - --
      - --
      - 3,487 hold buffers at the tree stage against t12's 4,888; balanced trunk to zone taps

@@ -137,11 +137,20 @@ the constraints pick as reference the register nearest the mean, and a few
 ps of its offset count at some 600 port endpoints. The figures above are the
 flow's own, with both corners loaded.
 
+First global route
+------------------
+
+Trial 2 was then taken to global route at the branch's last commit
+(``make unit-grt``, four threads). Its first route reads -192.6 ps of setup
+and -98.5 ps of hold, against t12's -224.6 and -93.0 ps on the same
+placement. The 3,487 hold buffers still crowd the band, so the crossbars'
+nets stay long.
+
 What was not run
 ----------------
 
-No global route was run on either trial, so the first route's setup is not
-known. Arrivals and leaves are on placement estimates at the tree stage. The
+The repairs after the first global route were still running when this
+record was written and are not part of it. Arrivals and leaves are on placement estimates at the tree stage. The
 typical corner's clock slew was not measured, and in trial 2 each gate tap
 drives 9 to 22 clock gates over its zone with no tree, which the global
 route must confirm.

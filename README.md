@@ -166,7 +166,8 @@ Open:
   registers from 140 to 14 and its hold buffers to 3,487, but most of the
   remaining hold repair serves input ports, whose budgets count from a
   reference register with no common-path credit, and the 15 ps margin on
-  scan hops. It has not been taken to global route.
+  scan hops. Its first global route read -192.6 ps of setup against t12's
+  -224.6 ps; its repairs were not finished.
 - The hold ECO's buffer step cannot route only its own nets: the detailed
   router visits every tile in its first pass, and a probe ended with spacing
   violations in untouched areas (review row 42). Hold is repaired ahead of

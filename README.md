@@ -180,10 +180,9 @@ Open:
   the branch `a1-eco-rehearsal`, outside make; the branches `top-band-50`
   and `top-zone-taps` hold the taller band and the zone taps of t11.
 
-CI (`make ci`) passed from a clean clone of commit efec0e2, seven steps in
-17 minutes on a machine loaded with other runs. The commits after it change
-only documents, run records and the pending list, and the one that carries
-this sentence changes only this file.
+CI (`make ci`) passed from a clean clone of commit 33a4e70, seven steps in
+about 23 minutes beside the top's global route. The commits after it change
+only run records and this file.
 
 ## Tools
 

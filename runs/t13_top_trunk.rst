@@ -143,8 +143,9 @@ First global route
 Trial 2 was then taken to global route at the branch's last commit
 (``make unit-grt``, four threads). Its first route reads -192.6 ps of setup
 and -98.5 ps of hold, against t12's -224.6 and -93.0 ps on the same
-placement. The 3,487 hold buffers still crowd the band, so the crossbars'
-nets stay long.
+placement. After the slew repair it read -148.9 ps of setup and -13.5 ps
+of hold (t12: -150.4 ps of setup). The 3,487 hold buffers still crowd the
+band, so the crossbars' nets stay long.
 
 What was not run
 ----------------

@@ -2,8 +2,8 @@
 
 # Outline in um. The derivation from the synthesized area is in the floorplan
 # document; the core keeps four rows and twenty sites clear of the die edge.
-export DIE_AREA = 0 0 91.638 141.21
-export CORE_AREA = 1.08 1.08 90.558 140.13
+export DIE_AREA = 0 0 91.368 141.21
+export CORE_AREA = 1.08 1.08 90.288 140.13
 
 export PRE_FLOORPLAN_TCL = flow/tlb_slice/floorplan_pre.tcl
 export FOOTPRINT_TCL = flow/tlb_slice/floorplan.tcl

@@ -2,11 +2,6 @@
 
 source flow/lib/clock_tree.tcl
 
-# The repair after global routing keeps every buffer. In s11 its setup pass
-# removed a scan-enable fanout buffer and merged its 24 loads into the
-# sibling's, whose 47 loads then saw 0.34 ns of slew at SS against 0.32 ns.
-set ::env(SKIP_BUFFER_REMOVAL) 1
-
 # Long clock leaves are split here, ahead of the repair that global routing
 # runs, which takes up the few picoseconds that the split moves.
 split_clock_leaves 30

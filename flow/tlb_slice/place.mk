@@ -18,6 +18,11 @@ export CAP_MARGIN = 10
 export PRE_RESIZE_TCL = flow/lib/fanout_limit.tcl
 export REPAIR_MAX_FANOUT = 24
 
+# Timing repair keeps every buffer, at every stage. In s11 the global route's
+# setup repair removed a scan-enable fanout buffer and merged its 24 loads into
+# the sibling's, whose 47 loads then saw 0.34 ns of slew at SS against 0.32 ns.
+export SKIP_BUFFER_REMOVAL = 1
+
 # cells added by repair join the supplies
 export POST_DETAIL_PLACE_TCL = flow/lib/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/lib/connect_supplies.tcl

@@ -117,6 +117,13 @@ of 8,133 um2, which puts 4,530 um2 at 55.7% and accepts anything from 4,514
 to 4,554 um2. One site column more or less moves the figure by about 0.05
 points.
 
+Routed at that outline (s11), the slice held 4,504 um2, 55.4%, under the
+floor. From s11's tree database, a global route whose timing repair keeps
+every buffer held 11 um2 more, so we expect about 4,515 um2. A die of
+91.368 x 141.21 um (1,692 sites, 12,902 um2) gives a core of 89.208 x
+139.05 um and a free core of 8,095 um2, which puts 4,515 um2 at 55.8% and
+accepts anything from 4,493 to 4,533 um2.
+
 SRAM block
 ----------
 

@@ -67,6 +67,10 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 scan_restitch_by_leaf 0 $::slice(chains) x [expr {round(10.0 * $dbu)}] $::env(REPORTS_DIR)/scan_chains_leaf.rpt
 
 # the new scan hops are buffered for slew and load
+# The fanout limit of the placement repair is set again, because the setup
+# repair after placement removes buffers and merged two scan-enable nets of
+# 24 loads into one of 47 (s12 placement).
+set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design_helper
 

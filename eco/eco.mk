@@ -87,6 +87,31 @@ eco-a1-slice-rejects: $(A1_SLICE_DIR)/final.odb
 	grep '^compare' $(A1_SLICE_DIR)/logs/rejects.log
 	grep -q '^compare: ABC counterexample at' $(A1_SLICE_DIR)/logs/rejects.log
 
+# A1 against A0 on every layer through M1, which a metal-only revision must
+# leave as they are. The unit's layouts hold the slice's own, merged in by the
+# unit's GDS step, so the unit XOR covers both levels.
+PYTHON_EXE ?= python3
+XOR_DECK = $(A1_PLATFORM_DIR)/drc/asap7.lydrc
+XOR_THREADS ?= $(A1_THREADS)
+A1_UNIT_DIR := build/tlb_unit_a1
+XOR_SLICE_A0 := build/tlb_slice/final.gds
+XOR_SLICE_A1 := $(A1_SLICE_DIR)/final.gds
+XOR_UNIT_A0 := build/tlb_unit/final.gds
+XOR_UNIT_A1 := $(A1_UNIT_DIR)/final.gds
+
+# A layout is a prerequisite only while it is missing, as A0's database is for
+# base.hash above. The unit's A1 has no rule yet, so it is named first and
+# make stops on it before any unit stage would start.
+xor_missing = $(foreach layout,$(1),$(if $(wildcard $(layout)),,$(layout)))
+xor_run = mkdir -p $(3) && $(PYTHON_EXE) eco/xor.py --deck $(XOR_DECK) --threads $(XOR_THREADS) --report $(3) \
+	$(1) $(2) > $(3)/xor.log 2>&1; status=$$?; cat $(3)/xor.log; exit $$status
+
+.PHONY: xor-a1-slice xor-a1-unit
+xor-a1-slice: $(call xor_missing,$(XOR_SLICE_A1) $(XOR_SLICE_A0))
+	$(call xor_run,$(XOR_SLICE_A0),$(XOR_SLICE_A1),$(A1_SLICE_DIR)/xor)
+xor-a1-unit: $(call xor_missing,$(XOR_UNIT_A1) $(XOR_UNIT_A0))
+	$(call xor_run,$(XOR_UNIT_A0),$(XOR_UNIT_A1),$(A1_UNIT_DIR)/xor)
+
 # hand-off views, each timing model in a session of its own corner
 a1_slice_view = mkdir -p $(dir $(3)) && VIEW_ODB=$(A1_SLICE_DIR)/final.odb VIEW_SPEF=$(A1_SLICE_DIR)/final.spef \
 	VIEW_CORNER=$(1) VIEW_LIB=$(3) VIEW_LEF=$(2) VIEW_SDC=constraints/tlb_slice.sdc PLATFORM_DIR=$(A1_PLATFORM_DIR) \

@@ -114,20 +114,23 @@ xor-a1-unit: $(call xor_missing,$(XOR_UNIT_A1) $(XOR_UNIT_A0))
 
 # The XOR must reject two bad copies of the good A1: one with a spare gate
 # moved by a site (every XOR2x1 in the slice is a spare) and one with an extra
-# M1 rectangle. Each is held against the good A1 rather than A0, so that only
-# its own change can fail it, and an error of the script is no reject.
+# M1 rectangle. A third copy, with a via whose M1 landing lies inside a pin of
+# that gate, must pass. Each copy is held against the good A1 rather than A0,
+# so that only its own change can fail it, and an error of the script is no
+# reject.
 XOR_REJECTS_DIR = $(A1_SLICE_DIR)/xor/rejects
+xor_copy = $(PYTHON_EXE) eco/xor.py --deck $(XOR_DECK) --threads $(XOR_THREADS) --report $(XOR_REJECTS_DIR)/$(1) \
+	$(XOR_SLICE_A1) $(XOR_REJECTS_DIR)/$(1).gds > $(XOR_REJECTS_DIR)/$(1).log 2>&1; \
+	status=$$?; cat $(XOR_REJECTS_DIR)/$(1).log; [ $$status -eq $(2) ]
 
 .PHONY: xor-a1-slice-rejects
 xor-a1-slice-rejects: $(call xor_missing,$(XOR_SLICE_A1))
 	rm -rf $(XOR_REJECTS_DIR)
 	mkdir -p $(XOR_REJECTS_DIR)
 	$(PYTHON_EXE) eco/xor_rejects.py --deck $(XOR_DECK) --spare XOR2x1_ASAP7_75t_R $(XOR_SLICE_A1) $(XOR_REJECTS_DIR)
-	for bad in moved_spare extra_m1; do \
-		$(PYTHON_EXE) eco/xor.py --deck $(XOR_DECK) --threads $(XOR_THREADS) --report $(XOR_REJECTS_DIR)/$$bad \
-			$(XOR_SLICE_A1) $(XOR_REJECTS_DIR)/$$bad.gds > $(XOR_REJECTS_DIR)/$$bad.log 2>&1; \
-		status=$$?; cat $(XOR_REJECTS_DIR)/$$bad.log; [ $$status -eq 1 ] || exit 1; \
-	done
+	$(call xor_copy,via_in_pin,0)
+	$(call xor_copy,moved_spare,1)
+	$(call xor_copy,extra_m1,1)
 	grep -q '^FAIL: tlb_slice: XOR not empty on [0-9]* of [0-9]* layers (.*\b7/0\b' $(XOR_REJECTS_DIR)/moved_spare.log
 	grep -q '^FAIL: tlb_slice: XOR not empty on 1 of [0-9]* layers (19/0)$$' $(XOR_REJECTS_DIR)/extra_m1.log
 

@@ -62,6 +62,7 @@ def extra_rectangle(layout, top, m1):
 
 def landing_in_pin(layout, cell, m1):
     """A landing box inside one signal pin's M1 shape, nearest its label."""
+    # Pin labels sit on datatype 251 of the metal, as in the kit's asap7.lyp.
     metal = layout.find_layer(*m1)
     label = layout.find_layer(m1[0], 251)
     if metal is None or label is None:
@@ -106,7 +107,7 @@ def main():
     parser.add_argument("good", help="good A1 layout (GDS)")
     parser.add_argument("folder", help="folder for moved_spare.gds, extra_m1.gds and via_in_pin.gds")
     parser.add_argument("--deck", required=True, help="the kit's KLayout DRC deck, for the layer numbers")
-    parser.add_argument("--spare", required=True, help="cell name of the spare gate to move")
+    parser.add_argument("--spare", required=True, help="cell name of the spare gate that is moved and given a via")
     args = parser.parse_args()
 
     try:

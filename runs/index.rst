@@ -227,6 +227,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - s11's layout, 2 spare gates
+   * - `x01 <x01_xor_slice_s11.rst>`_
+     - slice A1
+     - XOR against A0 through M1 on s11, five M1 slivers
+     - --
+     - --
+     - --
+     - --
+     - --
+     - s11's layout, 0.000972 um2 of M1 differs
    * - `t11 <t11_top_placement.rst>`_
      - top
      - global route with repair, on the tree-stage views of s10 (not routed)

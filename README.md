@@ -145,8 +145,10 @@ Open:
 - Revision A1 is not signed off. On s11 its sign-off fails the frozen check
   on five new M1-to-M2 vias at the reconnected pins (review row 45) and
   the same slew. Its run also named two layers, Gate and Active, that the
-  layout lacks; the configuration now names V0 and M1. The top's change 2,
-  the XOR target and the hand-off release are not made.
+  layout lacks; the configuration now names V0 and M1. The XOR of A1
+  against A0 through M1 (run x01) finds five M1 slivers where VIA12
+  landings overhang the cells' pins, three new and two removed. The top's
+  change 2, the unit's XOR and the hand-off release are not made.
 - The top is not signed off. Run t09 was routed on s09's views, and its
   partial sign-off run gave setup -21.8 ps at SS on 71 endpoints, hold
   -24.0 ps at SS and -20.2 ps at FF, 129 slew misses on band nets and six
@@ -200,6 +202,7 @@ Verilator, Icarus Verilog, KLayout, OpenSTA, Python 3 with pytest, and
 | `make bench` | builds the testbench with Verilator and runs every test |
 | `make a1-rtl`, `make bench-a1`, `make bench-a1-rejects`, `make bench-a1-faults` | the revision A1 RTL copy under `build/a1/`, the bench on it, the A1 cases on the A0 RTL, and four faults in the A1 copy; the last two must fail the A1 cases |
 | `make eco-a1-slice`, `make views-a1-slice`, `make eco-a1-slice-rejects` | revision A1's slice change on the routed A0 slice, with its GDS, parasitics, patched-path timing and hand-off views under `build/tlb_slice_a1/`; the last must see the compare reject A0's own netlist |
+| `make xor-a1-slice`, `make xor-a1-unit`, `make xor-a1-slice-rejects` | XOR of A1 against A0 on every layer through M1, for the slice and the merged unit, with the difference shapes in `xor/xor.gds` of the A1 folder; the last must see the XOR reject a moved spare gate and an extra M1 rectangle and pass a via landed inside a pin |
 | `make model-test` | tests of the reference model |
 | `make model` | the protocol models, outside CI (about 11 minutes) |
 | `make place-slice`, `make cts-slice`, `make route-slice`, `make eco-slice`, `make final-slice`, `make views-slice` | the slice's flow by stage |

@@ -732,3 +732,89 @@ who saw only the requirements and the changed plan.
        setup through the patch at SS. The 792 spares are 2.6% of s11's
        30,367 cells.
      - A1 change 1 on s11 (run a02)
+
+Review of the top's port-stage lead
+-----------------------------------
+
+A lead for the top's port stage (pin registers and port queues clocked
+ahead of the other registers, to cut the hold buffers behind the inputs)
+was reviewed by a reviewer who saw only the requirements and the changed
+plan, and was then tried at the tree stage in run t14. It is not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 68
+     - The pin registers and the queues' clock gates hang from one port
+       tap, so the queue words stand a gate and its tree after the pin
+       registers. With a 50 ps lead the pin registers would stand about
+       43 ps before the mean, and with the leaves' spread past the 50 ps
+       port skew limit.
+     - high
+     - The clock gates moved to a tap of their own without a tree. Even
+       so, trial b put the earliest pin register 48.3 ps before the mean at
+       SS. The lead is not taken.
+     - run t14, port spread at SS and FF
+   * - 69
+     - The port stage found by following buffers misses the inputs behind
+       the synchronous reset gate (``pin_valid``, ``credit_in``),
+       ``sd_req_valid`` and ``scan_in``. Those registers would stand later
+       than before and need more hold delay.
+     - moderate
+     - The trials also took every register and clock gate of the request
+       ports by name. The other inputs stay as in t13, since the lead is
+       not taken.
+     - run t14
+   * - 70
+     - A target taken with the port stage's lead added rises, so the other
+       taps are delayed and the port stage is not advanced, and latency
+       grows.
+     - moderate
+     - Both targets were tried. The latency is set by the slices' insertion
+       delay either way (six or seven buffers at the root), but with the
+       lead added to the target (trial c) 52 of 134 taps and gates stayed
+       late and the lead was not reached.
+     - run t14
+   * - 71
+     - The budgets' reference register is chosen before the balance, so it
+       can be a port-stage register that later moves by the lead.
+     - moderate
+     - The trials read the constraints again after the balance. The flow's
+       t13 tree moves no register group against the others, so it is
+       unchanged.
+     - run t14
+   * - 72
+     - Scan hops from a port-stage leaf to a later leaf carry the lead into
+       their hold check, and the restitch by strips alternates the groups
+       along each chain.
+     - moderate
+     - Seen: the worst hold before repair in both trials is such a hop
+       (-93.3 and -89.7 ps against t13's -71.3 ps). Not mended, since the
+       lead is not taken.
+     - run t14
+   * - 73
+     - Paths from the queue head to the reply slot, to the credit output
+       register and to the decoder, and from the shootdown data registers
+       to the slices, lose hold by the lead.
+     - moderate
+     - Not measured separately. Not mended, since the lead is not taken.
+     - none (not measured)
+   * - 74
+     - Output registers and the slice boundary stand later by the mean's
+       shift, about 20 ps, which costs output setup and the slices' hold.
+     - low
+     - Not taken. The slices are balanced against the mean of all the top's
+       registers, as in t13.
+     - flat timing across the levels
+   * - 75
+     - An SRAM clock of the page-walk cache could hang from a port-stage
+       leaf and arrive by the lead early.
+     - low
+     - Not taken. The SRAM clock attachment is unchanged.
+     - run t14

@@ -263,6 +263,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - 3,487 hold buffers at the tree stage against t12's 4,888; balanced trunk to zone taps
+   * - `t14 <t14_top_port_lead.rst>`_
+     - top
+     - tree stage (two trials), not taken
+     - -0.1 (tree stage)
+     - --
+     - -93.3 and -89.7 (before repair)
+     - --
+     - --
+     - 2,991 and 3,571 hold buffers against t13's 3,487; port stage 50 or 30 ps ahead
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

@@ -256,11 +256,11 @@ area). A dash means the stage did not produce the figure.
      - 4,888 hold buffers at the tree stage; on s11's tree-stage views
    * - `t13 <t13_top_trunk.rst>`_
      - top
-     - tree stage (two trials), first global route of trial 2
-     - -192.6 (first route)
-     - --
-     - -98.5 (first route)
-     - --
+     - tree stage (two trials), global route of trial 2 with its repairs
+     - -61.2
+     - -3,478.8
+     - +13.4
+     - 0
      - --
      - 3,487 hold buffers at the tree stage against t12's 4,888; balanced trunk to zone taps
    * - `t14 <t14_top_port_lead.rst>`_

@@ -147,11 +147,42 @@ placement. After the slew repair it read -148.9 ps of setup and -13.5 ps
 of hold (t12: -150.4 ps of setup). The 3,487 hold buffers still crowd the
 band, so the crossbars' nets stay long.
 
+The global route was run again to its end from the same tree database
+(same commit and threads, 1 h 34 min). The repairs on the global routes
+(slew and load, then setup, then hold, each followed by a full route) end
+as follows, with no overflow on any layer:
+
+========================  ==========  ==========  ==========  ==========
+figure                    first       after slew  after       after hold
+                          route       repair      setup       repair
+========================  ==========  ==========  ==========  ==========
+setup WNS, SS (ps)        -192.6      -148.9      -61.2       -61.2
+hold WNS (ps)             -98.5       -13.5       -36.3       +13.4
+buffers inserted          --          44          41          430 (hold)
+========================  ==========  ==========  ==========  ==========
+
+Setup TNS ends at -3,478.8 ps and 44 pins stay over the slew limit (worst
+375.7 ps against 320 ps). t10 had ended its repair at -88.8 ps. The ten
+worst setup endpoints are the reply slots' words of ports 0 to 2 and the
+decoder's command address, then the request crossbar's slice words. The
+worst path starts at the decoder's ``command_address[0]`` in the middle of
+the band and fans out through six buffers (place and fanout buffers with 6
+to 24 loads, 476 ps) to the read-data logic of every port's reply slot::
+
+    534.9 ^ u_config.command_address[0]$_DFF_P_/CLK
+    644.5 ^ place11987/Y (BUFx10)              6 loads
+   1011.5 ^ fanout13153/Y (BUFx3_SL)          24 loads
+   1374.0 v place9814/Y (BUFx3)                7 loads
+   1524.1 v _40160_/Y (AND2x2)
+    -61.2   slack (VIOLATED)
+
+So the configuration read's select is decoded once and broadcast along the
+band in the same cycle in which every port's reply slot takes the data.
+
 What was not run
 ----------------
 
-The repairs after the first global route were still running when this
-record was written and are not part of it. Arrivals and leaves are on placement estimates at the tree stage. The
+Arrivals and leaves are on placement estimates at the tree stage. The
 typical corner's clock slew was not measured, and in trial 2 each gate tap
 drives 9 to 22 clock gates over its zone with no tree, which the global
 route must confirm.

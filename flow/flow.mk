@@ -117,7 +117,7 @@ $(filter-out %.odb,$(SLICE_FINAL)): build/tlb_slice/final.odb
 # sign-off's in runs s04 and s05.
 SLICE_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=10 ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFERS=0
 build/tlb_slice/eco.hash: flow-force
-	$(call stage_hash,flow/lib/eco_timing.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl constraints/tlb_slice.sdc, route-threads $(ROUTE_CORES) $(SLICE_ECO_SETTINGS))
+	$(call stage_hash,flow/lib/eco_timing.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl flow/lib/spare_stubs.tcl constraints/tlb_slice.sdc, route-threads $(ROUTE_CORES) $(SLICE_ECO_SETTINGS))
 
 build/tlb_slice/eco.odb: build/tlb_slice/routed.odb build/tlb_slice/eco.hash
 	cp build/tlb_slice/routed.odb $(call orfs_results,tlb_slice)/5_route.odb
@@ -129,6 +129,7 @@ build/tlb_slice/eco.odb: build/tlb_slice/routed.odb build/tlb_slice/eco.hash
 	$(call orfs,tlb_slice) NUM_CORES=$(ROUTE_CORES) ECO_SDC=constraints/tlb_slice.sdc $(SLICE_ECO_SETTINGS) \
 		run RUN_SCRIPT=flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold \
 		ECO_SPEF=$(call orfs_results,tlb_slice)/5_4_eco.spef
+	$(call orfs,tlb_slice) run RUN_SCRIPT=flow/lib/spare_stubs.tcl RUN_LOG_NAME_STEM=5_7_spare_stubs
 	cp $(call orfs_results,tlb_slice)/5_route.odb $@
 
 build/tlb_slice/final.odb: build/tlb_slice/eco.odb

@@ -100,6 +100,9 @@ foreach iterm $targets {
     dict set stub_wanted $key 1
   }
 }
+# The path iterator skips the router's min-area patches, which sit beside a
+# via, so each via's M2 pad is taken 9 nm wider on both sides, as wide as
+# those patches reach.
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
@@ -125,9 +128,10 @@ foreach net [$block getNets] {
         lassign [$shape getViaXY] x y
         foreach box [$via getBoxes] {
           set layer [[$box getTechLayer] getName]
+          set patch [expr {$layer eq "M2" ? 9 : 0}]
           if {$layer in {M2 V1}} {
-            stub_add_shape $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $name
+            stub_add_shape $layer [expr {$x + [$box xMin] - $patch}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax] + $patch}] [expr {$y + [$box yMax]}] $name
           }
         }
       }
@@ -157,7 +161,25 @@ foreach net [$block getNets] {
   }
 }
 
-# Some cells (XOR2, for one) draw pins on M2 and V1 as well.
+# Some cells (XOR2 and SDFH, for two) draw pins or obstructions on M2 and V1
+# as well.
+proc stub_placed {inst box} {
+  set place [$inst getBBox]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  switch [$inst getOrient] {
+    R0 { set rect [list $x0 $y0 $x1 $y1] }
+    MX { set rect [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] }
+    MY { set rect [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] }
+    R180 { set rect [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] }
+    default { error "spare_stubs: orientation [$inst getOrient] of [$inst getName] is not handled" }
+  }
+  lassign $rect x0 y0 x1 y1
+  return [list [expr {[$place xMin] + $x0}] [expr {[$place yMin] + $y0}] [expr {[$place xMin] + $x1}] [expr {[$place yMin] + $y1}]]
+}
+
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set near 0
@@ -168,6 +190,11 @@ foreach inst [$block getInsts] {
   }
   if {!$near || [[$inst getMaster] isBlock]} {
     continue
+  }
+  foreach box [[$inst getMaster] getObstructions] {
+    if {[[$box getTechLayer] getName] in {M2 V1}} {
+      stub_add_shape [[$box getTechLayer] getName] {*}[stub_placed $inst $box] [$inst getName]
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

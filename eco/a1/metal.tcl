@@ -74,7 +74,9 @@ proc eco_find_net {name} {
 }
 
 # A spare is free while every input sits on its cluster's tie net and its
-# output drives nothing.
+# output drives nothing. A gate's output must also carry A0's stub
+# (flow/lib/spare_stubs.tcl), a one-pin net with a VIA12, because a metal
+# change can't add a VIA12 on a bare pin.
 proc eco_free_spares {master_name} {
   set free {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -89,7 +91,8 @@ proc eco_free_spares {master_name} {
           && ($net eq "NULL" || ![string match spare_*_low [$net getName]])} {
         set is_free 0
       }
-      if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match SDF* $master_name]} {
+      if {[$iterm isOutputSignal] && ![string match SDF* $master_name]
+          && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 || [$net getWire] eq "NULL")} {
         set is_free 0
       }
     }

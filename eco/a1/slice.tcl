@@ -61,31 +61,42 @@ eco_patch_timing "placement estimate" {slow fast}
 # touched nets are routed instead in a session of their own, on a DEF in
 # which every other net near them is held as a special net, and their wires
 # then come back into this database.
+# A touched net keeps the VIA12s and the part of its A0 wire that still
+# serve its pins, and the router sees those pieces as pins on M2 and above,
+# so that nothing on M1 moves.
 set prints [eco_wire_prints]
 set touched_names [lmap net $::eco_touched {$net getName}]
 set file [open $eco_dir/touched.txt w]
 puts $file [join $touched_names "\n"]
 close $file
-foreach net $::eco_touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 write_def $eco_dir/patched.def
 set lefs [concat [list $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef] \
   [lmap flavour {R L SL} {set file $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef}] \
   [list $::env(PLATFORM_DIR)/lef/fakeram7_256x34.lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef]]
 eco_run python3 eco/a1/cone.py held --a0 $eco_dir/patched.def --touched $eco_dir/touched.txt \
-  --tech-lef [lindex $lefs 0] --out-def $eco_dir/held.def
+  --tech-lef [lindex $lefs 0] --cell-lef {*}[lrange $lefs 1 end] --kept $eco_dir/kept.json \
+  --out-def $eco_dir/held.def
 set ::env(ECO_LEFS) $lefs
 eco_run openroad -no_init -no_splash -threads $::env(ECO_THREADS) -exit eco/a1/route_held.tcl
 eco_run python3 eco/a1/cone.py splice --a1 $eco_dir/held_routed.def --touched $eco_dir/touched.txt \
-  --out-tcl $eco_dir/wires.tcl
+  --kept $eco_dir/kept.json --out-tcl $eco_dir/wires.tcl
 source $eco_dir/wires.tcl
 foreach net $::eco_touched {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     error "eco: touched net [$net getName] has no wire after the route"
+  }
+}
+
+# stub nets left without a pin
+foreach net $::eco_touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    if {[$net getWire] ne "NULL"} {
+      error "eco: [$net getName] has no pin but keeps a wire"
+    }
+    set touched_names [lsearch -all -inline -not -exact $touched_names [$net getName]]
+    set ::eco_touched [lsearch -all -inline -not -exact $::eco_touched $net]
+    puts "eco: [$net getName] removed, its stub now on another net"
+    odb::dbNet_destroy $net
   }
 }
 

@@ -27,7 +27,8 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# the spares in use: gates that drive a net, flops whose data left the tie
+# the spares in use: gates that drive a load, flops whose data left the tie.
+# Every spare output carries A0's stub, a net of its own pin alone.
 set ::eco_spares [dict create]
 set ::eco_flops [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -39,7 +40,10 @@ foreach inst [[ord::get_db_block] getInsts] {
       dict set ::eco_flops [$inst getName] $inst
     }
   } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
-    dict set ::eco_spares [$inst getName] $inst
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set ::eco_spares [$inst getName] $inst
+    }
   }
 }
 eco_report_spares "the A1 slice"

@@ -227,6 +227,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - s11's layout, 2 spare gates
+   * - `a03 <a03_slice_frozen_m1.rst>`_
+     - slice A1
+     - metal change on s11 with A0's spare stubs, frozen and layout checks
+     - +32.3 through the patch
+     - --
+     - +95.1 through the patch at FF
+     - --
+     - 0 (deck); 3 LEF-rule items
+     - s11's layout with 460 output stubs, 2 spare gates
    * - `t11 <t11_top_placement.rst>`_
      - top
      - global route with repair, on the tree-stage views of s10 (not routed)

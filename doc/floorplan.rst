@@ -232,6 +232,14 @@ makes the spares 2.7% of the instances at that point, which leaves them above
 tied low, and the spare flops are clocked straight from ``clk_mem`` and
 stitched into the chain of their stripe.
 
+Every pin that a metal-only change may connect to must already have its
+M1-to-M2 via in A0, because a new via's M1 landing is a change on M1. The
+tied inputs get theirs from the tie net's route. After the timing ECO, each
+spare output and each output that drives nothing gets a via and a short M2
+stub, as the wire of a net of its own, wherever an M2 track across the pin
+is free (460 of 534 on s11). A metal change only uses spares whose output
+has a stub (run a03).
+
 Clock tree
 ----------
 

@@ -558,7 +558,8 @@ Spare cells
 -----------
 
 Spares are 2 to 3% of instances. A cluster holds NAND2, NOR2, INV, AOI22, OAI22,
-XOR2 and two scan flops, with inputs tied through M2. Clusters are at most 35 um
+XOR2 and two scan flops, with inputs tied through M2 and each output carried up
+to a short M2 stub, so that a metal change adds no via on M1. Clusters are at most 35 um
 apart, so no cell is more than 35 / sqrt(2) = 24.7 um from one. At 2.5%, a slice
 of about 26,000 placed instances carries about 650 spare cells in 80 clusters,
 far denser than the distance rule needs. Spare flops sit on ungated ``clk_mem``

@@ -6,17 +6,17 @@ tlb_slice,bench_shootdown_sweep_cycles,520
 tlb_slice,bench_window_end_ns,17014
 tlb_slice,bench_window_start_ns,13014
 tlb_slice,cell_area_um2,4408.58
-tlb_slice,core_area_um2,12441.9
-tlb_slice,die_area_um2,12940.2
+tlb_slice,core_area_um2,12404.4
+tlb_slice,die_area_um2,12902.1
 tlb_slice,excepted_endpoints,0
 tlb_slice,exceptions,2
-tlb_slice,hold_slack_ns,0.003113
+tlb_slice,hold_slack_ns,0.008923
 tlb_slice,period_ns,1
-tlb_slice,power_mw,49.081
-tlb_slice,setup_slack_ns,0.013848
+tlb_slice,power_mw,49.0709
+tlb_slice,setup_slack_ns,0.005097
 tlb_slice,synth_cells,25311
 tlb_slice,timed_endpoints,21892
-tlb_slice,wire_length_um,236920
+tlb_slice,wire_length_um,238125
 tlb_slice_a1,bench_cycles,17056
 tlb_slice_a1,bench_hit_latency_cycles,8
 tlb_slice_a1,bench_lookups_per_kcycle,4000

@@ -442,14 +442,13 @@ metal change on the routed databases of s08 and t08.
        pins, so the XOR of A0 and A1 through M1 would not be empty (101
        slivers in the rehearsal).
      - moderate
-     - Open. The patch's access to spare pins must stay on the cells' own M1
-       pin shapes (via in pin from M2), since the XOR through M1 must be
-       empty. The A1 stage on s11 still adds five M1-to-M2 vias, on the two
-       spares, their tie net and two of the decision module's nets, which
-       sign-off's frozen check lists. A0 would need a via on every spare
-       pin, and the change would have to keep A0's via on each pin that it
-       reconnects.
-     - sign-off's frozen check on A1 (run a02)
+     - A0 carries a via and an M2 stub on every spare output and every
+       output that drives nothing, and the change keeps A0's vias and the
+       wiring that still serves each touched net, routing only between the
+       kept pieces. On s12 the frozen check passes on V0 and M1 and the XOR
+       through M1 is empty. A02 on s11 had added five vias.
+     - sign-off's frozen check and ``make xor-a1-slice`` on A1 of s12 (run
+       a04)
    * - 46
      - Band nets that the placement repair had buffered to the slew limit
        with a 20% margin came out up to 0.59 ns once routed (t09). The
@@ -606,9 +605,9 @@ run s10 and row 58 from the top's run t11.
        about 1% more cell area into the slice, which routes at 56.6% on
        s09's outline against the specification's 56%.
      - moderate
-     - Open. s11 widened the outline to 91.638 um and routed at 55.4%,
-       0.1 point under the check's floor of 55.5% (row 60).
-     - the floorplan check (fails on s10 and s11)
+     - s11 widened the outline to 91.638 um and routed at 55.4%, under the
+       floor. At 91.368 um s12 routes at 55.6% (row 60).
+     - the floorplan check on the final database of run s12
    * - 58
      - The tree builder leaves the top's register leaves as strips up to
        104 um long over the band, far beyond its cluster diameter of 15 um.
@@ -657,11 +656,11 @@ who saw only the requirements and the changed plan.
        window is only 40 um2 wide at the new outline. New repairs after the
        tree could push the slice out of it either way.
      - moderate
-     - Open. s11 routed at 4,504 um2 against the 4,530 expected, 55.4%,
-       under the floor. Its growth from the tree to the route was smaller
-       than s10's. Three site columns less (91.476 um) give 55.5% on the
-       same area.
-     - run s11, floorplan check on the final database
+     - s11 routed at 4,504 um2 against the 4,530 expected, under the
+       floor. The outline was set again on s11's routed area plus the
+       buffers that the kept repair adds (about 4,515 um2), which centres
+       the window. s12 routed at 4,504 um2, 55.6%.
+     - runs s11 and s12, floorplan check on the final database
    * - 61
      - At 91.638 um the slices stand 99.638 um apart, which is not a whole
        number of M3 or M5 pitches, so three of the four slices would have

@@ -10,42 +10,38 @@ shootdown sequencer and a decoder for in-band configuration packets. It is
 built in ASAP7 at 1.0 GHz as two levels: the hardened slice `tlb_slice`, placed
 four times, and the top `tlb_unit`.
 
-**Status: neither level is signed off on the present RTL.** The slice
-passed its recorded sign-off run s09 on the RTL as it stood before the merge
-decision was made a module of its own for revision A1. Rebuilt with that
-module and a clock tree balanced for its port registers, from an empty build
-folder in run s11 (70753dc), its recorded sign-off run ends `SIGNOFF FAIL`
-with 27 checks passed and one failed: the slew on 48 scan-enable pins of the
-walker (0.3403 ns against 0.32 ns at SS), all on one net whose loads the
-global route's setup repair merged. Port skew, which failed in s10, now
-passes at 38.7 ps. The slice routes at 55.4%, 0.1 point under the floor of
-the project's check. Revision A1's slice change is made on s11 in two spare
-gates and proved equivalent to the A1 netlist (run a02), but its sign-off
-fails on five new vias on M1 and the same slew. The top `tlb_unit` was last
-routed in t09 and last signed off in a recorded run in t08 (`SIGNOFF
-OPEN`); on s11's tree-stage views its tree stage took 4,888 hold buffers and
-its global route stopped (t12), and a register tree balanced by
-construction was tried at the tree stage (t13). Figures come from the runs
-named in the last column, whose records in `runs/` give their commits.
+**Status: the slice `tlb_slice` is signed off; the top `tlb_unit` and
+revision A1 are not.** The slice's recorded sign-off run s12 ends `SIGNOFF
+PASS` with 28 checks passed (setup +5.1 ps at SS, hold +8.9 ps at FF, port
+skew 33.5 ps, IR drop 0.86%), on an outline of 91.368 x 141.21 um where it
+routes at 55.6%. Revision A1's slice change, made on s12 in two spare gates,
+passes the frozen check on V0 and M1, and its XOR against A0 through M1 is
+empty, but one corner of its new route misses the spacing rule on M3 (run
+a04). The top `tlb_unit` was last routed in t09 and last signed off in a
+recorded run in t08 (`SIGNOFF OPEN`); with a register tree balanced by
+construction (t13) its global route ends at -61.2 ps of setup after repair,
+on s11's tree-stage views, and it has not been built on s12's views. Figures
+come from the runs named in the last column, whose records in `runs/` give
+their commits.
 
-![The routed slice, run s11](runs/s11_tlb_slice_routed.png)
+![The routed slice, run s12](runs/s12_tlb_slice_routed.png)
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +13.8 ps; top -6.4 ps on six endpoints | s11, t08 |
-| hold | SS and FF, 8 ps uncertainty | slice +3.1 ps; top -54.1 ps at SS (372 endpoints), -33.3 ps at FF (569 endpoints) | s11, t08 |
-| port skew | at most 50 ps about the mean | slice 38.7 ps (58.1 ps in s10); top 66.2 ps at SS on one of 1,172 port registers (a spare flop), within 50 ps at TT and FF | s11, s10, t08 |
+| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +5.1 ps; top -6.4 ps on six endpoints | s12, t08 |
+| hold | SS and FF, 8 ps uncertainty | slice +8.9 ps; top -54.1 ps at SS (372 endpoints), -33.3 ps at FF (569 endpoints) | s12, t08 |
+| port skew | at most 50 ps about the mean | slice 33.5 ps; top 66.2 ps at SS on one of 1,172 port registers (a spare flop), within 50 ps at TT and FF | s12, t08 |
 | hit latency at the pins | at most 9 cycles | 8 cycles, checked exactly by the bench | bench `workload` |
 | lookups per 1,000 cycles | at least 3,800 | 4,000 | bench `workload`, b01 |
-| placed cells | about 113,000 | over: 33,633 per routed slice with 3,266 taps, 52,308 in the top (fill and decap left out), 186,840 in all | s11, t09 |
-| slice utilization | 56% routed, spares included | 55.4% routed, under the floorplan check's 55.5 to 56% (56.6% in s10, 55.6% in s09) | s11 |
+| placed cells | about 113,000 | over: 33,707 per routed slice with 3,266 taps, 52,308 in the top (fill and decap left out), 187,136 in all | s12, t09 |
+| slice utilization | 56% routed, spares included | 55.6% routed, within the floorplan check's 55.5 to 56% (55.4% in s11) | s12 |
 | channels between slices | at most 10 um | 7.992 um each | t08 |
-| SLVT share | at most 32% of cells | slice 18.7%, top 7.0% | s11, t08 |
-| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.6% (792 cells); top 2.54%, 137 clusters, farthest cell 17.5 um from a cluster | s11, t08 |
-| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.79% at 49.1 mW; top 1.22% at 214.9 mW, 204.0 mW of it in the slices | s11, t08 |
-| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 91.638 x 141.21 um (12,940 um2); die 392.256 x 192.24 um (75,407 um2) in t08, 392.904 x 192.24 um (75,532 um2) in t09 | s11, t08, t09 |
+| SLVT share | at most 32% of cells | slice 18.6%, top 7.0% | s12, t08 |
+| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.35% of instances (792 cells); top 2.54%, 137 clusters, farthest cell 17.5 um from a cluster | s12, t08 |
+| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.86% at 49.1 mW; top 1.22% at 214.9 mW, 204.0 mW of it in the slices | s12, t08 |
+| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 91.368 x 141.21 um (12,902 um2); die 392.256 x 192.24 um (75,407 um2) in t08, 392.904 x 192.24 um (75,532 um2) in t09 | s12, t08, t09 |
 
 The kit's SRAMs have typical timing views only, so every slack on a path
 through an SRAM, the SRAM power and the IR drop that follows from it are
@@ -56,7 +52,7 @@ estimates.
 Closed at this commit:
 
 - Interface specification, plan, integration notes, floorplans and the design
-  review table (`doc/`), with closure rows 27 to 67 from the runs, the
+  review table (`doc/`), with closure rows 27 to 75 from the runs, the
   changed plans and the A1 rehearsals.
 - RTL of both levels at full size, with the SRAMs and clock gates behind
   wrappers and the project's own SRAM models. After RTL freeze one change was
@@ -86,10 +82,15 @@ Closed at this commit:
   hold, each repair followed by a full global route), which took the global
   route from -198.4 to -88.8 ps of setup and from 138 to 65 slew misses
   (t10, at global route).
-- The slice's RTL before the kept decision module was signed off: its
-  recorded run s09 ends `SIGNOFF PASS` with 28 checks passed, setup +7.2 ps
-  at SS, hold +6.1 ps at FF, clock slew 36.4 ps and port skew 39.5 ps, and
-  mutants 26 of 30 and 19 of 20.
+- The slice is signed off on the present RTL: its recorded run s12 ends
+  `SIGNOFF PASS` with 28 checks passed, setup +5.1 ps at SS, hold +8.9 ps at
+  FF, clock slew 33.2 ps, port skew 33.5 ps, IR drop 0.86% and mutants 26 of
+  30 and 19 of 20. Timing repair keeps every buffer after placement, and
+  the tree stage holds the fanout limit of 24 again, so no scan-enable net
+  is merged back over the slew limit (s11's miss). On the project's checks
+  the slice routes at 55.6%, SLVT is 18.6%, and the scan shift through its
+  four chains passes. The earlier RTL, before the decision module was kept,
+  had signed off in s09.
 - The slice's merge decision (allocate, retry and retry cause) is a module
   of its own that synthesis keeps, and the floorplan holds the two no-fill
   terms and the twelve `tlb_written` flags that revision A1 reads (review
@@ -102,6 +103,13 @@ Closed at this commit:
   far from their loads move onto their centroid, and early port leaves are
   delayed (review rows 56 and 62 to 64). s11's sign-off reads 38.7 ps of
   port skew against s10's 58.1 ps, with clock slew 29.9 ps and hold met.
+- A0 carries an M1-to-M2 via and an M2 stub on every spare output and every
+  output that drives nothing (451 of 533 on s12), and the A1 change keeps
+  A0's vias and the wiring that still serves each touched net, routing only
+  between the kept pieces. On s12 the A1 slice passes the frozen check on V0
+  and M1, and `make xor-a1-slice` finds A0 and A1 equal on all 20 layers
+  through M1 (runs a03 and a04). The XOR target is seen to reject a spare
+  moved by one site and an added M1 rectangle (x01).
 - Revision A1's slice change is a make stage (`make eco-a1-slice
   views-a1-slice eco-a1-slice-rejects`) on A0's final database. From the
   resynthesised A1 RTL it takes the change at the decision module's input
@@ -119,13 +127,12 @@ Closed at this commit:
   crossings, power, IR drop, bench, coverage, mutants (28 of 30 and 17 of
   20) and the outline goals.
 - The project's own checks, each seen to reject a bad input: floorplan and
-  scan targets of the slice, four-state reset check, scan shift through the
+  scan targets of the slice, the XOR of A1 against A0 through M1, four-state reset check, scan shift through the
   slice's chains and through all twenty chains of the top, the top's
   channels, spares, pins and layers, SLVT share at either level, the top's
   feed points, the slice abstract against the routed slice, and flat timing
-  across the hierarchy. On s11 SLVT (18.7%) passes and the floorplan check
-  fails on utilization (55.4%, under its floor of 55.5%); on s10 the scan
-  shift through its four chains passed, and on s09 all three passed. On t09 with s09 the top check, SLVT, the
+  across the hierarchy. On s12 the floorplan check (55.6%), SLVT (18.6%) and the
+  scan shift through the slice's four chains pass. On t09 with s09 the top check, SLVT, the
   abstract check, the feed points and the scan shift through all twenty
   chains pass, and the four-state reset check passes on the RTL. Flat timing
   fails on t09 with the top's own misses (setup -34.3 ps and hold -24.0 ps at
@@ -133,22 +140,11 @@ Closed at this commit:
 
 Open:
 
-- The slice on the present RTL is not signed off. Its recorded run s11
-  fails on the slew of 48 scan-enable pins (0.3403 ns against 0.32 ns at
-  SS). The placement repair's fanout limit gave their net 24 loads, and the
-  global route's setup repair removed the sibling buffer and merged them
-  into 47 (159 buffers removed there). The repair now keeps every buffer,
-  which keeps that net at 24 loads when run again on s11's tree database;
-  the slice has not been rebuilt with it. The slice routes at 55.4%, under the floor of 55.5%
-  (review rows 57 and 60). The scan shift flush and flat timing were not run
-  on s11.
-- Revision A1 is not signed off. On s11 its sign-off fails the frozen check
-  on five new M1-to-M2 vias at the reconnected pins (review row 45) and
-  the same slew. Its run also named two layers, Gate and Active, that the
-  layout lacks; the configuration now names V0 and M1. The XOR of A1
-  against A0 through M1 (run x01) finds five M1 slivers where VIA12
-  landings overhang the cells' pins, three new and two removed. The top's
-  change 2, the unit's XOR and the hand-off release are not made.
+- Revision A1 is not signed off. Its slice change on s12 fails sign-off's
+  routing check on one corner on M3 between its new wire and an untouched
+  net, which its own route session, holding the other nets as special nets,
+  does not see (run a04). The top's change 2, the unit's XOR and the
+  hand-off release are not made.
 - The top is not signed off. Run t09 was routed on s09's views, and its
   partial sign-off run gave setup -21.8 ps at SS on 71 endpoints, hold
   -24.0 ps at SS and -20.2 ps at FF, 129 slew misses on band nets and six
@@ -165,11 +161,16 @@ Open:
   stopped with GRT-0229 after the setup repair (t12). A register tree with a
   trunk balanced by construction to two taps per zone of equal flop count
   (t13, now the flow's tree) cut the tree stage's hold misses between
-  registers from 140 to 14 and its hold buffers to 3,487, but most of the
-  remaining hold repair serves input ports, whose budgets count from a
-  reference register with no common-path credit, and the 15 ps margin on
-  scan hops. Its first global route read -192.6 ps of setup against t12's
-  -224.6 ps; its repairs were not finished.
+  registers from 140 to 14 and its hold buffers to 3,487. Its global route
+  with repairs ends at -61.2 ps of setup (TNS -3.5 ns) and +13.4 ps of hold
+  with 44 slew misses, worst on the configuration decoder's read select,
+  which fans out along the band to every port's reply slot in one cycle.
+  Two thirds of the top's hold buffers and over half of the slice's sit
+  behind input ports, whose hold check counts from the mean register with
+  no common-path credit. Clocking the top's port stage ahead of the other
+  registers took a third of them away in one trial but put a pin register
+  48.3 ps before the mean, so it is not taken (t14, review rows 68 to 75).
+  The top has not been built on s12's views.
 - The hold ECO's buffer step cannot route only its own nets: the detailed
   router visits every tile in its first pass, and a probe ended with spacing
   violations in untouched areas (review row 42). Hold is repaired ahead of
@@ -180,11 +181,13 @@ Open:
 - The top's A1 change (the sticky flag on spares) missed setup at SS by
   873 ps in a rehearsal on t08 (row 44). The top's rehearsal scripts are on
   the branch `a1-eco-rehearsal`, outside make; the branches `top-band-50`
-  and `top-zone-taps` hold the taller band and the zone taps of t11.
+  and `top-zone-taps` hold the taller band and the zone taps of t11, and
+  `top-port-lead` the port-stage lead of t14.
 
-CI (`make ci`) passed from a clean clone of commit 33a4e70, seven steps in
-about 23 minutes beside the top's global route. The commits after it change
-only run records and this file.
+CI (`make ci`) passed from a clean clone of commit 54ee307, seven steps in
+about 18 minutes beside the slice's detailed route. The commits after it
+change only the pending list, run records, the runs table, the
+configuration of no check that CI runs, and this file.
 
 ## Tools
 

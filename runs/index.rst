@@ -254,6 +254,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - 0 (deck); 3 LEF-rule items
      - s11's layout with 460 output stubs, 2 spare gates
+   * - `a04 <a04_slice_metal_change_s12.rst>`_
+     - slice A1
+     - sign-off (recorded), SIGNOFF OPEN on one routing corner
+     - +41.6 through the patch (+5.1 overall)
+     - 0
+     - +88.6 through the patch at FF
+     - 0
+     - 1 corner (M3)
+     - s12's layout, 2 spare gates, XOR through M1 empty
    * - `t11 <t11_top_placement.rst>`_
      - top
      - global route with repair, on the tree-stage views of s10 (not routed)

@@ -15,9 +15,10 @@ revision A1 are not.** The slice's recorded sign-off run s12 ends `SIGNOFF
 PASS` with 28 checks passed (setup +5.1 ps at SS, hold +8.9 ps at FF, port
 skew 33.5 ps, IR drop 0.86%), on an outline of 91.368 x 141.21 um where it
 routes at 55.6%. Revision A1's slice change, made on s12 in two spare gates,
-passes the frozen check on V0 and M1, and its XOR against A0 through M1 is
-empty, but one corner of its new route misses the spacing rule on M3 (run
-a04). The top `tlb_unit` was last routed in t09 and last signed off in a
+ends its recorded sign-off `SIGNOFF OPEN` with 28 checks passed, among them
+the frozen check on V0 and M1 and equivalence with the A1 netlist, and its
+XOR against A0 through M1 is empty. Open is one corner of its new route,
+which misses the corner spacing on M3 (run a04). The top `tlb_unit` was last routed in t09 and last signed off in a
 recorded run in t08 (`SIGNOFF OPEN`); with a register tree balanced by
 construction (t13) its global route ends at -61.2 ps of setup after repair,
 on s11's tree-stage views, and it has not been built on s12's views. Figures
@@ -140,10 +141,10 @@ Closed at this commit:
 
 Open:
 
-- Revision A1 is not signed off. Its slice change on s12 fails sign-off's
-  routing check on one corner on M3 between its new wire and an untouched
-  net, which its own route session, holding the other nets as special nets,
-  does not see (run a04). The top's change 2, the unit's XOR and the
+- Revision A1 is not signed off. Its slice change on s12 is `SIGNOFF OPEN`
+  on sign-off's routing check: one corner on M3 between its new wire and an
+  untouched net, which its own route session, holding the other nets as
+  special nets, does not see (run a04, pending list). The top's change 2, the unit's XOR and the
   hand-off release are not made.
 - The top is not signed off. Run t09 was routed on s09's views, and its
   partial sign-off run gave setup -21.8 ps at SS on 71 endpoints, hold

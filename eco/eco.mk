@@ -43,8 +43,8 @@ A1_SLICE_BASE := build/tlb_slice/final.odb
 $(A1_SLICE_DIR)/base.hash: flow-force $(if $(wildcard $(A1_SLICE_BASE)),,$(A1_SLICE_BASE))
 	$(call stage_hash,$(A1_SLICE_BASE))
 
-A1_SLICE_SCRIPTS = eco/a1/slice.tcl eco/a1/metal.tcl eco/a1/cone.py eco/a1/map.tcl eco/a1/route_held.tcl flow/lib/spares.tcl \
-	flow/lib/wire_rc.tcl constraints/tlb_slice.sdc
+A1_SLICE_SCRIPTS = eco/a1/slice.tcl eco/a1/metal.tcl eco/a1/cone.py eco/a1/map.tcl eco/a1/route_held.tcl eco/a1/check_route.tcl \
+	flow/lib/spares.tcl flow/lib/wire_rc.tcl constraints/tlb_slice.sdc
 $(A1_SLICE_DIR)/final.odb: $(A1_SLICE_DIR)/base.hash $(A1_SLICE_DIR)/a1.v $(A1_SLICE_SCRIPTS)
 	mkdir -p $(A1_SLICE_DIR)/logs
 	ECO_ODB=$(A1_SLICE_BASE) ECO_A1_NETLIST=$(A1_SLICE_DIR)/a1.v ECO_DIR=$(A1_SLICE_DIR)/work \
@@ -52,7 +52,7 @@ $(A1_SLICE_DIR)/final.odb: $(A1_SLICE_DIR)/base.hash $(A1_SLICE_DIR)/a1.v $(A1_S
 		ECO_THREADS=$(A1_THREADS) PLATFORM_DIR=$(A1_PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -no_splash -threads $(A1_THREADS) -exit eco/a1/slice.tcl \
 		> $(A1_SLICE_DIR)/logs/slice.log 2>&1 || { tail -20 $(A1_SLICE_DIR)/logs/slice.log; exit 1; }
-	grep -E '^eco: (no_fill|  )|^compare:' $(A1_SLICE_DIR)/logs/slice.log
+	grep -E '^eco: (no_fill|  |check)|^compare:' $(A1_SLICE_DIR)/logs/slice.log
 $(A1_SLICE_DIR)/final.def $(A1_SLICE_DIR)/final.v: $(A1_SLICE_DIR)/final.odb
 
 # parasitics and the patched paths' timing, a session a corner

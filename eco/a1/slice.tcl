@@ -168,4 +168,10 @@ write_db $eco_dir/final.odb
 deleteRoutingObstructions
 write_def $::env(ECO_RESULTS)/final.def
 write_verilog -remove_cells [find_physical_only_masters] $::env(ECO_RESULTS)/final.v
+
+# The held route sees its neighbours as special nets, against which the
+# detailed router skips corner spacing, so the spliced layout is checked
+# again in a session of its own with every net regular.
+set ::env(ECO_DEF) $::env(ECO_RESULTS)/final.def
+eco_run openroad -no_init -no_splash -threads $::env(ECO_THREADS) -exit eco/a1/check_route.tcl
 file rename -force $eco_dir/final.odb $::env(ECO_RESULTS)/final.odb

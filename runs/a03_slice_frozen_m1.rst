@@ -101,16 +101,77 @@ session. The held route also takes about 16 minutes on two threads against
 1.3 before, because one short at that pad stays open for about 30 passes
 until the router takes the via.
 
+Min-area patches and the route check
+------------------------------------
+
+Commits: aa3a441 and 17b754b. Both causes lie in the held route, which sees
+the kept pieces as pins and the other nets as special nets. The detailed
+router never widens a pin, and it checks no minimum area on metal that
+includes a pin, so the lone VIA12 pad of ``u_decision/_4_`` A kept 504 of
+the 666 nm2 that M2 needs. Against a special net's shapes it skips corner
+spacing, which ``drt::check_drc`` shows on the same geometry. Read from
+``held_routed.def`` the corner at (35.340, 12.213) gives no item, and read
+from ``final.def``, where ``net4398`` is a regular net, it gives one.
+
+``cone.py held`` now gives every kept piece below the minimum area of its
+layer a patch of its own net along the track, at least 31 nm end to end and
+18 nm across from other nets' metal and cell pins, and the splice writes it
+back with the kept shapes. On s11 eight pads get one, among them::
+
+    held: a1_no_fill_ecoout0 gets a min-area patch M2 ( 36657 27495 ) RECT ( -23 -9 14 9 ) (504 of 666 nm2)
+
+``eco/a1/check_route.tcl`` then reads the written ``final.def`` in a
+session of its own, runs the detailed router's DRC over the touched nets'
+cells widened by 3 um, and stops the stage on any item that names a touched
+net. Items between untouched nets are A0's and are only counted. On a03's
+result (before) and after the patches it reports::
+
+    eco: check Corner Spacing: u_merge/_06203_ and u_merge/match_only_no_fill, bbox = (29.7180, 24.0940) - (29.7360, 24.0970) on Layer M3
+    eco: check Corner Spacing: net4398 and u_merge/no_fill_written, bbox = (35.3390, 12.2040) - (35.3420, 12.2220) on Layer M2
+    eco: check Min Area: a1_no_fill_ecoout0, bbox = (36.6430, 27.4860) - (36.6710, 27.5040) on Layer M2
+    eco: check in (24972 9150 39774 31080) dbu: 3 DRC items on touched nets, 8 between other nets
+
+    eco: check Corner Spacing: u_merge/_06203_ and u_merge/match_only_no_fill, bbox = (29.7180, 24.0940) - (29.7360, 24.0970) on Layer M3
+    eco: check Corner Spacing: net4398 and u_merge/no_fill_written, bbox = (35.3390, 12.2040) - (35.3420, 12.2220) on Layer M2
+    eco: check in (24972 9150 39774 31080) dbu: 2 DRC items on touched nets, 8 between other nets
+
+=============================================  ===================  ==========================
+item                                           a03                  with patches and check
+=============================================  ===================  ==========================
+Min_Area on M2 at (36.657, 27.495)             1                    0
+Corner_Spacing on M2 (``net4398``)             1                    1
+Corner_Spacing on M3 (``_06203_``)             1                    1
+``make eco-a1-slice``                          passes               fails at the check
+held route, two threads                        about 16 min         14.5 min
+whole ECO stage                                --                   18.5 min
+=============================================  ===================  ==========================
+
+The equivalence compare inside the stage still passes (ABC cec on 5947
+endpoints). The route still spends about 20 passes on a single item before
+it clears, so the patches did not shorten it. The corners are not fixed.
+Writing the neighbours as regular nets with ``FIXED`` wiring was tried on
+the held DEF alone: the global router gave the 19,709 neighbour nets guides
+and the detailed router routed them again, 40 % of its first pass after 24
+minutes, so it was stopped and that change was dropped.
+
 Not checked
 -----------
 
-The routing check's three failures are not fixed. A0 of record is still
-s11 without stubs, so the hand-over needs A0 rebuilt through the new
+The stage now stops at its own check, so ``build/tlb_slice_a1/final.odb``
+is still a03's while ``final.def`` and ``final.v`` come from the failed
+run. Sign-off (``routing``, ``drc``, ``frozen``) was not run on it, nor
+``make eco-a1-slice-rejects``, whose prerequisite is the stage. No
+VIA12 count or M1 compare was made on the new route. A patch is placed
+clear of regular nets and cell shapes only, not of special nets, which the
+check covers. Of a03's routing failures, the Min_Area item is gone from the
+check and the two corners remain. A wire that runs more than 3 um outside
+the box of the touched nets' cells is not checked.
+
+A0 of record is still s11 without stubs, so the hand-over needs A0 rebuilt through the new
 ``eco.odb`` step and signed off again, and A1 then made on that A0. This
 run's A0 stubs were laid on s11's ``final.odb``, which has no fill, so the
 order against fill was not tried. The DRC deck ran on 36 of the die's 150
 windows, its default sample. Benches, timing sign-off and the other
-checks of ``signoff/tlb_slice_a1.toml`` were not run, nor
-``make eco-a1-slice-rejects``. A change that needs an XOR2 or SDFH input
+checks of ``signoff/tlb_slice_a1.toml`` were not run. A change that needs an XOR2 or SDFH input
 would move a wire touching the cell's M2 pin to the new net whole, which no
 run has exercised.

@@ -229,12 +229,12 @@ area). A dash means the stage did not produce the figure.
      - s11's layout, 2 spare gates
    * - `a03 <a03_slice_frozen_m1.rst>`_
      - slice A1
-     - metal change on s11 with A0's spare stubs, frozen and layout checks
+     - metal change on s11 with A0's spare stubs, frozen and layout checks; with min-area patches the stage stops at its own route check
      - +32.3 through the patch
      - --
      - +95.1 through the patch at FF
      - --
-     - 0 (deck); 3 LEF-rule items
+     - 0 (deck); 3 LEF-rule items, 2 corner items after the patches
      - s11's layout with 460 output stubs, 2 spare gates
    * - `t11 <t11_top_placement.rst>`_
      - top

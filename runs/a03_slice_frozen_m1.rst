@@ -152,7 +152,15 @@ it clears, so the patches did not shorten it. The corners are not fixed.
 Writing the neighbours as regular nets with ``FIXED`` wiring was tried on
 the held DEF alone: the global router gave the 19,709 neighbour nets guides
 and the detailed router routed them again, 40 % of its first pass after 24
-minutes, so it was stopped and that change was dropped.
+minutes, so it was stopped and that change was dropped. With their
+connections taken off as well, the global router had nothing to route, but
+the detailed router's first pass reached 10 % only after 5.5 minutes
+(against under a minute for the whole pass with special nets) and was
+stopped too.
+
+Every M1 statement and VIA12 of the NETS section in the new ``final.def``
+is the same as in a03's, 92,513 on each side, by a plain text compare of the
+two files.
 
 Not checked
 -----------
@@ -160,8 +168,8 @@ Not checked
 The stage now stops at its own check, so ``build/tlb_slice_a1/final.odb``
 is still a03's while ``final.def`` and ``final.v`` come from the failed
 run. Sign-off (``routing``, ``drc``, ``frozen``) was not run on it, nor
-``make eco-a1-slice-rejects``, whose prerequisite is the stage. No
-VIA12 count or M1 compare was made on the new route. A patch is placed
+``make eco-a1-slice-rejects``, whose prerequisite is the stage. The M1
+compare above is no substitute for the frozen check. A patch is placed
 clear of regular nets and cell shapes only, not of special nets, which the
 check covers. Of a03's routing failures, the Min_Area item is gone from the
 check and the two corners remain. A wire that runs more than 3 um outside

@@ -442,14 +442,13 @@ metal change on the routed databases of s08 and t08.
        pins, so the XOR of A0 and A1 through M1 would not be empty (101
        slivers in the rehearsal).
      - moderate
-     - Open. The patch's access to spare pins must stay on the cells' own M1
-       pin shapes (via in pin from M2), since the XOR through M1 must be
-       empty. The A1 stage on s11 still adds five M1-to-M2 vias, on the two
-       spares, their tie net and two of the decision module's nets, which
-       sign-off's frozen check lists. A0 would need a via on every spare
-       pin, and the change would have to keep A0's via on each pin that it
-       reconnects.
-     - sign-off's frozen check on A1 (run a02)
+     - A0 carries a via and an M2 stub on every spare output and every
+       output that drives nothing, and the change keeps A0's vias and the
+       wiring that still serves each touched net, routing only between the
+       kept pieces. On s12 the frozen check passes on V0 and M1 and the XOR
+       through M1 is empty. A02 on s11 had added five vias.
+     - sign-off's frozen check and ``make xor-a1-slice`` on A1 of s12 (run
+       a04)
    * - 46
      - Band nets that the placement repair had buffered to the slew limit
        with a 20% margin came out up to 0.59 ns once routed (t09). The
@@ -606,9 +605,9 @@ run s10 and row 58 from the top's run t11.
        about 1% more cell area into the slice, which routes at 56.6% on
        s09's outline against the specification's 56%.
      - moderate
-     - Open. s11 widened the outline to 91.638 um and routed at 55.4%,
-       0.1 point under the check's floor of 55.5% (row 60).
-     - the floorplan check (fails on s10 and s11)
+     - s11 widened the outline to 91.638 um and routed at 55.4%, under the
+       floor. At 91.368 um s12 routes at 55.6% (row 60).
+     - the floorplan check on the final database of run s12
    * - 58
      - The tree builder leaves the top's register leaves as strips up to
        104 um long over the band, far beyond its cluster diameter of 15 um.
@@ -657,11 +656,11 @@ who saw only the requirements and the changed plan.
        window is only 40 um2 wide at the new outline. New repairs after the
        tree could push the slice out of it either way.
      - moderate
-     - Open. s11 routed at 4,504 um2 against the 4,530 expected, 55.4%,
-       under the floor. Its growth from the tree to the route was smaller
-       than s10's. Three site columns less (91.476 um) give 55.5% on the
-       same area.
-     - run s11, floorplan check on the final database
+     - s11 routed at 4,504 um2 against the 4,530 expected, under the
+       floor. The outline was set again on s11's routed area plus the
+       buffers that the kept repair adds (about 4,515 um2), which centres
+       the window. s12 routed at 4,504 um2, 55.6%.
+     - runs s11 and s12, floorplan check on the final database
    * - 61
      - At 91.638 um the slices stand 99.638 um apart, which is not a whole
        number of M3 or M5 pitches, so three of the four slices would have
@@ -732,3 +731,89 @@ who saw only the requirements and the changed plan.
        setup through the patch at SS. The 792 spares are 2.6% of s11's
        30,367 cells.
      - A1 change 1 on s11 (run a02)
+
+Review of the top's port-stage lead
+-----------------------------------
+
+A lead for the top's port stage (pin registers and port queues clocked
+ahead of the other registers, to cut the hold buffers behind the inputs)
+was reviewed by a reviewer who saw only the requirements and the changed
+plan, and was then tried at the tree stage in run t14. It is not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 68
+     - The pin registers and the queues' clock gates hang from one port
+       tap, so the queue words stand a gate and its tree after the pin
+       registers. With a 50 ps lead the pin registers would stand about
+       43 ps before the mean, and with the leaves' spread past the 50 ps
+       port skew limit.
+     - high
+     - The clock gates moved to a tap of their own without a tree. Even
+       so, trial b put the earliest pin register 48.3 ps before the mean at
+       SS. The lead is not taken.
+     - run t14, port spread at SS and FF
+   * - 69
+     - The port stage found by following buffers misses the inputs behind
+       the synchronous reset gate (``pin_valid``, ``credit_in``),
+       ``sd_req_valid`` and ``scan_in``. Those registers would stand later
+       than before and need more hold delay.
+     - moderate
+     - The trials also took every register and clock gate of the request
+       ports by name. The other inputs stay as in t13, since the lead is
+       not taken.
+     - run t14
+   * - 70
+     - A target taken with the port stage's lead added rises, so the other
+       taps are delayed and the port stage is not advanced, and latency
+       grows.
+     - moderate
+     - Both targets were tried. The latency is set by the slices' insertion
+       delay either way (six or seven buffers at the root), but with the
+       lead added to the target (trial c) 52 of 134 taps and gates stayed
+       late and the lead was not reached.
+     - run t14
+   * - 71
+     - The budgets' reference register is chosen before the balance, so it
+       can be a port-stage register that later moves by the lead.
+     - moderate
+     - The trials read the constraints again after the balance. The flow's
+       t13 tree moves no register group against the others, so it is
+       unchanged.
+     - run t14
+   * - 72
+     - Scan hops from a port-stage leaf to a later leaf carry the lead into
+       their hold check, and the restitch by strips alternates the groups
+       along each chain.
+     - moderate
+     - Seen: the worst hold before repair in both trials is such a hop
+       (-93.3 and -89.7 ps against t13's -71.3 ps). Not mended, since the
+       lead is not taken.
+     - run t14
+   * - 73
+     - Paths from the queue head to the reply slot, to the credit output
+       register and to the decoder, and from the shootdown data registers
+       to the slices, lose hold by the lead.
+     - moderate
+     - Not measured separately. Not mended, since the lead is not taken.
+     - none (not measured)
+   * - 74
+     - Output registers and the slice boundary stand later by the mean's
+       shift, about 20 ps, which costs output setup and the slices' hold.
+     - low
+     - Not taken. The slices are balanced against the mean of all the top's
+       registers, as in t13.
+     - flat timing across the levels
+   * - 75
+     - An SRAM clock of the page-walk cache could hang from a port-stage
+       leaf and arrive by the lead early.
+     - low
+     - Not taken. The SRAM clock attachment is unchanged.
+     - run t14

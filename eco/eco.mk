@@ -87,6 +87,53 @@ eco-a1-slice-rejects: $(A1_SLICE_DIR)/final.odb
 	grep '^compare' $(A1_SLICE_DIR)/logs/rejects.log
 	grep -q '^compare: ABC counterexample at' $(A1_SLICE_DIR)/logs/rejects.log
 
+# A1 against A0 on every layer through M1, which a metal-only revision must
+# leave as they are. The unit's layouts hold the slice's own, merged in by the
+# unit's GDS step, so the unit XOR covers both levels.
+PYTHON_EXE ?= python3
+XOR_DECK = $(A1_PLATFORM_DIR)/drc/asap7.lydrc
+XOR_THREADS ?= $(A1_THREADS)
+A1_UNIT_DIR := build/tlb_unit_a1
+XOR_SLICE_A0 := build/tlb_slice/final.gds
+XOR_SLICE_A1 := $(A1_SLICE_DIR)/final.gds
+XOR_UNIT_A0 := build/tlb_unit/final.gds
+XOR_UNIT_A1 := $(A1_UNIT_DIR)/final.gds
+
+# A layout is a prerequisite only while it is missing, as A0's database is for
+# base.hash above. The unit's A1 has no rule yet, so it is named first and
+# make stops on it before any unit stage would start.
+xor_missing = $(foreach layout,$(1),$(if $(wildcard $(layout)),,$(layout)))
+xor_run = mkdir -p $(3) && $(PYTHON_EXE) eco/xor.py --deck $(XOR_DECK) --threads $(XOR_THREADS) --report $(3) \
+	$(1) $(2) > $(3)/xor.log 2>&1; status=$$?; cat $(3)/xor.log; exit $$status
+
+.PHONY: xor-a1-slice xor-a1-unit
+xor-a1-slice: $(call xor_missing,$(XOR_SLICE_A1) $(XOR_SLICE_A0))
+	$(call xor_run,$(XOR_SLICE_A0),$(XOR_SLICE_A1),$(A1_SLICE_DIR)/xor)
+xor-a1-unit: $(call xor_missing,$(XOR_UNIT_A1) $(XOR_UNIT_A0))
+	$(call xor_run,$(XOR_UNIT_A0),$(XOR_UNIT_A1),$(A1_UNIT_DIR)/xor)
+
+# The XOR must reject two bad copies of the good A1: one with a spare gate
+# moved by a site (every XOR2x1 in the slice is a spare) and one with an extra
+# M1 rectangle. A third copy, with a via whose M1 landing lies inside a pin of
+# that gate, must pass. Each copy is held against the good A1 rather than A0,
+# so that only its own change can fail it, and an error of the script is no
+# reject.
+XOR_REJECTS_DIR = $(A1_SLICE_DIR)/xor/rejects
+xor_copy = $(PYTHON_EXE) eco/xor.py --deck $(XOR_DECK) --threads $(XOR_THREADS) --report $(XOR_REJECTS_DIR)/$(1) \
+	$(XOR_SLICE_A1) $(XOR_REJECTS_DIR)/$(1).gds > $(XOR_REJECTS_DIR)/$(1).log 2>&1; \
+	status=$$?; cat $(XOR_REJECTS_DIR)/$(1).log; [ $$status -eq $(2) ]
+
+.PHONY: xor-a1-slice-rejects
+xor-a1-slice-rejects: $(call xor_missing,$(XOR_SLICE_A1))
+	rm -rf $(XOR_REJECTS_DIR)
+	mkdir -p $(XOR_REJECTS_DIR)
+	$(PYTHON_EXE) eco/xor_rejects.py --deck $(XOR_DECK) --spare XOR2x1_ASAP7_75t_R $(XOR_SLICE_A1) $(XOR_REJECTS_DIR)
+	$(call xor_copy,via_in_pin,0)
+	$(call xor_copy,moved_spare,1)
+	$(call xor_copy,extra_m1,1)
+	grep -q '^FAIL: tlb_slice: XOR not empty on [0-9]* of [0-9]* layers (.*\b7/0\b' $(XOR_REJECTS_DIR)/moved_spare.log
+	grep -q '^FAIL: tlb_slice: XOR not empty on 1 of [0-9]* layers (19/0)$$' $(XOR_REJECTS_DIR)/extra_m1.log
+
 # hand-off views, each timing model in a session of its own corner
 a1_slice_view = mkdir -p $(dir $(3)) && VIEW_ODB=$(A1_SLICE_DIR)/final.odb VIEW_SPEF=$(A1_SLICE_DIR)/final.spef \
 	VIEW_CORNER=$(1) VIEW_LIB=$(3) VIEW_LEF=$(2) VIEW_SDC=constraints/tlb_slice.sdc PLATFORM_DIR=$(A1_PLATFORM_DIR) \

@@ -218,6 +218,15 @@ area). A dash means the stage did not produce the figure.
      - 0
      - 0
      - 91.638 x 141.21 um, 55.4% routed
+   * - `s12 <s12_slice_buffers_kept.rst>`_
+     - slice
+     - sign-off (recorded), SIGNOFF PASS
+     - +5.1
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 55.6% routed, 4,504 um2 of cells on 91.368 x 141.21 um
    * - `a02 <a02_slice_metal_change_s11.rst>`_
      - slice A1
      - sign-off (recorded) of the metal change on s11, frozen M1 and slew over
@@ -227,6 +236,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - s11's layout, 2 spare gates
+   * - `x01 <x01_xor_slice_s11.rst>`_
+     - slice A1
+     - XOR against A0 through M1 on s11, five M1 slivers
+     - --
+     - --
+     - --
+     - --
+     - --
+     - s11's layout, 0.000972 um2 of M1 differs
    * - `a03 <a03_slice_frozen_m1.rst>`_
      - slice A1
      - metal change on s11 with A0's spare stubs, frozen and layout checks; with min-area patches the stage stops at its own route check
@@ -236,6 +254,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - 0 (deck); 3 LEF-rule items, 2 corner items after the patches
      - s11's layout with 460 output stubs, 2 spare gates
+   * - `a04 <a04_slice_metal_change_s12.rst>`_
+     - slice A1
+     - sign-off (recorded), SIGNOFF OPEN on one routing corner
+     - +41.6 through the patch (+5.1 overall)
+     - 0
+     - +88.6 through the patch at FF
+     - 0
+     - 1 corner (M3)
+     - s12's layout, 2 spare gates, XOR through M1 empty
    * - `t11 <t11_top_placement.rst>`_
      - top
      - global route with repair, on the tree-stage views of s10 (not routed)
@@ -256,13 +283,22 @@ area). A dash means the stage did not produce the figure.
      - 4,888 hold buffers at the tree stage; on s11's tree-stage views
    * - `t13 <t13_top_trunk.rst>`_
      - top
-     - tree stage (two trials), first global route of trial 2
-     - -192.6 (first route)
-     - --
-     - -98.5 (first route)
-     - --
+     - tree stage (two trials), global route of trial 2 with its repairs
+     - -61.2
+     - -3,478.8
+     - +13.4
+     - 0
      - --
      - 3,487 hold buffers at the tree stage against t12's 4,888; balanced trunk to zone taps
+   * - `t14 <t14_top_port_lead.rst>`_
+     - top
+     - tree stage (two trials), not taken
+     - -0.1 (tree stage)
+     - --
+     - -93.3 and -89.7 (before repair)
+     - --
+     - --
+     - 2,991 and 3,571 hold buffers against t13's 3,487; port stage 50 or 30 ps ahead
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

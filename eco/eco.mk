@@ -52,7 +52,7 @@ $(A1_SLICE_DIR)/final.odb: $(A1_SLICE_DIR)/base.hash $(A1_SLICE_DIR)/a1.v $(A1_S
 		ECO_THREADS=$(A1_THREADS) PLATFORM_DIR=$(A1_PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -no_splash -threads $(A1_THREADS) -exit eco/a1/slice.tcl \
 		> $(A1_SLICE_DIR)/logs/slice.log 2>&1 || { tail -20 $(A1_SLICE_DIR)/logs/slice.log; exit 1; }
-	grep -E '^eco: (no_fill|  |check)|^compare:' $(A1_SLICE_DIR)/logs/slice.log
+	grep -E '^eco: (no_fill|  |check|route round)|^compare:' $(A1_SLICE_DIR)/logs/slice.log
 $(A1_SLICE_DIR)/final.def $(A1_SLICE_DIR)/final.v: $(A1_SLICE_DIR)/final.odb
 
 # parasitics and the patched paths' timing, a session a corner

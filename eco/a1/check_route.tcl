@@ -1,5 +1,5 @@
 # Detailed router's DRC on the spliced wires of the touched nets, with every net as a regular net
-# Environment: ECO_DIR (touched.txt in, check_drc.rpt out), ECO_DEF, ECO_LEFS and ECO_THREADS
+# Environment: ECO_DIR (touched.txt in, check_drc.rpt and check_items.txt out), ECO_DEF, ECO_LEFS and ECO_THREADS
 
 set_thread_count $::env(ECO_THREADS)
 foreach lef $::env(ECO_LEFS) {
@@ -39,18 +39,22 @@ drt::check_drc -box $box -output_file $::env(ECO_DIR)/check_drc.rpt
 set file [open $::env(ECO_DIR)/check_drc.rpt]
 set lines [split [read $file] "\n"]
 close $file
+set dbu [$block getDbUnitsPerMicron]
 set count 0
 set others 0
+set items [open $::env(ECO_DIR)/check_items.txt w]
 foreach {type sources bbox} [lsearch -all -inline -regexp $lines {^(violation type|\s*srcs|\s*bbox)}] {
   set names [lmap source [lrange [string trim $sources] 1 end] {regsub {^net:} $source {}}]
   if {[llength [lmap name $names {expr {$name in $touched ? $name : [continue]}}]] > 0} {
     puts "eco: check [string range $type 16 end]: [join $names { and }], [string trim $bbox]"
+    if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $bbox -> x0 y0 x1 y1 layer]} {
+      error "eco: no box in $bbox"
+    }
+    puts $items [join [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]]
     incr count
   } else {
     incr others
   }
 }
+close $items
 puts "eco: check in ([join $box { }]) dbu: $count DRC items on touched nets, $others between other nets"
-if {$count > 0} {
-  error "eco: the route of the touched nets leaves $count DRC items"
-}

@@ -1,12 +1,26 @@
 # Touched nets of a metal change routed alone, every other net held as a special net
-# Environment: ECO_DIR (held.def in, held_routed.def out), ECO_LEFS (technology
-# LEF first) and ECO_THREADS
+# Environment: ECO_DIR (held.def and blockages.txt in, held_routed.def out),
+# ECO_LEFS (technology LEF first) and ECO_THREADS
 
 set_thread_count $::env(ECO_THREADS)
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
 read_def $::env(ECO_DIR)/held.def
+
+# blockages over the items of earlier rounds
+# Against a special net's shapes the detailed router skips corner spacing,
+# so an item that the check finds after the splice is kept free of the
+# touched nets' new wires by a routing blockage on its layer.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set file [open $::env(ECO_DIR)/blockages.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign $line layer x0 y0 x1 y1
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  puts "eco: blockage on $layer ($x0 $y0) ($x1 $y1)"
+}
+close $file
 
 # routing layers and adjustment of the slice's flow
 set_global_routing_layer_adjustment M2-M6 0.25

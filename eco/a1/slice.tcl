@@ -77,14 +77,47 @@ eco_run python3 eco/a1/cone.py held --a0 $eco_dir/patched.def --touched $eco_dir
   --tech-lef [lindex $lefs 0] --cell-lef {*}[lrange $lefs 1 end] --kept $eco_dir/kept.json \
   --out-def $eco_dir/held.def
 set ::env(ECO_LEFS) $lefs
-eco_run openroad -no_init -no_splash -threads $::env(ECO_THREADS) -exit eco/a1/route_held.tcl
-eco_run python3 eco/a1/cone.py splice --a1 $eco_dir/held_routed.def --touched $eco_dir/touched.txt \
-  --kept $eco_dir/kept.json --out-tcl $eco_dir/wires.tcl
-source $eco_dir/wires.tcl
-foreach net $::eco_touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    error "eco: touched net [$net getName] has no wire after the route"
+
+# route, splice and check, in up to three rounds
+# The held route skips corner spacing against special nets, so the spliced
+# wires are checked with every net regular. Each item found on a touched net
+# gets a routing blockage of its box grown by 50 nm in the held DEF, and the
+# touched nets are routed again from the same kept pieces.
+set blockages {}
+set ::env(ECO_DEF) $eco_dir/check.def
+for {set round 1} {1} {incr round} {
+  set file [open $eco_dir/blockages.txt w]
+  puts -nonewline $file [join $blockages "\n"]
+  close $file
+  eco_run openroad -no_init -no_splash -threads $::env(ECO_THREADS) -exit eco/a1/route_held.tcl
+  eco_run python3 eco/a1/cone.py splice --a1 $eco_dir/held_routed.def --touched $eco_dir/touched.txt \
+    --kept $eco_dir/kept.json --out-tcl $eco_dir/wires.tcl
+  source $eco_dir/wires.tcl
+  foreach net $::eco_touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      error "eco: touched net [$net getName] has no wire after the route"
+    }
   }
+
+  write_def $eco_dir/check.def
+  file delete $eco_dir/check_items.txt
+  eco_run openroad -no_init -no_splash -threads $::env(ECO_THREADS) -exit eco/a1/check_route.tcl
+  set file [open $eco_dir/check_items.txt]
+  set items [split [string trim [read $file]] "\n"]
+  close $file
+  file delete $eco_dir/check.def
+  if {[llength $items] == 0} {
+    puts "eco: route round $round leaves no DRC item on a touched net"
+    break
+  }
+  if {$round == 3} {
+    error "eco: [llength $items] DRC items on touched nets remain after $round rounds"
+  }
+  foreach item $items {
+    lassign $item layer x0 y0 x1 y1
+    lappend blockages [list $layer [expr {$x0 - 50}] [expr {$y0 - 50}] [expr {$x1 + 50}] [expr {$y1 + 50}]]
+  }
+  puts "eco: route round $round leaves [llength $items] DRC items on touched nets, [llength $blockages] blockages for the next"
 }
 
 # stub nets left without a pin
@@ -169,9 +202,11 @@ deleteRoutingObstructions
 write_def $::env(ECO_RESULTS)/final.def
 write_verilog -remove_cells [find_physical_only_masters] $::env(ECO_RESULTS)/final.v
 
-# The held route sees its neighbours as special nets, against which the
-# detailed router skips corner spacing, so the spliced layout is checked
-# again in a session of its own with every net regular.
+# written layout checked again, fill and all
 set ::env(ECO_DEF) $::env(ECO_RESULTS)/final.def
+file delete $eco_dir/check_items.txt
 eco_run openroad -no_init -no_splash -threads $::env(ECO_THREADS) -exit eco/a1/check_route.tcl
+if {[file size $eco_dir/check_items.txt] > 0} {
+  error "eco: the written layout has DRC items on touched nets"
+}
 file rename -force $eco_dir/final.odb $::env(ECO_RESULTS)/final.odb

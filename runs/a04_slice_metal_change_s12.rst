@@ -72,6 +72,72 @@ with the resynthesised A1 netlist, LVS, DRC, frozen, timing in both modes at
 every corner, the bench, gate simulation and mutants pass. Setup is +5.1 ps
 at SS and hold +8.9 ps at FF, as in A0, since the patched paths keep more.
 
+Corner against a held net
+-------------------------
+
+Commit: 54a54e7, ``make eco-a1-slice views-a1-slice`` (four threads) on a
+new build folder seeded with s12's ``tlb_slice``, ``tlb_slice_a1`` and
+``a1``. The branch's min-area patches and route check are now in the stage.
+
+The corner of the routing check lies between the new M3 wire of
+``u_merge/no_fill_written`` and ``u_merge/_06824_``, which the held route
+sees as a special net. The detailed router does not apply corner spacing
+against special nets' shapes, so its own session reports no item, while the
+check on the written layout, every net regular, finds it.
+
+The stage now routes, splices and checks in rounds. Every item that the
+check finds on a touched net becomes a routing blockage on its layer in the
+held session, the item's box grown by 50 nm on each side, and the touched
+nets are routed again from the same kept pieces. After the third round the
+stage fails if any item remains. The written ``final.def`` is checked once
+more at the end, so fill laid again near the touched nets is covered too.
+On s12 the first round gives the sign-off item and the second clears it::
+
+    eco: check Corner Spacing: u_merge/_06824_ and u_merge/no_fill_written, bbox = (34.9740, 14.8190) - (34.9920, 14.8220) on Layer M3
+    eco: check in (32046 8610 44526 22170) dbu: 1 DRC items on touched nets, 0 between other nets
+    eco: route round 1 leaves 1 DRC items on touched nets, 1 blockages for the next
+    eco: blockage on M3 (34924 14769) (35042 14872)
+    eco: check in (32046 8610 44526 22170) dbu: 0 DRC items on touched nets, 0 between other nets
+    eco: route round 2 leaves no DRC item on a touched net
+
+In the second round the M3 wire of ``u_merge/no_fill_written`` ends at
+y = 14.940 um instead of 14.844 um, with its M4 and M5 legs moved to match.
+Against the recorded layout the net also has two M2 min-area patches, from
+the branch's earlier commit.
+Neither round placed a VIA12 (no up-via from M1 in either summary). The
+equivalence compare in the stage passes (ABC cec on 5947 endpoints), every
+untouched wire is kept, and the slack through the patch is as before.
+
+==========================================  ==================  ==================
+figure                                      s12, recorded       s12, with rounds
+==========================================  ==================  ==================
+route check, items on touched nets          not run             1, then 0
+routing, ``Corner_Spacing/M3``              1 item              0 items
+frozen (V0, M1 and five other items)        pass                pass
+DRC                                         pass                pass
+setup / hold through the patch, SS          +41.6 / +179.0 ps   +41.6 / +179.0 ps
+``make eco-a1-slice``                       --                  8.8 min
+``make views-a1-slice``                     --                  2.4 min
+==========================================  ==================  ==================
+
+Sign-off ran on ``routing``, ``frozen`` and ``drc`` only. The first run
+(``--out /var/cache/edremit/corner_try_1``) passed ``frozen`` and every
+routing rule, and failed only on the pending row of the corner, which had no
+item left under it. The row was removed and that run was stopped during
+DRC. The second (``--out /var/cache/edremit/corner_try_2``) gives::
+
+    PASS  frozen       7 of 7 items passed, 151 s
+    PASS  routing      6 of 6 items passed, 326 s
+    PASS  drc          3 of 3 items passed, 744 s
+
+The DRC deck ran on its default sample of 36 of the die's 150 windows.
+Equivalence with the resynthesised netlist, LVS, timing sign-off, the
+bench, gate simulation and mutants were not run on this layout, nor ``make
+eco-a1-slice-rejects``. No run has reached the stop after the third round.
+A blockage keeps every touched net out of its box, so an item whose touched
+wire is a kept piece, which the router can't move, would stay and stop the
+stage.
+
 Not run
 -------
 

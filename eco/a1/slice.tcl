@@ -81,7 +81,7 @@ set ::env(ECO_LEFS) $lefs
 # route, splice and check, in up to three rounds
 # The held route skips corner spacing against special nets, so the spliced
 # wires are checked with every net regular. Each item found on a touched net
-# gets a routing blockage of its box grown by 50 nm in the held DEF, and the
+# gets a routing blockage of its box grown by 50 nm in the held session, and the
 # touched nets are routed again from the same kept pieces.
 set blockages {}
 set ::env(ECO_DEF) $eco_dir/check.def

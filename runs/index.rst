@@ -299,6 +299,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - 2,991 and 3,571 hold buffers against t13's 3,487; port stage 50 or 30 ps ahead
+   * - `t15 <t15_top_on_s12_views.rst>`_
+     - top
+     - first global route on s12's tree-stage views (repairs not finished)
+     - -131.2 (first route)
+     - --
+     - -60.0 (first route)
+     - --
+     - --
+     - 4,118 hold buffers at the tree stage
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

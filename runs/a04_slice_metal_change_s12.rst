@@ -1,12 +1,14 @@
 a04: revision A1's slice change on s12
 ======================================
 
-Commit: ``make eco-a1-slice views-a1-slice`` at 1916cd6 (two threads) on the
-final database of s12, which carries the spare stubs. Sign-off was recorded
-(``signoff run signoff/tlb_slice_a1.toml -j 8 --record``) from the commit
-that lists the route's one open corner in the pending list; no commit
-after 1916cd6 changes an input of the change. ``make xor-a1-slice`` ran on
-the same pair.
+Commit: first ``make eco-a1-slice views-a1-slice`` at 1916cd6 (two
+threads) on the final database of s12, which carries the spare stubs, with
+a recorded sign-off (``signoff run signoff/tlb_slice_a1.toml -j 8
+--record``) from the commit that listed the route's one open corner in the
+pending list. The stage was then run again at 713281d (four threads), with
+the route's check and blockage rounds below, and sign-off was recorded again
+from that commit. ``make xor-a1-slice`` and ``make eco-a1-slice-rejects``
+ran on the final pair.
 
 Patch
 -----
@@ -53,20 +55,16 @@ special nets' shapes. Read back with the neighbour as a regular net, the
 router's own DRC reports the corner. On s11 (run a03) the same cause left two
 corners, and a pad below the minimum area on M2.
 
-Branch ``a1-frozen-m1`` beyond the merged commits holds two changes that
-are not in the flow: a min-area patch on every kept piece that needs one,
-which clears the M2 item of a03, and a check of the spliced route with the
-router's DRC over the touched nets' cells, which stops the stage on any item
-of a touched net. They are left out because the stage would now stop on the
-corner that remains. Holding the neighbours as regular nets with fixed
-wiring, which would let the router see the corner, made the global router
-give all 19,709 of them guides and the detailed router route them again (40%
-of its first pass in 24 minutes), so that was dropped too.
+Holding the neighbours as regular nets with fixed wiring, which would let
+the router see the corner, made the global router give all 19,709 of them
+guides and the detailed router route them again (40% of its first pass in
+24 minutes), so that was dropped. The stage instead checks its own route
+and clears what it finds, below.
 
-Sign-off
---------
+First sign-off
+--------------
 
-The recorded run ends ``SIGNOFF OPEN tlb_slice_a1 (not signed off): 28
+The first recorded run ends ``SIGNOFF OPEN tlb_slice_a1 (not signed off): 28
 passed; open: routing``, with the corner on the pending list. Equivalence
 with the resynthesised A1 netlist, LVS, DRC, frozen, timing in both modes at
 every corner, the bench, gate simulation and mutants pass. Setup is +5.1 ps
@@ -120,25 +118,34 @@ setup / hold through the patch, SS          +41.6 / +179.0 ps   +41.6 / +179.0 p
 ``make views-a1-slice``                     --                  2.4 min
 ==========================================  ==================  ==================
 
-Sign-off ran on ``routing``, ``frozen`` and ``drc`` only. The first run
-(``--out /var/cache/edremit/corner_try_1``) passed ``frozen`` and every
-routing rule, and failed only on the pending row of the corner, which had no
-item left under it. The row was removed and that run was stopped during
-DRC. The second (``--out /var/cache/edremit/corner_try_2``) gives::
+Sign-off then ran on ``routing``, ``frozen`` and ``drc`` only, in a build
+folder of its own. The first such run passed ``frozen`` and every routing
+rule, and failed only on the pending row of the corner, which had no item
+left under it. The row was removed and that run was stopped during DRC.
+The second gives::
 
     PASS  frozen       7 of 7 items passed, 151 s
     PASS  routing      6 of 6 items passed, 326 s
     PASS  drc          3 of 3 items passed, 744 s
 
-The DRC deck ran on its default sample of 36 of the die's 150 windows.
-Equivalence with the resynthesised netlist, LVS, timing sign-off, the
-bench, gate simulation and mutants were not run on this layout, nor ``make
-eco-a1-slice-rejects``. No run has reached the stop after the third round.
+The DRC deck ran on its default sample of 36 of the die's 150 windows. No
+run has reached the stop after the third round.
 A blockage keeps every touched net out of its box, so an item whose touched
 wire is a kept piece, which the router can't move, would stay and stop the
 stage.
 
-Not run
--------
+Recorded sign-off with the rounds
+---------------------------------
 
-``make eco-a1-slice-rejects`` was not run on s12.
+The stage at 713281d gives the same two rounds and the same patch in 10 min
+on four threads, the XOR through M1 is empty again, and ``make
+eco-a1-slice-rejects`` still sees the compare reject A0's netlist
+(``compare: ABC counterexample at reg:u_merge.r_cause[1]``).
+
+The recorded run ends ``SIGNOFF PASS tlb_slice_a1: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record``: frozen (V0 and M1
+with no change), routing, DRC, LVS, equivalence with the resynthesised A1
+netlist, timing in both modes at every corner (setup +5.1 ps at SS, hold
++8.9 ps at FF), the bench, coverage, gate simulation and mutants (26 of 30
+and 19 of 20) all pass, and the pending list holds no row of the A1 slice.
+

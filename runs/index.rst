@@ -256,12 +256,12 @@ area). A dash means the stage did not produce the figure.
      - s11's layout with 460 output stubs, 2 spare gates
    * - `a04 <a04_slice_metal_change_s12.rst>`_
      - slice A1
-     - sign-off (recorded), SIGNOFF OPEN on one routing corner
+     - sign-off (recorded), SIGNOFF OPEN on one routing corner, then SIGNOFF PASS with the stage's route check
      - +41.6 through the patch (+5.1 overall)
      - 0
      - +88.6 through the patch at FF
      - 0
-     - 1 corner (M3)
+     - 0 (1 corner on M3 before the check)
      - s12's layout, 2 spare gates, XOR through M1 empty
    * - `t11 <t11_top_placement.rst>`_
      - top

@@ -10,18 +10,18 @@ shootdown sequencer and a decoder for in-band configuration packets. It is
 built in ASAP7 at 1.0 GHz as two levels: the hardened slice `tlb_slice`, placed
 four times, and the top `tlb_unit`.
 
-**Status: the slice `tlb_slice` is signed off; the top `tlb_unit` and
-revision A1 are not.** The slice's recorded sign-off run s12 ends `SIGNOFF
+**Status: the slice `tlb_slice` is signed off in both revisions, A0 and
+A1; the top `tlb_unit` is not.** The slice's recorded sign-off run s12 ends `SIGNOFF
 PASS` with 28 checks passed (setup +5.1 ps at SS, hold +8.9 ps at FF, port
 skew 33.5 ps, IR drop 0.86%), on an outline of 91.368 x 141.21 um where it
 routes at 55.6%. Revision A1's slice change, made on s12 in two spare gates,
-ends its recorded sign-off `SIGNOFF OPEN` with 28 checks passed, among them
-the frozen check on V0 and M1 and equivalence with the A1 netlist, and its
-XOR against A0 through M1 is empty. Open is one corner of its new route,
-which misses the corner spacing on M3 (run a04). The top `tlb_unit` was last routed in t09 and last signed off in a
+ends its recorded sign-off `SIGNOFF PASS` with 29 checks passed, among them
+the frozen check on V0 and M1 and equivalence with the resynthesised A1
+netlist, and its XOR against A0 through M1 is empty (run a04). The top `tlb_unit` was last routed in t09 and last signed off in a
 recorded run in t08 (`SIGNOFF OPEN`); with a register tree balanced by
 construction (t13) its global route ends at -61.2 ps of setup after repair,
-on s11's tree-stage views, and it has not been built on s12's views. Figures
+on s11's tree-stage views, and on s12's views it has reached its first
+global route (t15). Figures
 come from the runs named in the last column, whose records in `runs/` give
 their commits.
 
@@ -104,10 +104,14 @@ Closed at this commit:
   far from their loads move onto their centroid, and early port leaves are
   delayed (review rows 56 and 62 to 64). s11's sign-off reads 38.7 ps of
   port skew against s10's 58.1 ps, with clock slew 29.9 ps and hold met.
-- A0 carries an M1-to-M2 via and an M2 stub on every spare output and every
-  output that drives nothing (451 of 533 on s12), and the A1 change keeps
-  A0's vias and the wiring that still serves each touched net, routing only
-  between the kept pieces. On s12 the A1 slice passes the frozen check on V0
+- Revision A1 of the slice is signed off: its recorded run a04 on s12 ends
+  `SIGNOFF PASS` with 29 checks passed. A0 carries an M1-to-M2 via and an
+  M2 stub on every spare output and every output that drives nothing (451
+  of 533 on s12), and the A1 change keeps A0's vias and the wiring that
+  still serves each touched net, routing only between the kept pieces. The
+  stage checks its own route with the router's DRC, every net regular, and
+  routes again around what it finds (a corner against a neighbour that its
+  route session had held as a special net). The frozen check passes on V0
   and M1, and `make xor-a1-slice` finds A0 and A1 equal on all 20 layers
   through M1 (runs a03 and a04). The XOR target is seen to reject a spare
   moved by one site and an added M1 rectangle (x01).
@@ -116,9 +120,8 @@ Closed at this commit:
   resynthesised A1 RTL it takes the change at the decision module's input
   in two spare gates, routes only the five touched nets and proves the
   patched netlist equivalent to the A1 netlist, and its reject case fails on
-  A0's netlist. On s11 the patched paths keep +37.8 ps of setup at SS,
-  since the flow kept 80 ps in hand there (a02; sign-off's equivalence
-  passes).
+  A0's netlist. On s12 the patched paths keep +41.6 ps of setup at SS and
+  +88.6 ps of hold at FF, since the flow kept 80 ps in hand there (a04).
 - The top's global placement is kept in the band by blockages over the
   channels, end strips and south margin, lifted once it has run, with the
   L2 port buffers moved under their pins (t11). At a density of 0.30 the
@@ -141,11 +144,8 @@ Closed at this commit:
 
 Open:
 
-- Revision A1 is not signed off. Its slice change on s12 is `SIGNOFF OPEN`
-  on sign-off's routing check: one corner on M3 between its new wire and an
-  untouched net, which its own route session, holding the other nets as
-  special nets, does not see (run a04, pending list). The top's change 2, the unit's XOR and the
-  hand-off release are not made.
+- Revision A1 of the top is not made: the top's change 2 (the sticky
+  bounce flag), its sign-off, the unit's XOR and the hand-off release.
 - The top is not signed off. Run t09 was routed on s09's views, and its
   partial sign-off run gave setup -21.8 ps at SS on 71 endpoints, hold
   -24.0 ps at SS and -20.2 ps at FF, 129 slew misses on band nets and six
@@ -171,7 +171,9 @@ Open:
   no common-path credit. Clocking the top's port stage ahead of the other
   registers took a third of them away in one trial but put a pin register
   48.3 ps before the mean, so it is not taken (t14, review rows 68 to 75).
-  The top has not been built on s12's views.
+  On s12's tree-stage views the top's tree stage took 4,118 hold buffers
+  and its first global route read -131.2 ps of setup and -60.0 ps of hold;
+  the repairs after it were not finished (t15).
 - The hold ECO's buffer step cannot route only its own nets: the detailed
   router visits every tile in its first pass, and a probe ended with spacing
   violations in untouched areas (review row 42). Hold is repaired ahead of

@@ -187,10 +187,8 @@ Open:
   and `top-zone-taps` hold the taller band and the zone taps of t11, and
   `top-port-lead` the port-stage lead of t14.
 
-CI (`make ci`) passed from a clean clone of commit 54ee307, seven steps in
-about 18 minutes beside the slice's detailed route. The commits after it
-change only the pending list, run records, the runs table, the
-configuration of no check that CI runs, and this file.
+CI (`make ci`) passed from a clean clone of commit d7162a1, seven steps in
+about 14 minutes. The commit after it changes only this file.
 
 ## Tools
 

@@ -7,17 +7,19 @@ UNIT_RTL = $(or $(VERILOG_FILES),rtl/tlb_pkg.sv rtl/clock_gate.sv $(sort $(wildc
 	$(sort $(wildcard rtl/unit_*.sv rtl/slice_*.sv)) rtl/tlb_slice.sv rtl/tlb_unit.sv)
 
 # The slice abstract (LEF, and Liberty at the slow and fast corners) comes from
-# the slice flow's own views: the early one from its clock tree, later the
-# routed one (UNIT_SLICE_VIEWS_DIR=build/tlb_slice/views). There is no
-# fallback: without it the top stops here.
-UNIT_SLICE_VIEWS_DIR ?= build/tlb_slice/views/cts
+# the slice flow's own views of the routed slice (build/tlb_slice/views), one
+# corner a session. The tree-stage views (build/tlb_slice/views/cts) can still
+# be named to start the top early, but their clock-to-output at SS is 22 ps
+# longer on average than the routed slice's (s12), so a top tree balanced to
+# them is off at the final views. There is no fallback: without the views the
+# top stops here.
+UNIT_SLICE_VIEWS_DIR ?= build/tlb_slice/views
 UNIT_SLICE_LEF ?= $(UNIT_SLICE_VIEWS_DIR)/tlb_slice.lef
 UNIT_SLICE_LIB_SLOW ?= $(UNIT_SLICE_VIEWS_DIR)/tlb_slice_slow.lib
 UNIT_SLICE_LIB_FAST ?= $(UNIT_SLICE_VIEWS_DIR)/tlb_slice_fast.lib
-# The top is laid out on the early views and repaired and finished on the
-# routed slice's, whose size and pins must match the early LEF. Their
-# obstructions differ (the routed slice's reach 0.167 um further east), which
-# only the top's DRC judges.
+# The ECO and the final stage take the routed slice's views, whose size and
+# pins must match the LEF that the top was laid out with (the same file unless
+# the early views were named).
 UNIT_FINAL_VIEWS_DIR ?= build/tlb_slice/views
 UNIT_SLICE_GDS ?= $(UNIT_FINAL_VIEWS_DIR)/tlb_slice.gds
 UNIT_FINAL_VIEWS = $(addprefix $(UNIT_FINAL_VIEWS_DIR)/tlb_slice,.lef _slow.lib _fast.lib .gds)

@@ -105,7 +105,9 @@ build/tlb_unit/routed.odb: build/tlb_unit/grt.odb build/tlb_unit/detail.hash
 	cp $(UNIT_RESULTS)/5_route.odb $@
 
 # timing ECO on the routed top, on extracted parasitics: threshold-voltage
-# swaps for setup, then hold buffers on the nets that still miss
+# swaps for setup, then hold buffers on the nets that still miss; last, as in
+# the slice, a VIA12 and an M2 stub on every spare and unloaded output, so that
+# revision A1 needs no change on M1 or V0
 UNIT_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=25 ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFERS=0
 build/tlb_unit/eco.hash: flow-force
 	@for view in $(UNIT_FINAL_VIEWS); do \
@@ -113,7 +115,7 @@ build/tlb_unit/eco.hash: flow-force
 	done
 	@diff <(sed '/^ *OBS/,/^ *END/d' $(UNIT_SLICE_LEF)) <(sed '/^ *OBS/,/^ *END/d' $(UNIT_FINAL_VIEWS_DIR)/tlb_slice.lef) \
 		> /dev/null || { echo "the routed slice's size or pins differ from $(UNIT_SLICE_LEF)"; exit 1; }
-	$(call stage_hash,flow/lib/eco_timing.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl constraints/tlb_unit.sdc $(UNIT_FINAL_VIEWS), route-threads $(UNIT_ROUTE_CORES) $(UNIT_ECO_SETTINGS))
+	$(call stage_hash,flow/lib/eco_timing.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl flow/lib/spare_stubs.tcl constraints/tlb_unit.sdc $(UNIT_FINAL_VIEWS), route-threads $(UNIT_ROUTE_CORES) $(UNIT_ECO_SETTINGS))
 
 build/tlb_unit/eco.odb: build/tlb_unit/routed.odb build/tlb_unit/eco.hash
 	cp build/tlb_unit/routed.odb $(UNIT_RESULTS)/5_route.odb
@@ -125,6 +127,7 @@ build/tlb_unit/eco.odb: build/tlb_unit/routed.odb build/tlb_unit/eco.hash
 	$(unit_orfs) $(unit_final_views) NUM_CORES=$(UNIT_ROUTE_CORES) ECO_SDC=constraints/tlb_unit.sdc $(UNIT_ECO_SETTINGS) \
 		run RUN_SCRIPT=flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold \
 		ECO_SPEF=$(UNIT_RESULTS)/5_4_eco.spef
+	$(unit_orfs) $(unit_final_views) run RUN_SCRIPT=flow/lib/spare_stubs.tcl RUN_LOG_NAME_STEM=5_7_spare_stubs
 	cp $(UNIT_RESULTS)/5_route.odb $@
 
 # final database, netlist, parasitics and layout

@@ -35,7 +35,7 @@ step check-reset-x make check-reset-x
 step check-reset-x-rejects make check-reset-x-rejects
 
 # top to GDS on the slice's views, then its feed points
-step unit-final make views-cts-slice unit-final
+step unit-final make unit-final
 step power-sources make check-power-sources CHECK_ODB=build/tlb_unit/final.odb
 step unit-signoff signoff run signoff/tlb_unit.toml -j 8 --out build/signoff/tlb_unit
 

@@ -7,7 +7,6 @@ design = "designs/tlb_unit_a1.json"
 
 [vars]
 slice_views = "build/tlb_slice/views"
-slice_layout_views = "build/tlb_slice/views/cts"
 
 [[mode]]
 name = "func"
@@ -79,11 +78,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
-# The hardened slice, placed four times. The top is laid out on the LEF of
-# the slice's clock tree and timed and merged with the routed slice's views.
+# The hardened slice, placed four times, from the routed slice's views
 [[macro]]
 name = "tlb_slice"
-lef = "$slice_layout_views/tlb_slice.lef"
+lef = "$slice_views/tlb_slice.lef"
 gds = "$slice_views/tlb_slice.gds"
 lib = { slow = "$slice_views/tlb_slice_slow.lib", typical = "$slice_views/tlb_slice_typical.lib", fast = "$slice_views/tlb_slice_fast.lib" }
 

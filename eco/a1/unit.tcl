@@ -1,7 +1,7 @@
 # Revision A1, top: the sticky bounce flag at 0x02, on spare cells of A0's routed top
 # Environment: ECO_ODB (A0), ECO_A1_NETLIST, ECO_DIR (work), ECO_RESULTS, ECO_SDC
 # (one or more files), ECO_SLICE_LEF, ECO_SLICE_LIB_SLOW, ECO_SLICE_LIB_FAST,
-# ECO_SPARE_LIMIT, ECO_THREADS, ECO_ESTIMATE (1 to stop after the timing on
+# ECO_SPARE_LIMIT, ECO_SPARE_FLOPS, ECO_THREADS, ECO_ESTIMATE (1 to stop after the timing on
 # placement estimates), PLATFORM_DIR and FLOW_HOME
 
 source flow/lib/spares.tcl
@@ -42,8 +42,8 @@ puts "eco: $change needs [llength $patch_gates] spare gates and $flop_count spar
 if {[llength $patch_gates] > $::env(ECO_SPARE_LIMIT)} {
   error "eco: $change needs [llength $patch_gates] spare gates, over the limit of $::env(ECO_SPARE_LIMIT)"
 }
-if {$flop_count != 1} {
-  error "eco: $change needs $flop_count spare flops, where the plan gives it one"
+if {$flop_count != $::env(ECO_SPARE_FLOPS)} {
+  error "eco: $change needs $flop_count spare flops, where the plan gives it $::env(ECO_SPARE_FLOPS)"
 }
 
 # constraints in the functional mode, with the clocks of the built tree
@@ -79,6 +79,7 @@ eco_connect_patch $change
 if {[llength [$block getInsts]] != $instances_before} {
   error "eco: the instance count changed from $instances_before to [llength [$block getInsts]]"
 }
+puts "eco: $instances_before instances before and after the edit"
 estimate_parasitics -placement
 
 # worst slack through the patch at a corner, and where

@@ -436,7 +436,9 @@ metal change on the routed databases of s08 and t08.
      - Open. The flag needs its bounce terms registered near each port
        (eight spare flops) or a two-cycle path with a written reason.
      - not covered; A1 rehearsal on t08 (27 gates and one flop, equivalent
-       to the A1 netlist by ABC cec)
+       to the A1 netlist by ABC cec); the top's A1 stage on t15's tree stage
+       (run a05: 27 gates and one flop, equivalent, 776 ps short at SS on
+       placement estimates, the one spare exchange tried lost 245 ps)
    * - 45
      - Routing the patched nets leaves via landing pads on M1 at the spare
        pins, so the XOR of A0 and A1 through M1 would not be empty (101

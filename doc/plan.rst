@@ -618,3 +618,18 @@ allocate on no-fill      0            2 to 11
 sticky bounce flag       1            about 20
 =======================  ===========  =================================
 
+The top's change is made like the slice's, from the A1 netlist of the flow's
+own synthesis steps onto the spares of A0's routed top, and takes 27 gates
+and one flop (a rehearsal on the placed top of t15). The A1 unit holds A1's
+slices, since both revisions ship whole: the top's change is timed with the
+A1 slice's views, and the A1 unit's layout merges the A1 slice's. Its XOR
+against A0's unit, which merges A0's slice, then judges every layer through
+M1 of both levels at once.
+
+The flag's path is the top's open problem. A0 computes each port's bounce
+beside the port from the home map's answer, and on t15's placement those
+eight terms arrive at SS within 10 to 105 ps of the flag's required time,
+up to 146 um from it, before any gate of the OR. Exchanging spares cannot
+close that: the rehearsal misses by 776 ps on placement estimates, and t08's
+by 873 ps routed (review row 44).
+

@@ -308,6 +308,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - 4,118 hold buffers at the tree stage
+   * - `a05 <a05_unit_metal_change_rehearsal.rst>`_
+     - top A1
+     - metal change rehearsed on t15's tree stage, placement estimates, not routed
+     - -776.0 through the patch
+     - --
+     - +48.4 through the patch at FF
+     - --
+     - --
+     - t15's placed top, 27 spare gates and 1 spare flop, XOR through M1 empty (unrouted)
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

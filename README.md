@@ -144,8 +144,13 @@ Closed at this commit:
 
 Open:
 
-- Revision A1 of the top is not made: the top's change 2 (the sticky
-  bounce flag), its sign-off, the unit's XOR and the hand-off release.
+- Revision A1 of the top is not made. Its change 2 (the sticky bounce
+  flag) is a make stage (`make eco-a1-unit`) on A0's final top, not yet run
+  on a routed top; the unit's sign-off, the unit's XOR on routed layouts and
+  the hand-off release are open. Rehearsed on t15's placed top with its
+  clock tree, the stage takes 27 spare gates and one spare flop, proved
+  equivalent to the resynthesised A1 netlist, and the unit XOR through M1 of
+  that stand-in (A1 slices merged into the A1 unit) is empty (a05).
 - The top is not signed off. Run t09 was routed on s09's views, and its
   partial sign-off run gave setup -21.8 ps at SS on 71 endpoints, hold
   -24.0 ps at SS and -20.2 ps at FF, 129 slew misses on band nets and six
@@ -181,9 +186,11 @@ Open:
 - The placed total is well above the planned 113,000 cells even with the
   lowest allowed merge table, because the top's port queues, reply slots and
   response queues make its own logic twice the estimate.
-- The top's A1 change (the sticky flag on spares) missed setup at SS by
-  873 ps in a rehearsal on t08 (row 44). The top's rehearsal scripts are on
-  the branch `a1-eco-rehearsal`, outside make; the branches `top-band-50`
+- The top's A1 change (the sticky flag on spares) misses setup at SS: by
+  873 ps routed on t08, and by 776 ps on t15's placement estimates, where
+  A0's eight bounce terms already arrive within 10 to 105 ps of the flag's
+  required time (row 44, a05). The t08 rehearsal's scripts are on the
+  branch `a1-eco-rehearsal`, outside make; the branches `top-band-50`
   and `top-zone-taps` hold the taller band and the zone taps of t11, and
   `top-port-lead` the port-stage lead of t14.
 
@@ -206,6 +213,7 @@ Verilator, Icarus Verilog, KLayout, OpenSTA, Python 3 with pytest, and
 | `make bench` | builds the testbench with Verilator and runs every test |
 | `make a1-rtl`, `make bench-a1`, `make bench-a1-rejects`, `make bench-a1-faults` | the revision A1 RTL copy under `build/a1/`, the bench on it, the A1 cases on the A0 RTL, and four faults in the A1 copy; the last two must fail the A1 cases |
 | `make eco-a1-slice`, `make views-a1-slice`, `make eco-a1-slice-rejects` | revision A1's slice change on the routed A0 slice, with its GDS, parasitics, patched-path timing and hand-off views under `build/tlb_slice_a1/`; the last must see the compare reject A0's own netlist |
+| `make eco-a1-unit`, `make eco-a1-unit-rejects`, `make eco-a1-unit-estimate` | revision A1's top change on the routed A0 top and the A1 slice, with its GDS (the A1 slices merged in), parasitics and patched-path timing in both modes under `build/tlb_unit_a1/`; the second must see the compare reject A0's own netlist; the third rehearses the edit and its timing on placement estimates of another database (`A1_UNIT_BASE`, `A1_UNIT_SLICE_VIEWS`) |
 | `make xor-a1-slice`, `make xor-a1-unit`, `make xor-a1-slice-rejects` | XOR of A1 against A0 on every layer through M1, for the slice and the merged unit, with the difference shapes in `xor/xor.gds` of the A1 folder; the last must see the XOR reject a moved spare gate and an extra M1 rectangle and pass a via landed inside a pin |
 | `make model-test` | tests of the reference model |
 | `make model` | the protocol models, outside CI (about 11 minutes) |

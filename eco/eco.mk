@@ -161,10 +161,21 @@ $(A1_UNIT_DIR)/final.gds: $(A1_UNIT_DIR)/final.def $(A1_UNIT_SLICE_GDS)
 	cp $(A1_UNIT_ORFS_RESULTS)/6_final.gds $@
 	python3 flow/lib/gds_fixed_date.py $@
 
+# hand-off views: the top has no timing model, so its netlist, layout,
+# parasitics and constraints go as they are
+A1_UNIT_VIEWS = $(addprefix $(A1_UNIT_DIR)/views/tlb_unit,.v .def .spef .gds .sdc)
+$(A1_UNIT_DIR)/views/tlb_unit.%: $(A1_UNIT_DIR)/final.%
+	mkdir -p $(dir $@)
+	cp $< $@
+$(A1_UNIT_DIR)/views/tlb_unit.sdc: $(A1_UNIT_SDC)
+	mkdir -p $(dir $@)
+	cat $(A1_UNIT_SDC) > $@
+
 # The compare must reject A0's own netlist, which lacks the change.
-.PHONY: eco-a1-unit eco-a1-unit-rejects
+.PHONY: eco-a1-unit eco-a1-unit-rejects views-a1-unit
 eco-a1-unit: $(A1_UNIT_DIR)/final.odb $(A1_UNIT_DIR)/final.gds $(A1_UNIT_DIR)/timing_slow.rpt \
 	$(A1_UNIT_DIR)/timing_fast.rpt
+views-a1-unit: $(A1_UNIT_VIEWS)
 eco-a1-unit-rejects: $(A1_UNIT_DIR)/final.odb
 	python3 eco/a1/cone.py compare --a0 $(A1_UNIT_DIR)/work/a0.v --a1 $(A1_UNIT_DIR)/a1.v \
 		--liberty $(A1_SLOW_LIBS) --out $(A1_UNIT_DIR)/rejects --ignore 'port:scan_out*' \

@@ -1,8 +1,8 @@
 # Revision A1, top: the sticky bounce flag at 0x02, on spare cells of A0's routed top
 # Environment: ECO_ODB (A0), ECO_A1_NETLIST, ECO_DIR (work), ECO_RESULTS, ECO_SDC
 # (one or more files), ECO_SLICE_LEF, ECO_SLICE_LIB_SLOW, ECO_SLICE_LIB_FAST,
-# ECO_SPARE_LIMIT, ECO_SPARE_FLOPS, ECO_THREADS, ECO_ESTIMATE (1 to stop after the timing on
-# placement estimates), PLATFORM_DIR and FLOW_HOME
+# ECO_SPARE_LIMIT, ECO_SPARE_FLOPS, ECO_THREADS, ECO_ESTIMATE (1 to stop after
+# the timing on placement estimates), PLATFORM_DIR and FLOW_HOME
 
 source flow/lib/spares.tcl
 source eco/a1/metal.tcl
@@ -115,7 +115,7 @@ proc eco_restore {spare} {
   $spare setDoNotTouch 0
   foreach iterm [$spare getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![dict exists $::spare_nets [$spare getName] $pin]} {
+    if {[$iterm getSigType] in {POWER GROUND} || ![dict exists $::spare_nets [$spare getName] $pin]} {
       continue
     }
     set net [dict get $::spare_nets [$spare getName] $pin]

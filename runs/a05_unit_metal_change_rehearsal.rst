@@ -2,8 +2,9 @@ a05: revision A1's top change as a make stage, rehearsed on t15's tree stage
 ============================================================================
 
 Commit: caad5f3, the top's stage (``eco/a1/unit.tcl``, rules in
-``eco/eco.mk``), four threads. No routed top exists yet, so the stage ran
-in its rehearsal form on the placed top of run t15 with its clock tree,
+``eco/eco.mk``), four threads, and again at 8f2b0ea with the same patch,
+spares and slacks. No routed top exists yet, so the stage ran in its
+rehearsal form on the placed top of run t15 with its clock tree,
 ``cts.odb``, with s12's tree-stage views of the slice::
 
     make eco-a1-unit-estimate A1_UNIT_BASE=build/standin/tlb_unit/cts_stubs.odb \

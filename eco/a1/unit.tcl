@@ -384,7 +384,7 @@ eco_run python3 eco/a1/cone.py compare --a0 $eco_dir/a1_patched.v --a1 $::env(EC
 
 # database, layout and netlist, as the flow's final report writes them
 # The database takes its name last, so that make never sees it without the
-# other files. ORFS's helpers read REPORTS_DIR when they are sourced.
+# other files. ORFS's utility scripts read REPORTS_DIR when they are sourced.
 set ::env(REPORTS_DIR) $eco_dir
 source $::env(FLOW_HOME)/scripts/util.tcl
 source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl

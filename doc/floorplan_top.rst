@@ -122,6 +122,20 @@ are reached on M5, which the SRAMs do not obstruct. Each SRAM has a placement
 keep-out of 1 um, and every macro cuts the rows within 1 um (x) and 1.08 um (y)
 of it.
 
+Configuration decoder
+---------------------
+
+The decoder and the home map are left where global placement puts them. The
+page-walk cache at the east end reads one of the 16 table bases for every
+probe, so the table bases settle between x = 250 and 300 um and the command
+register near x = 145 um (run t17). A configuration read thus selects its
+table base in the east and returns along the band to every port's reply
+slot in one cycle, a path that the repairs on the global routes must close.
+A box of 24 um at the band's centre that held the whole decoder, as the
+architecture draws it, was tried in run t16: it drew the eight queue heads,
+the reply data and the home map's read ports into the box, and the first
+global route overflowed by some 50,000 tracks around it.
+
 Pins
 ----
 
@@ -254,7 +268,9 @@ A slice's registers see the H-tree's delay plus the slice's own insertion
 delay, which its timing model folds into every arc of the slice's Liberty
 view. We take that insertion delay as the mean of the view's shortest and
 longest clock paths (206 and 306 ps at SS in the clock-tree views, 256 ps on
-average). After the tree is built, the flow compares the mean latency of the
+average). The top is laid out on the routed slice's views (273.3 ps by the
+same measure for s12), since the tree-stage views put every output 22 ps
+later on average at SS, and a tree balanced to them would be off at sign-off. After the tree is built, the flow compares the mean latency of the
 top's registers with the H-tree's arrival at the slice pins plus that delay,
 at SS. Whichever side is early gets a buffer at its root, and this is
 repeated until the two are within 10 ps or the next buffer would turn the

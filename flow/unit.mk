@@ -7,17 +7,19 @@ UNIT_RTL = $(or $(VERILOG_FILES),rtl/tlb_pkg.sv rtl/clock_gate.sv $(sort $(wildc
 	$(sort $(wildcard rtl/unit_*.sv rtl/slice_*.sv)) rtl/tlb_slice.sv rtl/tlb_unit.sv)
 
 # The slice abstract (LEF, and Liberty at the slow and fast corners) comes from
-# the slice flow's own views: the early one from its clock tree, later the
-# routed one (UNIT_SLICE_VIEWS_DIR=build/tlb_slice/views). There is no
-# fallback: without it the top stops here.
-UNIT_SLICE_VIEWS_DIR ?= build/tlb_slice/views/cts
+# the slice flow's own views of the routed slice (build/tlb_slice/views), one
+# corner a session. The tree-stage views (build/tlb_slice/views/cts) can still
+# be named to start the top early, but their clock-to-output at SS is 22 ps
+# longer on average than the routed slice's (s12), so a top tree balanced to
+# them is off at the final views. There is no fallback: without the views the
+# top stops here.
+UNIT_SLICE_VIEWS_DIR ?= build/tlb_slice/views
 UNIT_SLICE_LEF ?= $(UNIT_SLICE_VIEWS_DIR)/tlb_slice.lef
 UNIT_SLICE_LIB_SLOW ?= $(UNIT_SLICE_VIEWS_DIR)/tlb_slice_slow.lib
 UNIT_SLICE_LIB_FAST ?= $(UNIT_SLICE_VIEWS_DIR)/tlb_slice_fast.lib
-# The top is laid out on the early views and repaired and finished on the
-# routed slice's, whose size and pins must match the early LEF. Their
-# obstructions differ (the routed slice's reach 0.167 um further east), which
-# only the top's DRC judges.
+# The ECO and the final stage take the routed slice's views, whose size and
+# pins must match the LEF that the top was laid out with (the same file unless
+# the early views were named).
 UNIT_FINAL_VIEWS_DIR ?= build/tlb_slice/views
 UNIT_SLICE_GDS ?= $(UNIT_FINAL_VIEWS_DIR)/tlb_slice.gds
 UNIT_FINAL_VIEWS = $(addprefix $(UNIT_FINAL_VIEWS_DIR)/tlb_slice,.lef _slow.lib _fast.lib .gds)
@@ -103,7 +105,9 @@ build/tlb_unit/routed.odb: build/tlb_unit/grt.odb build/tlb_unit/detail.hash
 	cp $(UNIT_RESULTS)/5_route.odb $@
 
 # timing ECO on the routed top, on extracted parasitics: threshold-voltage
-# swaps for setup, then hold buffers on the nets that still miss
+# swaps for setup, then hold buffers on the nets that still miss; last, as in
+# the slice, a VIA12 and an M2 stub on every spare and unloaded output, so that
+# revision A1 needs no change on M1 or V0
 UNIT_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=25 ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFERS=0
 build/tlb_unit/eco.hash: flow-force
 	@for view in $(UNIT_FINAL_VIEWS); do \
@@ -111,7 +115,7 @@ build/tlb_unit/eco.hash: flow-force
 	done
 	@diff <(sed '/^ *OBS/,/^ *END/d' $(UNIT_SLICE_LEF)) <(sed '/^ *OBS/,/^ *END/d' $(UNIT_FINAL_VIEWS_DIR)/tlb_slice.lef) \
 		> /dev/null || { echo "the routed slice's size or pins differ from $(UNIT_SLICE_LEF)"; exit 1; }
-	$(call stage_hash,flow/lib/eco_timing.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl constraints/tlb_unit.sdc $(UNIT_FINAL_VIEWS), route-threads $(UNIT_ROUTE_CORES) $(UNIT_ECO_SETTINGS))
+	$(call stage_hash,flow/lib/eco_timing.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl flow/lib/spare_stubs.tcl constraints/tlb_unit.sdc $(UNIT_FINAL_VIEWS), route-threads $(UNIT_ROUTE_CORES) $(UNIT_ECO_SETTINGS))
 
 build/tlb_unit/eco.odb: build/tlb_unit/routed.odb build/tlb_unit/eco.hash
 	cp build/tlb_unit/routed.odb $(UNIT_RESULTS)/5_route.odb
@@ -123,6 +127,7 @@ build/tlb_unit/eco.odb: build/tlb_unit/routed.odb build/tlb_unit/eco.hash
 	$(unit_orfs) $(unit_final_views) NUM_CORES=$(UNIT_ROUTE_CORES) ECO_SDC=constraints/tlb_unit.sdc $(UNIT_ECO_SETTINGS) \
 		run RUN_SCRIPT=flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold \
 		ECO_SPEF=$(UNIT_RESULTS)/5_4_eco.spef
+	$(unit_orfs) $(unit_final_views) run RUN_SCRIPT=flow/lib/spare_stubs.tcl RUN_LOG_NAME_STEM=5_7_spare_stubs
 	cp $(UNIT_RESULTS)/5_route.odb $@
 
 # final database, netlist, parasitics and layout

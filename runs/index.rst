@@ -308,6 +308,24 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - 4,118 hold buffers at the tree stage
+   * - `t16 <t16_top_decoder_box.rst>`_
+     - top
+     - first global route, decoder in a box at the band's centre (stopped, not taken)
+     - --
+     - --
+     - --
+     - 51,212 tracks after 25 extra iterations
+     - --
+     - 3,884 hold buffers at the tree stage
+   * - `t17 <t17_top_on_routed_slice_views.rst>`_
+     - top
+     - global route with repairs on s12's routed views; detailed route lost with the machine
+     - -76.2 (after repairs)
+     - --
+     - +12.6 (after repairs)
+     - --
+     - --
+     - 4,266 hold buffers at the tree stage, 16 slew misses at global route
    * - `a05 <a05_unit_metal_change_rehearsal.rst>`_
      - top A1
      - metal change rehearsed on t15's tree stage, placement estimates, not routed

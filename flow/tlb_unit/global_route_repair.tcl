@@ -40,6 +40,16 @@ detailed_placement
 global_route -end_incremental
 route_again
 
+# The setup repair's buffers and resizes leave new slew misses on the routes
+# it lays (t13: 44 pins over the limit after it, worst 375.7 ps, where the
+# first slew repair had left 19), and the ECO on the routed top only swaps
+# threshold voltage. Slew and load are repaired once more ahead of hold.
+global_route -start_incremental
+repair_design -slew_margin $::env(UNIT_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental
+route_again
+
 # Hold is repaired with a margin for the detailed route, which took about
 # 10 ps from the hold slack of the port queues' entries in t09 (global route
 # -10.6 ps, routed -20.2 ps at FF). The passes are bounded: endpoints whose

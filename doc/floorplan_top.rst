@@ -270,7 +270,11 @@ view. We take that insertion delay as the mean of the view's shortest and
 longest clock paths (206 and 306 ps at SS in the clock-tree views, 256 ps on
 average). The top is laid out on the routed slice's views (273.3 ps by the
 same measure for s12), since the tree-stage views put every output 22 ps
-later on average at SS, and a tree balanced to them would be off at sign-off. After the tree is built, the flow compares the mean latency of the
+later on average at SS, and a tree balanced to them would be off at sign-off.
+The routed views are committed with the repository (``views/tlb_slice``,
+written by ``make release-slice-views``), so the top's layout starts while the
+slice is built again, and ``make check-slice-views`` requires the copy to equal
+the views of the slice that the top merges. After the tree is built, the flow compares the mean latency of the
 top's registers with the H-tree's arrival at the slice pins plus that delay,
 at SS. Whichever side is early gets a buffer at its root, and this is
 repeated until the two are within 10 ps or the next buffer would turn the

@@ -188,6 +188,31 @@ build/tlb_slice/views/cts/tlb_slice_fast.lib: build/tlb_slice/cts.odb $(SLICE_VI
 views-slice: $(SLICE_VIEWS)
 views-cts-slice: $(SLICE_EARLY_VIEWS)
 
+# Released views. The top is laid out on a committed copy of the routed
+# slice's LEF and Liberty, so that it can start while the slice is built
+# again. The check compares the copy with this build's views and must pass
+# before the top's sign-off.
+SLICE_RELEASED_VIEWS_DIR = views/tlb_slice
+SLICE_VIEWS_RUN ?=
+SLICE_VIEWS_CHECKED = $(addprefix build/tlb_slice/views/tlb_slice,.lef _slow.lib _fast.lib)
+
+.PHONY: release-slice-views check-slice-views check-slice-views-rejects
+release-slice-views: $(SLICE_VIEWS_CHECKED)
+	SLICE_VIEWS_RUN=$(SLICE_VIEWS_RUN) scripts/slice_views.sh release build/tlb_slice/views $(SLICE_RELEASED_VIEWS_DIR)
+
+check-slice-views: $(SLICE_VIEWS_CHECKED)
+	scripts/slice_views.sh check build/tlb_slice/views $(SLICE_RELEASED_VIEWS_DIR)
+
+# one slow arc's value changed in a copy of the released views
+check-slice-views-rejects: $(SLICE_VIEWS_CHECKED)
+	rm -rf build/tlb_slice/views_rejects && mkdir -p build/tlb_slice/views_rejects
+	cp $(SLICE_RELEASED_VIEWS_DIR)/* build/tlb_slice/views_rejects/
+	tests/cases/edit_slice_view.sh build/tlb_slice/views_rejects/tlb_slice_slow.lib
+	! scripts/slice_views.sh check build/tlb_slice/views build/tlb_slice/views_rejects \
+		> build/tlb_slice/views_rejects/check.log 2>&1
+	cat build/tlb_slice/views_rejects/check.log
+	grep -q '^FAIL tlb_slice_slow.lib: differs' build/tlb_slice/views_rejects/check.log
+
 # placement picture
 build/tlb_slice/placed.png: build/tlb_slice/placed.odb flow/lib/layout_boxes.tcl flow/lib/layout_image.py
 	IMAGE_ODB=build/tlb_slice/placed.odb IMAGE_BOXES=build/tlb_slice/placed.boxes \

@@ -6,14 +6,14 @@
 UNIT_RTL = $(or $(VERILOG_FILES),rtl/tlb_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/sram_*.sv)) \
 	$(sort $(wildcard rtl/unit_*.sv rtl/slice_*.sv)) rtl/tlb_slice.sv rtl/tlb_unit.sv)
 
-# The slice abstract (LEF, and Liberty at the slow and fast corners) comes from
-# the slice flow's own views of the routed slice (build/tlb_slice/views), one
-# corner a session. The tree-stage views (build/tlb_slice/views/cts) can still
-# be named to start the top early, but their clock-to-output at SS is 22 ps
-# longer on average than the routed slice's (s12), so a top tree balanced to
-# them is off at the final views. There is no fallback: without the views the
-# top stops here.
-UNIT_SLICE_VIEWS_DIR ?= build/tlb_slice/views
+# The slice abstract (LEF, and Liberty at the slow and fast corners) is the
+# released copy of the routed slice's views (views/tlb_slice), so the top's
+# layout does not wait for the slice's own build, and check-slice-views holds
+# the copy to the slice that the top merges. The tree-stage views
+# (build/tlb_slice/views/cts) are not used, since their clock-to-output at SS
+# is 22 ps longer on average than the routed slice's (s12) and a top tree
+# balanced to them is off at the final views.
+UNIT_SLICE_VIEWS_DIR ?= views/tlb_slice
 UNIT_SLICE_LEF ?= $(UNIT_SLICE_VIEWS_DIR)/tlb_slice.lef
 UNIT_SLICE_LIB_SLOW ?= $(UNIT_SLICE_VIEWS_DIR)/tlb_slice_slow.lib
 UNIT_SLICE_LIB_FAST ?= $(UNIT_SLICE_VIEWS_DIR)/tlb_slice_fast.lib
@@ -55,7 +55,7 @@ build/tlb_unit/synth.hash: flow-force
 # otherwise run the slice's stages again under the top's make.
 build/tlb_unit/floorplan.hash: flow-force
 	@for view in $(UNIT_SLICE_VIEWS); do \
-		test -s $$view || { echo "$$view: no slice view; build the slice's views first"; exit 1; }; \
+		test -s $$view || { echo "$$view: no released slice view (make release-slice-views)"; exit 1; }; \
 	done
 	$(call stage_hash,$(UNIT_FLOORPLAN_INPUTS))
 build/tlb_unit/place.hash: flow-force
@@ -113,7 +113,8 @@ build/tlb_unit/eco.hash: flow-force
 	@for view in $(UNIT_FINAL_VIEWS); do \
 		test -s $$view || { echo "$$view: no routed slice view; build the slice's views first"; exit 1; }; \
 	done
-	@diff <(sed '/^ *OBS/,/^ *END/d' $(UNIT_SLICE_LEF)) <(sed '/^ *OBS/,/^ *END/d' $(UNIT_FINAL_VIEWS_DIR)/tlb_slice.lef) \
+	@diff <(sed -e '/^#/d' -e '/^ *OBS/,/^ *END/d' $(UNIT_SLICE_LEF)) \
+		<(sed -e '/^#/d' -e '/^ *OBS/,/^ *END/d' $(UNIT_FINAL_VIEWS_DIR)/tlb_slice.lef) \
 		> /dev/null || { echo "the routed slice's size or pins differ from $(UNIT_SLICE_LEF)"; exit 1; }
 	$(call stage_hash,flow/lib/eco_timing.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl flow/lib/spare_stubs.tcl constraints/tlb_unit.sdc $(UNIT_FINAL_VIEWS), route-threads $(UNIT_ROUTE_CORES) $(UNIT_ECO_SETTINGS))
 

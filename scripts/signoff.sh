@@ -24,6 +24,8 @@ step() {
 # slice to GDS and its views for the top
 step slice-final make final-slice views-slice
 step slice-signoff signoff run signoff/tlb_slice.toml -j 8 --out build/signoff/tlb_slice
+step slice-views make check-slice-views
+step slice-views-rejects make check-slice-views-rejects
 
 # project checks on the slice
 step check-floorplan make check-floorplan-final

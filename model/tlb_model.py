@@ -502,6 +502,7 @@ class Ticket:
     fresh_allowed: bool = False
     answered: bool = False
     generation: int = 0
+    flag_read: bool = False
 
 
 @dataclass
@@ -525,7 +526,9 @@ class TlbUnitModel:
     state it replaced stays visible to requests whose window overlaps the
     operation, and those requests are given both outcomes. Revision A1 adds
     the sticky bounce flag and lets a miss allocate past no-fill entries that
-    have not written the lookup array.
+    have not written the lookup array. The flag is set when a bounce is
+    answered, so a read of it issued while a bounce is in flight may or may not
+    report that bounce.
     """
 
     def __init__(self, memory: dict[int, int] | None = None, merge_entries: int = MERGE_ENTRIES,
@@ -538,6 +541,7 @@ class TlbUnitModel:
         self.merge_entries = merge_entries
         self.revision = revision
         self.bounce_flag: set[int] = {0}
+        self.bounces_in_flight: list[Ticket] = []
         self.registers = Registers()
         self.arrays = [LookupArray() for _ in range(SLICES)]
         self.merge = [[] for _ in range(SLICES)]
@@ -569,8 +573,11 @@ class TlbUnitModel:
             self.write_register(port, packet.address, packet.data, acknowledged)
             return frozenset({Response(ST_CFG_ACK, packet.id).encode()})
         if packet.opcode == OP_CFG_READ and self.revision == A1 and packet.address == REG_BOUNCE_STATUS:
-            values = self.bounce_flag
+            values = set(self.bounce_flag)
             self.bounce_flag = {0}
+            for ticket in self.bounces_in_flight:
+                ticket.flag_read = True
+                values.add(1)
             return frozenset(Response(ST_CFG_DATA, packet.id, value).encode() for value in values)
         if packet.opcode == OP_CFG_READ:
             values = {self.registers.read(packet.address)}
@@ -677,8 +684,8 @@ class TlbUnitModel:
         ticket.window = self.open_window(request.vmid, request.asid, request.vpn)
         bucket = home_bucket(request.vpn, request.vmid)
         ticket.local = self.registers.home(bucket) == self.registers.unit_id
-        if self.revision == A1:
-            self.note_bounce(ticket)
+        if self.revision == A1 and self.may_bounce(ticket):
+            self.bounces_in_flight.append(ticket)
         if not ticket.local:
             return ticket
 
@@ -743,11 +750,21 @@ class TlbUnitModel:
             ticket.entry = entry
         return ticket
 
-    def note_bounce(self, ticket: Ticket) -> None:
-        """A1 bounce flag: set by a bounce, and left open by one that pending writes only make possible."""
-        if not ticket.local:
+    def may_bounce(self, ticket: Ticket) -> bool:
+        return any(home != unit for unit in ticket.window.units for home in ticket.window.homes)
+
+    def note_bounce(self, ticket: Ticket, responses: frozenset[int], observed: int | None) -> None:
+        """A1 bounce flag: set as a bounce is answered, and left open by a bounce that may
+        already have been taken by a read, or that pending writes only make possible."""
+        self.bounces_in_flight.remove(ticket)
+        statuses = {Response.decode(word).status for word in responses}
+        if observed is not None and observed in responses:
+            statuses = {Response.decode(observed).status}
+        if ST_BOUNCE not in statuses:
+            return
+        if statuses == {ST_BOUNCE} and not ticket.flag_read:
             self.bounce_flag = {1}
-        elif any(home != unit for unit in ticket.window.units for home in ticket.window.homes):
+        else:
             self.bounce_flag = self.bounce_flag | {1}
 
     def answer(self, ticket: Ticket, observed: int | None = None) -> frozenset[int]:
@@ -791,7 +808,10 @@ class TlbUnitModel:
                 self.release_waiter(ticket)
             outcomes |= {translated(e.ppn, e.perm) for e in window.old_entries if e.hits(request.vmid, request.asid, request.vpn)}
 
-        return frozenset(encode_outcome(outcome, request.id) for outcome in outcomes)
+        responses = frozenset(encode_outcome(outcome, request.id) for outcome in outcomes)
+        if ticket in self.bounces_in_flight:
+            self.note_bounce(ticket, responses, observed)
+        return responses
 
     # windows
 

@@ -66,13 +66,15 @@ bench-a1-rejects: $(BENCH_DIR)/Vtlb_unit_tb
 	grep -q 'config read 02 .* with config data 000000000000, expected config data 000000000001' $(BENCH_A1_DIR)/rejects.log
 	grep -q 'reported by 0 of the two reads' $(BENCH_A1_DIR)/rejects.log
 
-# Four faults in a copy of the A1 RTL, each selected by a plusarg of one
+# Six faults in a copy of the A1 RTL, each selected by a plusarg of one
 # build, must each make the revision run fail.
 A1_FAULTS_DIR := build/a1_faults
 A1_FAULTS := fault_allocate_past_written:'expected retry cause 0' \
              fault_clear_wins:'reported by 0 of the two reads' \
              fault_write_clears:'config read 02 .* expected config data 000000000001' \
-             fault_port_7:'config read 02 .* expected config data 000000000001'
+             fault_port_7:'config read 02 .* expected config data 000000000001' \
+             fault_held_reply:'config read 02 .* with config data 000000000001, expected config data 000000000000' \
+             fault_status_bits:'config read 02 .* with config data 000000000001, expected config data 000000000000'
 
 $(A1_FAULTS_DIR)/Vtlb_unit_tb: $(A1_DIR)/rtl.stamp tests/cases/a1_faults.patch $(BENCH_MODELS) tb/bench.mk
 	rm -rf $(A1_FAULTS_DIR)/rtl

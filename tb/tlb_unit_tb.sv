@@ -673,17 +673,17 @@ module tlb_unit_tb;
   // bounce flag of revision A1
 
   // The effect of one request precedes that of another when the first was
-  // answered before the second was sent. On one port a bounce also precedes a
-  // later read and a read a later read. A read does not precede a later bounce
-  // on its port, because the flag is set as the bounce enters its port queue,
-  // while the read acts only when it leaves it.
+  // answered before the second was sent. On one port a read also precedes a
+  // later bounce or read. A bounce does not precede a later read on its port,
+  // because the flag is set only once the bounce's response leaves the pins,
+  // and the reply slot can hold it there while the read passes the decoder.
   function automatic bit flag_before(int earlier, int later);
     request_t a;
     request_t b;
     a = requests[earlier];
     b = requests[later];
     if (a.answered < b.sent) return 1;
-    return a.port == b.port && a.sent < b.sent && b.opcode == OP_CFG_READ;
+    return a.port == b.port && a.sent < b.sent && a.opcode == OP_CFG_READ;
   endfunction
 
   function automatic bit may_bounce(int serial);
@@ -2954,11 +2954,16 @@ module tlb_unit_tb;
       for (int p = 0; p < PORTS; p++) begin
         serial = translate(p, 1, 16'h1, away);
         expect_outcome(serial, outcome(ST_BOUNCE, 6));
+        serials.push_back(serial);
         serial = translate(p, 1, 16'h1, here);
         expect_outcome(serial, outcome(ST_BOUNCE, 0));
+        serials.push_back(serial);
         serial = translate(p, 1, 16'h1, other);
         expect_outcome(serial, current_outcome(1, other));
       end
+
+      // In A1 a read reports only bounces already answered at the pins.
+      wait_all(serials);
       serial = config_read(2, 8'h02);
       expect_outcome(serial, outcome(ST_CFG_DATA, revision_a1 ? 48'd1 : 48'd0));
       wait_idle();
@@ -4160,11 +4165,11 @@ module tlb_unit_tb;
     wait_idle();
   endtask
 
-  // A bounce is sent 0 to 9 cycles after a read of 0x02 on another port, and
-  // the same port reads again once both are answered. Exactly one of the two
-  // reads must report the bounce. At one of the offsets the bounce meets the
-  // first read in the same cycle, and the flag must then stay set for the
-  // second.
+  // A bounce is sent from 4 cycles before to 5 cycles after a read of 0x02 on
+  // another port, and the same port reads again once both are answered.
+  // Exactly one of the two reads must report the bounce. At one of the offsets
+  // the bounce's response is at the pins in the cycle of the first read, and the
+  // flag must then stay set for the second.
   task automatic bounce_flag_races(logic [35:0] away);
     for (int pair = 0; pair < 2; pair++) begin
       string pattern;
@@ -4173,14 +4178,20 @@ module tlb_unit_tb;
       read_port = pair ? 6 : 2;
       bounce_port = pair ? 1 : 5;
       pattern = "";
-      for (int offset = 0; offset < 10; offset++) begin
+      for (int offset = -4; offset < 6; offset++) begin
         int first;
         int second;
         int serial;
         int reported;
-        first = config_read(read_port, REG_BOUNCE_STATUS);
-        cycles(offset);
-        serial = translate(bounce_port, 1, 16'h1, away);
+        if (offset < 0) begin
+          serial = translate(bounce_port, 1, 16'h1, away);
+          cycles(-offset);
+          first = config_read(read_port, REG_BOUNCE_STATUS);
+        end else begin
+          first = config_read(read_port, REG_BOUNCE_STATUS);
+          cycles(offset);
+          serial = translate(bounce_port, 1, 16'h1, away);
+        end
         expect_outcome(serial, outcome(ST_BOUNCE, 6));
         wait_done(serial);
         wait_done(first);
@@ -4193,10 +4204,57 @@ module tlb_unit_tb;
         pattern = {pattern, (result(first) == outcome(ST_CFG_DATA, 1)) ? "1" : "0"};
         cycles(4);
       end
-      $display("revision: first read with a bounce on port %0d sent 0 to 9 cycles after it on port %0d: %s",
+      $display("revision: first read with a bounce on port %0d sent -4 to 5 cycles after it on port %0d: %s",
                bounce_port, read_port, pattern);
     end
     wait_idle();
+  endtask
+
+  // A bounce whose response waits in its reply slot for an L1 credit sets the
+  // flag once, when the response is sent. Reads while it waits return zero, as
+  // do reads after error replies.
+  task automatic bounce_flag_held(logic [35:0] away);
+    int port;
+    int serial;
+    int bounce;
+    int errors [$];
+    logic [47:0] set_value;
+    set_value = revision_a1 ? 48'd1 : 48'd0;
+    port = 4;
+    while (response_credits[port] != RSP_CREDITS && !run_over) @(negedge clk_mem);
+    cycles(4);
+    response_stall_until[port] = NEVER;
+    for (int i = 0; i < RSP_CREDITS; i++) begin
+      serial = reserved_opcode(port, 62'(i));
+      expect_outcome(serial, outcome(ST_ERROR, 0));
+      errors.push_back(serial);
+    end
+    wait_all(errors);
+    serial = config_read(0, REG_BOUNCE_STATUS);
+    expect_outcome(serial, outcome(ST_CFG_DATA, 0));
+    wait_done(serial);
+
+    bounce = translate(port, 1, 16'h1, away);
+    expect_outcome(bounce, outcome(ST_BOUNCE, 6));
+    cycles(12);
+    check(requests[bounce].active, "bench: the held bounce was answered without a credit");
+    for (int i = 0; i < 2; i++) begin
+      serial = config_read(3, REG_BOUNCE_STATUS);
+      expect_outcome(serial, outcome(ST_CFG_DATA, 0));
+      wait_done(serial);
+      cycles(10);
+    end
+
+    response_stall_until[port] = 0;
+    wait_done(bounce);
+    serial = config_read(3, REG_BOUNCE_STATUS);
+    expect_outcome(serial, outcome(ST_CFG_DATA, set_value));
+    wait_done(serial);
+    serial = config_read(0, REG_BOUNCE_STATUS);
+    expect_outcome(serial, outcome(ST_CFG_DATA, 0));
+    wait_idle();
+    $display("revision: a bounce held %0d cycles in its reply slot set the flag once it was sent",
+             requests[bounce].answered - requests[bounce].sent);
   endtask
 
   // The neighbour case at every offset from 1 to 8 cycles. At offset 6 the
@@ -4238,6 +4296,7 @@ module tlb_unit_tb;
     wait_done(serial);
     bounce_flag_ports(away);
     bounce_flag_races(away);
+    bounce_flag_held(away);
 
     // a reset clears the flag
     serial = translate(3, 1, 16'h1, away);

@@ -2,8 +2,9 @@ import pytest
 
 from conftest import Bench, bounce, retry, translated
 from tlb_model import (
-    A0, A1, OP_TRANSLATE, REG_BOUNCE_STATUS, REG_CONTROL, REG_HOME_MAP_0, REG_UNIT_ID,
-    RETRY_NO_FILL, RETRY_TABLE_FULL, SD_ASID, SD_PAGE, Request, Shootdown, TlbUnitModel, home_bucket,
+    A0, A1, OP_RESERVED, OP_TRANSLATE, REG_BOUNCE_STATUS, REG_CONTROL, REG_HOME_MAP_0, REG_UNIT_ID,
+    RETRY_NO_FILL, RETRY_TABLE_FULL, SD_ASID, SD_PAGE, ST_ERROR, Request, Response, Shootdown, TlbUnitModel,
+    home_bucket,
 )
 
 VPN = 0x7000C0
@@ -110,3 +111,24 @@ def test_bounce_flag_open_while_home_map_write_pending():
     bench.write(4, REG_HOME_MAP_0 + bucket // 16, int("3" * 16, 8), acknowledged=False)
     assert bench.translate(1, 1, VPN, port=5) == {bounce(6), translated(0x321)}
     assert bench.read(6, REG_BOUNCE_STATUS) == {0, 1}
+
+
+def test_bounce_flag_set_when_answered():
+    bench = away_bench(A1)
+    ticket = bench.sample(1, 1, VPN, port=4)
+    assert bench.read(0, REG_BOUNCE_STATUS) == {0, 1}
+    assert bench.unit.answer(ticket) == {bounce(6)}
+    assert bench.read(0, REG_BOUNCE_STATUS) == {0, 1}
+    assert bench.read(0, REG_BOUNCE_STATUS) == {0}
+
+    # a read before the bounce is sampled never reports it
+    assert bench.read(3, REG_BOUNCE_STATUS) == {0}
+    ticket = bench.sample(1, 1, VPN, port=4)
+    assert bench.unit.answer(ticket) == {bounce(6)}
+    assert bench.read(3, REG_BOUNCE_STATUS) == {1}
+
+
+def test_bounce_flag_ignores_errors():
+    bench = away_bench(A1)
+    assert bench.unit.translate(2, Request(OP_RESERVED, 1, 0, 0, 0).encode()) == {Response(ST_ERROR, 1).encode()}
+    assert bench.read(0, REG_BOUNCE_STATUS) == {0}

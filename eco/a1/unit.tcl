@@ -35,7 +35,7 @@ set ::env(ECO_LIBS) $slow_libraries
 set ::env(ECO_SPARE_CELLS) [lmap {kind master pins} $::spare_gates {set master}]
 eco_run yosys -q -l $eco_dir/map.log -c eco/a1/map.tcl
 eco_run python3 eco/a1/cone.py gates --liberty {*}$slow_libraries \
-  --mapped $eco_dir/mapped.v --plan $eco_dir/patch.json --out-tcl $eco_dir/patch.tcl
+  --mapped $eco_dir/mapped.v --plan $eco_dir/patch.json --out-tcl $eco_dir/patch.tcl --fold-inverters
 source $eco_dir/patch.tcl
 set flop_count [llength [lsearch -all -index 2 $patch_outputs register]]
 puts "eco: $change needs [llength $patch_gates] spare gates and $flop_count spare flops"

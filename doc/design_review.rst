@@ -433,12 +433,17 @@ metal change on the routed databases of s08 and t08.
        flop. On spares the path misses setup at SS by 873 ps (routed and
        extracted on t08), and exchanging spares gained 115 ps.
      - serious
-     - Open. The flag needs its bounce terms registered near each port
-       (eight spare flops) or a two-cycle path with a written reason.
-     - not covered; A1 rehearsal on t08 (27 gates and one flop, equivalent
-       to the A1 netlist by ABC cec); the top's A1 stage on t15's tree stage
-       (run a05: 27 gates and one flop, equivalent, 776 ps short at SS on
-       placement estimates, the one spare exchange tried lost 245 ps)
+     - Fixed in the A1 RTL. The flag is set from the eight response pin
+       registers, whose status field marks a bounce in the one cycle in
+       which it is sent, so its set term starts at register outputs. A
+       bounce now sets the flag at the edge after its response is
+       registered at the pins, and a read in that cycle leaves it set. The
+       cone mapping reads A0's inverted register outputs in place of
+       inverters on the patch inputs.
+     - the top's A1 stage on t15's tree stage (run a06: 25 gates and one
+       flop, +3.1 ps of setup at SS on placement estimates); bench ``revision``
+       (held reply and same-cycle parts); the earlier form in a05 (776 ps
+       short) and on t08 (873 ps short routed)
    * - 45
      - Routing the patched nets leaves via landing pads on M1 at the spare
        pins, so the XOR of A0 and A1 through M1 would not be empty (101

@@ -284,18 +284,25 @@ a VMID's table base before it sends translations for that VMID.
 
 In revision A1, bit 0 of BOUNCE is a sticky flag. It is set by every bounce the
 unit sends and cleared by a read of BOUNCE, which returns the value before the
-clear. When a bounce and the clearing read fall in the same cycle, the read
-returns the old value and the flag stays set. Writes to BOUNCE are ignored,
-and a reset clears the flag. Every bounce is thus reported by exactly one
-read, the first that the decoder executes after the bounce.
+clear. Writes to BOUNCE are ignored, and a reset clears the flag.
 
-The flag is set as the bounced request enters its port queue, while a read
-takes effect when it leaves its own. A read therefore reports a bounce whose
-request arrived before it on the same port, or whose response was sampled
-before the read was sent. It never reports a bounce whose request arrived
-after the read's response was sampled. It may report a bounce whose request
-arrived after it on the same port, if the read was still queued behind
-other requests. Between these bounds the order is free.
+A bounce sets the flag at the edge after its response is registered at the
+response pins, which is the edge at which the L1 side samples it. The read
+takes the flag in the cycle in which the decoder executes it. When the read
+falls in the cycle in which the bounce's response is at the pins, the read
+returns the old value and the flag stays set, so the bounce is reported by the
+next read. Every bounce is thus reported by exactly one read, the first that
+the decoder executes after the bounce's response has left the pins, and a
+response held in its reply slot for want of an L1 credit sets the flag only
+once it is sent.
+
+A read therefore reports every bounce whose response was sampled before the
+read was sent. It never reports a bounce whose request arrived after it on the
+same port, or after the read's response was sampled. A bounce that arrived just
+ahead of the read on the read's own port may be reported by that read or by the
+next, since its response can still wait in the reply slot while the read passes
+the decoder. Between these bounds the order is free. For example, a driver that
+has seen a bounce response and then reads BOUNCE always reads one.
 
 Shootdown
 ---------

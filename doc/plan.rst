@@ -601,35 +601,37 @@ leaves ``no_fill_written`` without a load, so no A0 timing check sees it, and
 its arrival and the slack through the module are read on the routed A0 slice.
 
 *Top: sticky bounce flag.* Register 0x02 (``REG_BOUNCE_STATUS``) bit 0 is set by
-any bounce and cleared by a configuration read of 0x02, which returns the value
-before the clear. When a bounce and the clearing read fall in one cycle, the read
-returns the old value and the flag stays set. The A0 RTL writes the any-bounce strobe (the OR of the
-eight ports' bounce hand-offs) in the decoder, but nothing reads it, so
-synthesis removes it and the A0 netlist holds neither the strobe nor a read
-select for 0x02. A1 builds both from spares, with one spare flop for the flag:
-the OR of eight, the address compare, the next state and the read mux come to
-about 20 gates mapped by hand onto the spare types (28 to 33 as the synthesis
-tool maps them alone).
+every bounce the unit sends and cleared by a configuration read of 0x02, which
+returns the value before the clear. The flag is set from the response pin
+registers of the eight ports. A pin register loads zero in a cycle in which its
+port sends nothing, so its status field (bits 63 to 61) equal to ``ST_BOUNCE``
+marks a bounce sent in that cycle, once, however long the response waited in
+its reply slot. A bounce therefore sets the flag at the edge after its response
+is registered at the pins. A clearing read in that cycle returns the old value
+and leaves the flag set. A0 has these registers, but it has neither the
+any-bounce strobe nor a read select for 0x02. A1 builds both from spares, with
+one spare flop for the flag: the eight status compares, their OR, the address
+compare, the next state and the read mux.
 
 =======================  ===========  =================================
 change                   spare flops  gates (limit 30)
 =======================  ===========  =================================
 allocate on no-fill      0            2 to 11
-sticky bounce flag       1            about 20
+sticky bounce flag       1            25
 =======================  ===========  =================================
 
 The top's change is made like the slice's, from the A1 netlist of the flow's
-own synthesis steps onto the spares of A0's routed top, and takes 27 gates
-and one flop (a rehearsal on the placed top of t15). The A1 unit holds A1's
+own synthesis steps onto the spares of A0's routed top, and takes 25 gates
+and one flop (run a06, a rehearsal on the placed top of t15). The A1 unit holds A1's
 slices, since both revisions ship whole: the top's change is timed with the
 A1 slice's views, and the A1 unit's layout merges the A1 slice's. Its XOR
 against A0's unit, which merges A0's slice, then judges every layer through
 M1 of both levels at once.
 
-The flag's path is the top's open problem. A0 computes each port's bounce
-beside the port from the home map's answer, and on t15's placement those
-eight terms arrive at SS within 10 to 105 ps of the flag's required time,
-up to 146 um from it, before any gate of the OR. Exchanging spares cannot
-close that: the rehearsal misses by 776 ps on placement estimates, and t08's
-by 873 ps routed (review row 44).
-
+An earlier form of the change set the flag from the P1 bounce terms, which A0
+computes beside each port from the home map's answer. On t15's placement those
+eight terms arrive at SS within 10 to 105 ps of the flag's required time, up to
+146 um from it, and the change missed setup by 776 ps on placement estimates
+(run a05) and by 873 ps routed on t08 (review row 44). The pin registers' outputs
+arrive early in the cycle, so the set term has the cycle for its wire along
+the band.

@@ -317,6 +317,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - t15's placed top, 27 spare gates and 1 spare flop, XOR through M1 empty (unrouted)
+   * - `a06 <a06_unit_bounce_flag_from_pin_registers.rst>`_
+     - top A1
+     - flag set from the response pin registers, rehearsed on t15's tree stage, placement estimates, not routed
+     - +3.1 through the patch
+     - --
+     - +30.5 through the patch at FF
+     - --
+     - --
+     - t15's placed top, 25 spare gates and 1 spare flop, equivalent to A1
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

@@ -1,0 +1,102 @@
+a06: the top's A1 flag set from the response pin registers, rehearsed on t15
+============================================================================
+
+Commit: c886886, the top's stage on the same stand-in as a05 (t15's placed
+top with its clock tree and spare stubs, s12's tree-stage views of the
+slice), two threads::
+
+    make eco-a1-unit-estimate A1_UNIT_BASE=build/standin/tlb_unit/cts_stubs.odb \
+        A1_UNIT_SLICE_VIEWS=build/standin/tlb_slice/views/cts A1_THREADS=2
+
+Cause
+-----
+
+In a05 the flag was set from the eight P1 bounce terms, which A0 computes
+beside each port from the home map's answer. They arrive at SS within 10 to
+105 ps of the flag's required time, so no choice of spares could close the
+path (776 ps short). A0 has a register per port that marks a bounce in exactly
+one cycle: the response pin register. It loads the flit that the P3 arbiter
+takes, or zero when the port sends nothing, so its status field (bits 63 to
+61) equals ``ST_BOUNCE`` in the one cycle after a bounce's response is taken,
+however long the response waited in its reply slot. The A1 RTL now ORs the
+eight compares of those fields into the any-bounce strobe.
+
+The rule changes with it. A bounce sets the flag at the edge after its
+response is registered at the pins, three cycles later than before when the
+port is idle. A read whose command is in that cycle returns the old value and
+leaves the flag set. Every bounce is still reported by exactly one read, and a
+read after the L1 side has seen a bounce still reports it. A bounce just ahead
+of a read on the read's own port is no longer ordered before it, since its
+response can wait in the slot while the read passes the decoder.
+
+Fix
+---
+
+Mapped as it came from the A1 netlist, the change took 34 spare gates, four
+over the limit::
+
+    eco: bounce needs 34 spare gates and 1 spare flops
+    Error: unit.tcl, 44 eco: bounce needs 34 spare gates, over the limit of 30
+
+Each per-port compare reads bits 63 and 61 at the registers' QN and bit 62 at
+the true output, and on the spare types each port's AND of three then needs
+an inverter. A0 has both polarities of every pin register (QN, and the
+inverter that drives the output buffer), so the cone mapping now reads the
+A0 net of the inverted value in place of an inverter on a patch input::
+
+    gates: 9 inverters on patch inputs taken from A0 nets
+    eco: bounce needs 25 spare gates and 1 spare flops
+    eco: register u_config.bounce_flag on spare_120_flop0
+    compare: equivalent to A1 (ABC cec on 10864 endpoints, registers matched by name)
+
+=================  =====  ======================================================
+spare type         count  use
+=================  =====  ======================================================
+NAND2x1            13     bits 63 and 62 of each port, the OR, read decode, mux
+NOR2x1             6      the OR, the clear and the reset
+OAI22x1            4      pairs of ports with bit 61
+INVx1              2      the read mux
+SDFHx1 (flop)      1      the flag, ``spare_120_flop0`` at about (210, 156) um
+=================  =====  ======================================================
+
+The exchange moved three gates (worst setup through the patch from -243.8
+to -59.1 ps) and kept the rest where they were placed::
+
+    eco: _47_ from spare_126_nand to spare_125_nand, worst setup slack -185.3 ps
+    eco: _61_ from spare_121_oai to spare_144_oai, worst setup slack -177.5 ps
+    eco: _63_ from spare_104_nand to spare_103_nand, worst setup slack -59.1 ps
+
+Timing on placement estimates
+-----------------------------
+
+==========  =====  ============  ============  ==========  ==========
+corner      mode   setup a05     setup a06     hold a05    hold a06
+==========  =====  ============  ============  ==========  ==========
+SS          func   -776.0        +3.1          +108.3      +70.8
+SS          shift  +8,224.0      +9,040.1      +108.3      +70.8
+FF          func   +68.2         +438.9        +48.4       +30.5
+FF          shift  +9,068.2      +9,480.7      +48.4       +30.5
+==========  =====  ============  ============  ==========  ==========
+
+All figures are in ps, through the patch pins (27 of 27 timed in func, 23 of
+27 in shift, none missing). The worst setup path at SS no longer runs through
+the set term. It is the read mux: ``u_config.command_address[0]`` through
+A0's read-select buffers (``fanout12918``, 24 loads) to the spare inverter and
+NAND of bit 0 and on to port 0's reply slot, 3.1 ps to spare. The set term
+reaches the flag's D at 1,306 ps in the shift report, against a required time
+near 1,350 ps in func. The pin registers' outputs leave at about 540 ps, and
+the longest leg, from port 7's pins to ``spare_144_oai``, is 123 um.
+
+Note that the nearest-net choice took the port net (the output buffer's
+output) for three of the inputs (``output1366``, ``output1482``,
+``output1714``), so those ports' output pins carry the wire to a spare. The
+port budget paths were not timed here.
+
+Not run
+-------
+
+As in a05: the route of the stage, extraction and the timing on it, the unit's
+XOR on routed layouts and the unit's A1 sign-off. The read-mux path is A0's
+worst band net (t13), and on routed parasitics 3.1 ps will likely not hold.
+The slice's A1 stage was not run again. The cone mapping's new option is used
+only by the top's stage.

@@ -147,10 +147,13 @@ Open:
 - Revision A1 of the top is not made. Its change 2 (the sticky bounce
   flag) is a make stage (`make eco-a1-unit`) on A0's final top, not yet run
   on a routed top; the unit's sign-off, the unit's XOR on routed layouts and
-  the hand-off release are open. Rehearsed on t15's placed top with its
-  clock tree, the stage takes 27 spare gates and one spare flop, proved
-  equivalent to the resynthesised A1 netlist, and the unit XOR through M1 of
-  that stand-in (A1 slices merged into the A1 unit) is empty (a05).
+  the hand-off release are open. The flag is now set from the eight
+  response pin registers, so a bounce sets it at the edge after its response
+  is registered at the pins. Rehearsed on t15's placed top with its clock
+  tree, the stage takes 25 spare gates and one spare flop, proved equivalent
+  to the resynthesised A1 netlist, and the patched paths meet setup at SS by
+  3.1 ps on placement estimates (a06). The unit XOR through M1 of that
+  stand-in was empty with the earlier form of the change (a05).
 - The top is not signed off. Run t09 was routed on s09's views, and its
   partial sign-off run gave setup -21.8 ps at SS on 71 endpoints, hold
   -24.0 ps at SS and -20.2 ps at FF, 129 slew misses on band nets and six
@@ -186,10 +189,11 @@ Open:
 - The placed total is well above the planned 113,000 cells even with the
   lowest allowed merge table, because the top's port queues, reply slots and
   response queues make its own logic twice the estimate.
-- The top's A1 change (the sticky flag on spares) misses setup at SS: by
-  873 ps routed on t08, and by 776 ps on t15's placement estimates, where
-  A0's eight bounce terms already arrive within 10 to 105 ps of the flag's
-  required time (row 44, a05). The t08 rehearsal's scripts are on the
+- The top's A1 change keeps only 3.1 ps of setup at SS on placement
+  estimates, on the decoder's read select into the reply slots, which is the
+  band's worst net once routed (a06, t13). Its earlier form, set from A0's
+  P1 bounce terms, missed by 873 ps routed on t08 and by 776 ps on t15's
+  estimates (row 44, a05). The t08 rehearsal's scripts are on the
   branch `a1-eco-rehearsal`, outside make; the branches `top-band-50`
   and `top-zone-taps` hold the taller band and the zone taps of t11, and
   `top-port-lead` the port-stage lead of t14.
@@ -211,7 +215,7 @@ Verilator, Icarus Verilog, KLayout, OpenSTA, Python 3 with pytest, and
 |---|---|
 | `make ci` | the test command of continuous integration (about 15 minutes from a clean clone on an idle machine) |
 | `make bench` | builds the testbench with Verilator and runs every test |
-| `make a1-rtl`, `make bench-a1`, `make bench-a1-rejects`, `make bench-a1-faults` | the revision A1 RTL copy under `build/a1/`, the bench on it, the A1 cases on the A0 RTL, and four faults in the A1 copy; the last two must fail the A1 cases |
+| `make a1-rtl`, `make bench-a1`, `make bench-a1-rejects`, `make bench-a1-faults` | the revision A1 RTL copy under `build/a1/`, the bench on it, the A1 cases on the A0 RTL, and six faults in the A1 copy; the last two must fail the A1 cases |
 | `make eco-a1-slice`, `make views-a1-slice`, `make eco-a1-slice-rejects` | revision A1's slice change on the routed A0 slice, with its GDS, parasitics, patched-path timing and hand-off views under `build/tlb_slice_a1/`; the last must see the compare reject A0's own netlist |
 | `make eco-a1-unit`, `make views-a1-unit`, `make eco-a1-unit-rejects`, `make eco-a1-unit-estimate` | revision A1's top change on the routed A0 top and the A1 slice, with its GDS (the A1 slices merged in), parasitics, patched-path timing in both modes and hand-off files under `build/tlb_unit_a1/`; the third must see the compare reject A0's own netlist; the last rehearses the edit and its timing on placement estimates of another database (`A1_UNIT_BASE`, `A1_UNIT_SLICE_VIEWS`) |
 | `make xor-a1-slice`, `make xor-a1-unit`, `make xor-a1-slice-rejects` | XOR of A1 against A0 on every layer through M1, for the slice and the merged unit, with the difference shapes in `xor/xor.gds` of the A1 folder; the last must see the XOR reject a moved spare gate and an extra M1 rectangle and pass a via landed inside a pin |

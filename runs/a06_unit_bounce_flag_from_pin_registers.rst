@@ -92,8 +92,20 @@ output) for three of the inputs (``output1366``, ``output1482``,
 ``output1714``), so those ports' output pins carry the wire to a spare. The
 port budget paths were not timed here.
 
+Logic checks
+------------
+
+On the A1 RTL all eleven bench runs pass, among them ``revision`` with its
+new held-reply part. ``make bench-a1-rejects`` fails on the A0 RTL as it
+must (102 errors), and ``make bench-a1-faults`` catches all six faults, the
+two new ones in the set term among them. ``signoff run
+signoff/tlb_unit_a1.toml --only design`` and ``--only bench`` pass (14 of 14
+items each, the bench in 165 s). The model tests pass (74).
+
 Not run
 -------
+
+The coverage and mutant checks of the A1 unit, which were out of time here.
 
 As in a05: the route of the stage, extraction and the timing on it, the unit's
 XOR on routed layouts and the unit's A1 sign-off. The read-mux path is A0's

@@ -743,456 +743,6 @@ the bounce's response at the pins in the cycle of the clearing read. The fifth
 sets the flag in every cycle in which a bounce waits in its slot, so the read
 after a clearing read returns one again.
 
-Walk start in the cycle of the take).
-=====================  ========================================================  ==============================
-
-The throughput figure and the worst hit latency are judged against their goals
-by the sign-off configuration. The bench itself requires the 8 cycles that the
-interface specification gives for a lone hit in an idle unit. It prints a note
-instead when a latency probe or the all-hit window misses in the lookup array,
-since replacement is free within the specification.
-
-Not covered
------------
-
-* Scan shift and the 20 chains, and the four-state reset simulation, which have
-  their own scripts.
-* How many levels a walk skips with the page-walk cache enabled, which the
-  specification leaves open. Only the disabled case is counted.
-* The order of configuration writes from different ports, which is free. The
-  bench accepts either order.
-* Exact retry counts under random traffic. Only the directed cases
-  count them. A retry with cause 0 after ``sd_ack`` is allowed but not
-  required, and ``merge`` prints how many of its two late misses got one.
-* Which tables answer before the VMID shootdown that follows a table-base
-  write. Either is accepted.
-* The head-of-line stall behind a sweep is measured but not bounded.
-* The page-walk cache's replacement. Its sets and ways are not part of the
-  interface, so it is not checked at all. The lookup array's tree
-  pseudo-LRU is checked by ``credits`` (see Mutants, Unit).
-* Arbitration fairness among merge entries and the latency of retry
-  responses, which the interface leaves open.
-* How long a merge entry stays allocated after its last waiter is answered,
-  and when its walk slot is freed. Only their effects at the pins are
-  checked: a miss while the page's walk is ending never walks again, and a
-  waiter never gets another page's translation.
-* Clock-gate enables and the SRAM scan gating, which make no difference at
-  the pins in functional mode.
-* Gate-level runs, which sign-off performs on the same bench.
-
-Mutants
--------
-
-Slice
-~~~~~
-
-The sign-off mutant check of the slice (``signoff run signoff/tlb_slice.toml
---only mutants``) draws 30 mutants over all modules of ``tlb_slice`` and 20 more
-in its control logic, and runs every bench run on each. The four slices share
-the module, so a mutant is present in all of them. We ran the check before and
-after the ``drain`` run and the exact lone-hit latency were added, on the same
-draw.
-
-=====================  ==============  ==============
-bench                  all modules     control logic
-=====================  ==============  ==============
-before ``drain``       25 of 30        18 of 20
-with ``drain``         26 of 30        19 of 20
-bar                    26 of 30        14 of 20
-=====================  ==============  ==============
-
-The two mutants that ``drain`` catches both free a walk whose merge entry is
-still answering its waiters. In one, the release of merge entry 1 also releases
-walk 5 (``slice_merge.sv``, line 303). In the other, merge entry 10 is released
-whenever it holds no waiter, in any state, and so frees the walk that its stale
-walk number names (``slice_merge_entry.sv``, line 97). A waiting miss then
-restarts that walk, which clears its fault flag, and the remaining waiters of
-the faulting page are answered with a translation. The earlier runs missed
-both, because a freed walk shows only when it is restarted while its old entry
-still has waiters to answer. The seven survivors of the first check were also
-run alone on the ``drain`` run, which fails on those two and passes on the five
-below.
-
-Five mutants survive. None of them changes anything that the interface
-specification fixes, so the bench could only fail them by checking an order or
-a latency that the specification leaves free.
-
-=================================  ==========================================  ==========================================
-module and line                    change                                      why no run can fail it
-=================================  ==========================================  ==========================================
-``slice_round_robin.sv``, 41       In the merge table's drain arbiter, mask    Only the order in which waiters of
-                                   bit 11 is stuck at 1, so merge entry 11     different pages are answered changes, and
-                                   keeps the drain grant while it has          that order is free.
-                                   waiters.
-``slice_response.sv``, 83          A retry never bypasses the empty output     Only the latency of a retry, and of a
-                                   queue.                                      response right behind it, grows by one
-                                                                               cycle. Retry latency is free, and a lone
-                                                                               hit in an idle unit never follows a
-                                                                               retry.
-``slice_invalidate.sv``, 131       The decode of ``INV_READ_SECOND`` for       The sequence never enters code 7, so no
-                                   ``inv_locked`` ignores state bit 2 and      output changes in any cycle. The
-                                   also matches code 7.                        equivalence proof did not finish in its
-                                                                               time limit.
-``slice_merge_entry.sv``, 123      Merge entry 1 never loads its guard when    After a fill, the fill took the lookup
-                                   its walk ends, so it can be freed one       slot that a late miss would need in that
-                                   cycle sooner.                               cycle, so nothing changes. After a
-                                                                               fault, a miss that read the lookup array
-                                                                               in the cycle the fault returned walks
-                                                                               again instead of joining. Faults are not
-                                                                               cached and the specification fixes no
-                                                                               such moment, so both are allowed.
-``slice_merge_entry.sv``, 172      Waiter slot 0 of merge entry 6 loads a      A slot is read only while it is valid,
-                                   port and id in every cycle while it is      and it becomes valid at the edge at
-                                   free (a clock-gate enable).                 which it loads the request that takes
-                                                                               it, so no output changes. The
-                                                                               equivalence proof did not finish in its
-                                                                               time limit.
-=================================  ==========================================  ==========================================
-
-A later check on commit 3f017cb (``signoff run signoff/tlb_slice.toml --only
-design,bench,coverage,mutants``) reached only 25 of 30 over all modules. Four
-of its survivors are in the table above (the retry bypass moved from line 81
-to 83 when the response status bits changed), and one was new to the list.
-In that one, the release term of merge entry 10 for walk 2 (``slice_merge.sv``,
-line 303) is stuck at 1. Once entry 10 has started walk 2, the walk is given
-back as soon as it has a result, even while the entry that owns it still has
-waiters to answer. A waiting miss can then restart it and overwrite the
-result under them.
-
-To tell a moved draw from a weaker bench, we built the bench of commit 58c4289
-against the same mutated RTL and ran its nine runs on this mutant. Its
-``credits`` run failed in the part where the waiters of finished walks wait
-behind responses held up by withheld credits. Walk 2 was restarted under such
-a waiter on three slices, and each of the three got a wrong translation. The bench of 3f017cb passed all nine runs. The checks that
-3f017cb added to ``credits`` run before that part and change its random
-stream, so entry 10 no longer held walk 2 at the moment that mattered. The
-earlier catch was therefore a matter of chance.
-
-``drain`` now repeats the check of its first part for merge entries 8 to 11,
-which a slice reaches only while misses wait for a walk. On each slice, eight
-walks are held at their leaf reads, and misses queued behind them fill the
-entries up to the chosen one, where the page under test waits with eight
-waiters. Held walks are let go one at a time, each taken by a waiting miss,
-and the chosen walk goes last, so the page under test gets it. One more miss
-then waits for a walk while that walk faults, and all eight waiters must get
-the fault. The 32 pairs of an entry from 8 to 11 and a walk are shared out
-over the four slices. The pairing relies on this design handing out entries
-and walks lowest first, but the check itself holds for any design. On the
-mutant, the round of entry 10 and walk 2 fails on slice 2, where seven of the
-eight waiters are answered with a translation.
-
-=====================================  ==============  ==============
-bench                                  all modules     control logic
-=====================================  ==============  ==============
-commit 3f017cb                         25 of 30        19 of 20
-with the upper entries in ``drain``    26 of 30        19 of 20
-bar                                    26 of 30        14 of 20
-=====================================  ==============  ==============
-
-Both checks ran on commit 3f017cb, the second with the new bench, and made
-the same draw. Apart from the mutant of entry 10, the survivors are the five
-in the table above, four over all modules and one in control logic. Design,
-bench and coverage passed in both, with line coverage at 99.3% and branch
-coverage at 98.6%. ``drain`` grew from 9,417 to 13,627 cycles. The nine runs
-took 13.2 s of simulation together in the second bench check and 20.0 s in
-the first, but these are processor times on a shared machine, and ``merge``,
-which did not change, took 6.7 s in the first and 4.0 s in the second.
-
-We also ran the unit's check on the new bench. It reached 28 of 30 and 18 of
-20, with the four survivors listed below. Its draw again had the home-slice
-hash mutant of port 2, which ``reset`` catches, in place of the page-set
-mutant, which ``shootdown`` catches and this change does not touch.
-
-Unit
-~~~~
-
-The unit's check (``signoff run signoff/tlb_unit.toml --only mutants``) draws
-in the same way from all of ``tlb_unit``, 30 mutants over all modules and 20
-in control logic. Here a mutant sits in one instance, so it changes a single
-slice, merge entry or walk, and a run that exercises the same logic elsewhere
-does not catch it. CI reported 25 of 30 over all modules, below the bar, with
-five survivors. We added four checks to the bench for them.
-
-* ``shootdown`` ends with page shootdowns that use every input of the set
-  index. On each slice, eight pairs of pages whose VPN bits 35:8 and VMIDs
-  are complements are filled, each together with a neighbour in its set.
-  All sixteen are then remapped and shot down back to back. Every neighbour
-  must still hit, and every page shot down must read its leaf exactly once
-  more and return its new translation. The earlier page shootdowns took
-  their pages from a few fixed regions, which left some set-index inputs
-  untested on some slices.
-* ``credits`` checks the victim choice of the tree pseudo-LRU that the
-  interface specification fixes. In two sets per case and slice, four pages
-  are filled first so that every way is valid, then four more, each hit once
-  after its fill. A fill always goes to the half of the tree that was not
-  touched last, so the first and third of these four share a half, whatever
-  state the set was in. Two more hits, the second in the other half, and a
-  ninth fill must then evict exactly the page that the tree points to. The
-  four cases make the last fill read each bit of the tree in both of its
-  states, and the other three pages must still hit. The check holds whether
-  or not a fill counts as a touch, because every fill is followed by a hit.
-* ``merge``, ``shootdown``, ``credits`` and ``drain`` end by holding eight
-  misses at their leaf reads on every slice, and each slice must then have
-  eight L2 reads outstanding. A walk that its merge entry never gave back
-  stays busy for good, so this catches the loss however early in the run it
-  happened.
-* ``drain`` also sends, on every slice, a lone miss on a faulting page and a
-  second miss to the same page 0 to 23 cycles after the walk's last read is
-  let go. The second miss reaches the merge table around the cycle in which
-  the entry answers its one waiter and is freed. Both must get the fault.
-
-We ran the check with the old bench and then with the new one, each on a
-copy of commit 58c4289, and last with the new bench on the working tree at
-commit e320e4c. The last two runs made the same draw, in which every
-survivor that CI listed has the same number as in CI, and gave the same
-verdicts. Our run with the old bench drew one mutant differently (a
-home-slice hash bit in the queue of port 2, which ``reset`` catches, in place
-of the page-set mutant in the table below) and reached 26 of 30. We also ran
-the old bench alone on that page-set mutant, and all nine runs passed, so on
-CI's draw the old bench reaches 25 of 30, as CI reported.
-
-================================  ==============  ==============
-bench                             all modules     control logic
-================================  ==============  ==============
-old, CI's draw                    25 of 30        17 of 20
-new, CI's draw                    28 of 30        18 of 20
-bar                               26 of 30        14 of 20
-================================  ==============  ==============
-
-=================================  ==========================================  ==========================================
-module and line                    change                                      run that now fails
-=================================  ==========================================  ==========================================
-``slice_merge.sv``, 303            The release of one merge entry of slice 2   ``credits`` and ``shootdown``, with seven
-                                   never frees walk 6.                         L2 reads outstanding on slice 2 at the
-                                                                               end.
-``slice_lru.sv``, 34               In slice 3, a touch of way 0 or 1 clears    ``credits``. Way 3 is then never a
-                                   the tree bit of ways 2 and 3 instead of     victim, so a fill into a full set
-                                   keeping it.                                 evicts one of the four pages just
-                                                                               filled.
-``tlb_pkg.sv``, 161                Slice 1 computes the set of a page          ``shootdown``. Pages with VPN bit 23 set
-                                   shootdown with VPN bit 23 taken as zero.    keep their old translation after
-                                                                               ``sd_ack``.
-``slice_merge_entry.sv``, 97       Merge entry 0 of slice 1 can be freed in    ``drain``. The miss that joins is never
-(control)                          the cycle in which a miss joins it.         answered.
-=================================  ==========================================  ==========================================
-
-Two mutants survive in each group. None of them changes anything that the
-interface specification fixes.
-
-=================================  ==========================================  ==========================================
-module and line                    change                                      why no run can fail it
-=================================  ==========================================  ==========================================
-``unit_page_walk_cache.sv``, 328   A fill of a set whose index has bit 4 set   Only the way that a later fill overwrites
-                                   updates the replacement bit of the set      changes, and so how many levels a later
-                                   with bit 4 clear instead of its own.        walk can skip. The specification leaves
-                                                                               that open and gives no sets, ways or
-                                                                               replacement for the page-walk cache.
-``clock_gate.sv``, 9               The clock gate of slice 3's L2 read         The register holds zero instead of the
-                                   register is always open, so it loads in     last read while ``l2_req3_valid`` is
-                                   every cycle.                                low. Every read with valid high is
-                                                                               unchanged, and the read flit is defined
-                                                                               only then.
-``slice_merge_entry.sv``, 123      Merge entry 0 of slice 2 never loads its    As for merge entry 1 in the slice's
-(control)                          guard when its walk ends.                   check above.
-``unit_page_walk_cache.sv``, 331   The replacement bit of every set is         As for line 328.
-(control)                          overwritten in every cycle, except in the
-                                   set that a probe hits.
-=================================  ==========================================  ==========================================
-
-With the new bench the nine runs took 17.95 s of simulation together in the
-bench check (``--only design,bench,coverage`` on the working tree), against
-14.43 s with the old bench on commit 58c4289. Design, bench and coverage
-passed in both, with line coverage at 99.5% and branch coverage at 99.1%.
-
-Four-state and scan shift checks
---------------------------------
-
-Two short simulations cover what the Verilator bench cannot see. Each has a
-make target that must pass and a second one that must fail on a broken input
-made by a script in ``tests/cases/``.
-
-``make check-reset-x`` builds ``tlb_unit`` from ``rtl/``, the SRAM models and
-the clock-gate model in Icarus (``-g2012``) with the testbench
-``scripts/check_reset_x.sv``. Every register starts unknown, as at power-up.
-``rst_mem_n`` is held low for exactly 4 edges, the minimum in the interface
-specification, and the run lasts 700 cycles. In the first cycle after reset
-the bench sends a configuration read and two translates, takes a page
-shootdown once ``sd_req_ready`` rises (edge 269, after the sweep) and sends
-one more translate after ``sd_ack``. Its L2 partners answer every read with a
-valid table entry. The run fails if a control output is unknown at a rising
-edge, or if any request goes unanswered.
-
-===============================================  ===============================
-signal                                           checked from edge
-===============================================  ===============================
-crossbar ``valid`` and ``credit``,               2 (the one after the first
-``sd_req_ready``, ``sd_ack``                     reset edge)
-L2 read ``valid``, ``scan_out``                  5 (the fourth reset cycle)
-channels driven by the top into each slice       5
-(request, response credit, page-walk cache
-credit and reply, shootdown)
-channels driven by each slice (request credit,   6, because the slice retimes
-response, page-walk cache request, done)         its reset once more
-===============================================  ===============================
-
-A data bus is checked only in cycles in which its ``valid`` is high.
-``make check-reset-x-rejects`` runs the same bench on a copy of the RTL under
-``build/checks/`` in which the shootdown sequencer's busy flag has lost its
-reset (``tests/cases/lost_reset.sh``), and requires ``sd_req_ready`` to be
-reported unknown.
-
-``make check-scan-shift`` checks the placed slice. OpenROAD writes the netlist
-from ``build/tlb_slice/placed.odb`` and traces each chain from ``scan_in`` to
-``scan_out`` through the scan flops and any buffers or inverters on the way.
-Length and inversion must equal the flow's chain report. Every ``SDFH`` flop
-has only ``QN``, so a chain inverts when its length is odd. Yosys makes the
-cell models from the kit's typical Liberty files, and the clock gate and SRAMs
-use the models in ``tb/``. Icarus then holds ``scan_en`` high, clocks at
-10 ns and shifts into all four chains for the longest chain plus 160 cycles.
-Each chain gets a walking one, its complement and a pseudo-random run, placed
-differently per chain, and every one of the 160 bits must come out of
-``scan_out`` after exactly the chain's length with the chain's inversion. The
-whole check takes under a minute. ``SCAN_ODB`` and ``SCAN_REPORT`` select
-another database, such as a later stage of the same run.
-``make check-scan-shift-rejects`` leaves the scan input of the 600th flop of
-chain 2 open (``tests/cases/cut_scan_chain.tcl``). Both the trace and the shift
-must then fail on chain 2 alone.
-
-=====  ======  =========  ================
-chain  length  inverting  shift result
-=====  ======  =========  ================
-0      1,289   yes        160 of 160 bits
-1      1,290   no         160 of 160 bits
-2      1,290   no         160 of 160 bits
-3      1,290   no         160 of 160 bits
-=====  ======  =========  ================
-
-These figures come from the placed slice, before clock tree synthesis.
-
-The first run of ``check-reset-x`` failed. After a reset of exactly 4 cycles
-``xbar_rsp0_valid`` was unknown at edge 6, because the response pin stage
-leaves reset with ``rst_mem_n`` while the slices' reset passes four retiming
-flops, and the empty response queue offered the slice's unknown ``valid`` to
-the port arbiter. In silicon a slice still holding a response from before the
-reset could have sent a spurious response and lost an L1 credit. Each response
-queue now offers nothing until the core reset has ended, and the check passes
-with every request answered.
-
-Revision A1
------------
-
-Revision A1 is the A0 RTL with the patch ``eco/a1/rtl.patch`` applied.
-``make a1-rtl`` writes the patched copy to ``build/a1/rtl/``, and
-``make bench-a1`` builds the same testbench on that copy and runs every run
-with ``+revision=a1``. The sign-off configurations ``signoff/tlb_slice_a1.toml``
-and ``signoff/tlb_unit_a1.toml`` point the design and the bench at the copy
-and pass the same plusargs.
-
-With ``+revision=a1`` the bench changes only what the interface
-specification gives differently for A1.
-
-=============================================  ================================  ==================================
-check                                          A0                                A1
-=============================================  ================================  ==================================
-read of 0x02                                   zero                              bounce flag rule below
-retry cause 2                                  12 other pages of the slice in    each such page counts once more for
-                                               the unit                          every covering shootdown taken
-                                                                                 after one of its requests was sent,
-                                                                                 and the request's own page counts
-                                                                                 for those shootdowns alone
-``merge``, miss on a page whose entry a page   retry, cause 0                    the new translation, from its own
-shootdown marked                                                                 walk after ``sd_ack``
-``merge``, every retry cause seen              causes 0, 1 and 2                 causes 1 and 2
-``shootdown``, miss on the marked page behind  retry, cause 0                    retry, cause 2, since the marked
-twelve held misses                                                               entry has not written and the table
-                                                                                 is full
-``config``, read of 0x02 once 16 bounces are   zero                              one
-answered
-``reset``, read of 0x02 in the first cycle     zero                              judged by the flag rule, because
-                                                                                 the translate on port 6 may bounce
-                                                                                 first
-=============================================  ================================  ==================================
-
-A read of 0x02 must return one when a bounce surely came before it and no
-other read of 0x02 can have come in between. A bounce surely came before a
-read when its response was sampled before the read was sent. A read surely
-came before a bounce or read that was sent after it on its own port, or after
-its response was sampled. A bounce sent just ahead of a read on the read's own
-port is not ordered, because its response can wait in the reply slot. The read
-may return one when some bounce may have come before it, with no read surely
-in between. Bounces still in flight count when the home-map values that the
-request may see can bounce it. Otherwise the read must return zero. A reset
-empties both lists.
-
-The ``revision`` run has seven parts.
-
-* Back-to-back shootdowns. On each slice, a page's first miss is held at its
-  leaf read and four page shootdowns of the page are queued back to back. Six
-  misses on the page follow the first take and one more follows each later
-  take. A0 must retry the six with cause 0. A1 must answer all nine with the
-  page's new translation, each within 300 cycles of being sampled.
-* Every merge entry. On each slice a page takes merge entry k behind k held
-  fillers (k from 0 to 10, fillers past the eighth wait for a walk), and a
-  page shootdown marks it. A miss on the page must be retried with cause 0
-  on A0 and, on A1, take entry k+1 and return the page's new translation.
-* A marked entry that has written the lookup array. On each slice, eight
-  private pages with eight waiters each have their walks held at the leaf
-  reads and let go together. As soon as the first waiter of one page is
-  answered, its entry has filled, and a page shootdown of the page is taken.
-  A miss of another ASID then meets the marked, written entry and must be
-  retried with cause 0 on both revisions. The entry outlives that miss only
-  because this design drains the eight entries in turn, so the check relies
-  on that order.
-* Walks held. On each slice a neighbour page misses 2 to 4 cycles before a
-  page shootdown that clears the upper entry of its leaf table, and the
-  table is refilled with valid-looking entries right after ``sd_ack``. The
-  neighbour must get a fault, which it does only if its walk waits for
-  ``sd_ack`` and then finds the page-walk cache cleared. A1 relies on this
-  hold more than A0, because its misses on marked pages start walks during
-  shootdowns.
-* The flag from every port. A bounce on port p is followed by a read of 0x02
-  on port p+3 (one in A1) and a second read on port p+5 (zero). A write of
-  all ones to 0x02 with the flag clear, and of zero with the flag set, must
-  leave it as it was.
-* The same cycle. A bounce is sent from 4 cycles before to 5 cycles after a
-  read of 0x02 on another port, and the reading port reads again once both
-  are answered. Exactly one of the two reads must report the bounce in A1,
-  and neither in A0. In A1 the first read reports it at offsets -4 to -2 and
-  not from -1 on, on both port pairs. Each offset moves the bounce by one
-  cycle against the idle read. A bounce needs three cycles more than a read
-  from its request pins to the point where it acts (its queue, its reply
-  slot and the response pins, against the decoder's command register), so at
-  offset -1 the bounce's response is at the pins in the cycle of the clearing
-  read.
-* A held reply. Port 4 gets no L1 credits back, sends six error replies and
-  then holds a bounce in its reply slot. A read of 0x02 after the errors, and
-  two more while the bounce waits, must return zero in both revisions. Once
-  credits return and the bounce is answered, one read returns one in A1 and
-  the next zero. The run ends with a bounce, a reset of 4 cycles and a read
-  of 0x02 in the first cycle after it, which must return zero.
-
-``make bench-a1-rejects`` runs ``revision`` with ``+revision=a1`` on the A0
-RTL and requires it to fail. It ends in ``BENCH FAIL`` with 109 errors: 72
-misses on a marked page retried with cause 0, 9 reads of 0x02 that returned
-zero where one was expected, 8 more that the flag rule rejected, and 20
-offsets of the same-cycle sweep at which neither read reported the bounce.
-
-``make bench-a1-faults`` builds the A1 copy once more with four faults from
-``tests/cases/a1_faults.patch``, each switched on by a plusarg, and requires
-the ``revision`` run to pass with none of them and to fail with each.
-
-==================================================  ==========================================  ======
-fault                                               first failing check                         errors
-==================================================  ==========================================  ======
-a miss allocates past a written no-fill entry       the written-entry miss is translated        4
-a read in the cycle of a bounce clears the flag     same-cycle sweep, offset 2 on both pairs    2
-a write to 0x02 clears the flag                     read after the write of zero returns 0      1
-the any-bounce strobe leaves out port 7             read after the bounce on port 7 returns 0   1
-==================================================  ==========================================  ======
-
-The second fault fails at offset 2 alone, which confirms that offset 2 puts
-the bounce in the cycle of the clearing read.
-
 Walk start in the cycle of the take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

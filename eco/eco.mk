@@ -120,7 +120,7 @@ a1_unit_stage = mkdir -p $(2)/logs && ECO_ODB=$(A1_UNIT_BASE) ECO_A1_NETLIST=$(A
 	ECO_SPARE_LIMIT=$(A1_SPARE_LIMIT) ECO_SPARE_FLOPS=$(A1_UNIT_SPARE_FLOPS) ECO_THREADS=$(A1_THREADS) ECO_ESTIMATE=$(1) PLATFORM_DIR=$(A1_PLATFORM_DIR) \
 	FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(A1_THREADS) -exit eco/a1/unit.tcl \
 	> $(2)/logs/unit.log 2>&1; status=$$?; \
-	grep -E '^eco: (bounce|  |register|spare|_[0-9]+_ |placement estimate|check|route round|[0-9]+ (nets|touched|loads|instances))|^compare:' \
+	grep -E '^eco: (bounce|  |register|spare|clock of|patch input|_[0-9]+_ |placement estimate|check|route round|[0-9]+ (nets|touched|loads|instances))|^compare:' \
 	$(2)/logs/unit.log; [ $$status -eq 0 ] || { tail -20 $(2)/logs/unit.log; exit 1; }
 $(A1_UNIT_DIR)/final.odb: $(A1_UNIT_DIR)/base.hash $(A1_UNIT_DIR)/a1.v $(A1_UNIT_SCRIPTS) $(A1_UNIT_SLICE_FILES)
 	$(call a1_unit_stage,0,$(A1_UNIT_DIR))

@@ -37,6 +37,27 @@ eco_run yosys -q -l $eco_dir/map.log -c eco/a1/map.tcl
 eco_run python3 eco/a1/cone.py gates --liberty {*}$slow_libraries \
   --mapped $eco_dir/mapped.v --plan $eco_dir/patch.json --out-tcl $eco_dir/patch.tcl --fold-inverters
 source $eco_dir/patch.tcl
+
+# Patch inputs read the pin registers' own nets and never a port's net, so
+# that no response pin carries a wire to a spare. The port nets hold the
+# 500 ps output budget at the north edge.
+set patch_inputs [lmap entry $patch_inputs {
+  lassign $entry port net equivalents
+  if {[string match NEW:* $net]} {
+    set entry
+  } else {
+    set inside [lmap name $equivalents {
+      expr {[llength [[eco_find_net $name] getBTerms]] == 0 ? $name : [continue]}
+    }]
+    if {[llength $inside] == 0} {
+      error "eco: patch input $port has no net but a port's: $equivalents"
+    }
+    if {[llength $inside] < [llength $equivalents]} {
+      puts "eco: patch input $port reads [lindex $inside 0] in place of the port net $net"
+    }
+    list $port [lindex $inside 0] $inside
+  }
+}]
 set flop_count [llength [lsearch -all -index 2 $patch_outputs register]]
 puts "eco: $change needs [llength $patch_gates] spare gates and $flop_count spare flops"
 if {[llength $patch_gates] > $::env(ECO_SPARE_LIMIT)} {
@@ -74,6 +95,35 @@ foreach inst [$block getInsts] {
 
 # spares and the netlist edit
 eco_assign_spares $change
+
+# The flag must take every edge, so its flop's clock must come from clk_mem
+# through tree buffers alone. A clock gate above it would drop bounces and
+# clears while off, and the frozen tree can't be changed in metal.
+dict for {register flop} $::eco_flops {
+  set net [[$flop findITerm CLK] getNet]
+  set stages {}
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength $stages] < 64} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: the clock of [$flop getName] has no driver on [$net getName]"
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      error "eco: [$flop getName] for $register is clocked through $master [$driver getName], not from clk_mem through buffers"
+    }
+    lappend stages [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk_mem] < 0} {
+    error "eco: the clock of [$flop getName] does not reach clk_mem"
+  }
+  puts "eco: clock of [$flop getName] from clk_mem through [llength $stages] buffers, no clock gate"
+}
 eco_input_nets
 eco_connect_patch $change
 if {[llength [$block getInsts]] != $instances_before} {

@@ -131,6 +131,17 @@ module check_reset_x_tb;
     if (unknown(sd_ack)) report_unknown("sd_ack", -1);
     if (!all_outputs) return;
 
+    // Revision A1 compares the status bits of every response pin register in
+    // every cycle, so they must be known while the port is idle too.
+    for (int p = 0; p < PORTS; p++) begin
+      logic [63:0] word;
+      word = rsp_data[p];
+      if (unknown(word[63:61])) report_unknown("xbar_rsp_data[63:61]", p);
+    end
+`ifdef CHECK_BOUNCE_FLAG
+    if (unknown(dut.u_config.bounce_flag)) report_unknown("bounce_flag", -1);
+`endif
+
     for (int s = 0; s < SLICES; s++) begin
       if (unknown(l2_valid[s])) report_unknown("l2_req_valid", s);
       else if (l2_valid[s] && unknown(l2_data[s])) report_unknown("l2_req_data", s);

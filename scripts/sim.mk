@@ -33,6 +33,37 @@ check-reset-x-rejects:
 	grep -q '^X at edge [0-9]*: sd_req_ready' $(CHECKS_DIR)/reset_x_bad/run.log
 	grep -q '^RESET X FAIL' $(CHECKS_DIR)/reset_x_bad/run.log
 
+# The same check on the A1 copy, with the bounce flag among the outputs. It
+# must reject two bad A1 copies: one in which the flag has lost its reset, and
+# one whose response pin registers load only when their port sends.
+check_reset_x_a1 = rm -rf $(2) && mkdir -p $(2) && \
+	iverilog -g2012 -DCHECK_BOUNCE_FLAG -o $(2)/reset_x.vvp -s check_reset_x_tb \
+	$(1)/tlb_pkg.sv $$(ls $(1)/*.sv | grep -v /tlb_pkg.sv | sort) $(RESET_X_SOURCES) \
+	> $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }; \
+	vvp -n $(2)/reset_x.vvp > $(2)/run.log 2>&1; grep -v '\$$finish' $(2)/run.log
+
+.PHONY: check-reset-x-a1 check-reset-x-a1-rejects
+check-reset-x-a1: $(A1_DIR)/rtl.stamp
+	$(call check_reset_x_a1,$(A1_DIR)/rtl,$(CHECKS_DIR)/reset_x_a1)
+	[ "$$(grep -v '\$$finish' $(CHECKS_DIR)/reset_x_a1/run.log | tail -n 1)" = "RESET X PASS" ]
+
+check-reset-x-a1-rejects: $(A1_DIR)/rtl.stamp
+	rm -rf $(CHECKS_DIR)/reset_x_a1_bad_rtl
+	cp -r $(A1_DIR)/rtl $(CHECKS_DIR)/reset_x_a1_bad_rtl
+	sed -i "s/      bounce_flag <= 1'b0;/      bounce_flag <= bounce_flag;/" $(CHECKS_DIR)/reset_x_a1_bad_rtl/unit_config_decoder.sv
+	! cmp -s $(A1_DIR)/rtl/unit_config_decoder.sv $(CHECKS_DIR)/reset_x_a1_bad_rtl/unit_config_decoder.sv
+	$(call check_reset_x_a1,$(CHECKS_DIR)/reset_x_a1_bad_rtl,$(CHECKS_DIR)/reset_x_a1_bad)
+	grep -q '^X at edge [0-9]*: bounce_flag' $(CHECKS_DIR)/reset_x_a1_bad/run.log
+	grep -q '^RESET X FAIL' $(CHECKS_DIR)/reset_x_a1_bad/run.log
+	rm -rf $(CHECKS_DIR)/reset_x_a1_hold_rtl
+	cp -r $(A1_DIR)/rtl $(CHECKS_DIR)/reset_x_a1_hold_rtl
+	sed -i "s/      xbar_rsp_data\[p\] <= selected;/      if (taken) xbar_rsp_data[p] <= selected;/" \
+		$(CHECKS_DIR)/reset_x_a1_hold_rtl/unit_response_crossbar.sv
+	! cmp -s $(A1_DIR)/rtl/unit_response_crossbar.sv $(CHECKS_DIR)/reset_x_a1_hold_rtl/unit_response_crossbar.sv
+	$(call check_reset_x_a1,$(CHECKS_DIR)/reset_x_a1_hold_rtl,$(CHECKS_DIR)/reset_x_a1_hold)
+	grep -q '^X at edge [0-9]*: xbar_rsp_data\[63:61\]' $(CHECKS_DIR)/reset_x_a1_hold/run.log
+	grep -q '^RESET X FAIL' $(CHECKS_DIR)/reset_x_a1_hold/run.log
+
 # simulation models of the kit's cells, all three threshold voltages
 ASAP7_LIB_DIR ?= /opt/orfs/flow/platforms/asap7/lib/NLDM
 SCAN_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \

@@ -12,7 +12,7 @@ BENCH_A1_SOURCES := $(A1_DIR)/rtl/tlb_pkg.sv $(filter-out $(A1_DIR)/rtl/tlb_pkg.
 # bench_build(folder, sources)
 define bench_build
 	mkdir -p $(1)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Werror-USERFATAL \
 	  --top-module tlb_unit_tb -j $(BENCH_THREADS) --threads 1 \
 	  -Mdir $(1)/obj -o ../Vtlb_unit_tb $(2)
 endef
@@ -66,7 +66,7 @@ bench-a1-rejects: $(BENCH_DIR)/Vtlb_unit_tb
 	grep -q 'config read 02 .* with config data 000000000000, expected config data 000000000001' $(BENCH_A1_DIR)/rejects.log
 	grep -q 'reported by 0 of the two reads' $(BENCH_A1_DIR)/rejects.log
 
-# Six faults in a copy of the A1 RTL, each selected by a plusarg of one
+# Eleven faults in a copy of the A1 RTL, each selected by a plusarg of one
 # build, must each make the revision run fail.
 A1_FAULTS_DIR := build/a1_faults
 A1_FAULTS := fault_allocate_past_written:'expected retry cause 0' \
@@ -74,7 +74,12 @@ A1_FAULTS := fault_allocate_past_written:'expected retry cause 0' \
              fault_write_clears:'config read 02 .* expected config data 000000000001' \
              fault_port_7:'config read 02 .* expected config data 000000000001' \
              fault_held_reply:'config read 02 .* with config data 000000000001, expected config data 000000000000' \
-             fault_status_bits:'config read 02 .* with config data 000000000001, expected config data 000000000000'
+             fault_status_bits:'config read 02 .* with config data 000000000001, expected config data 000000000000' \
+             fault_pin_hold:'response data .* with valid low' \
+             fault_clear_early:'config read 02 .* with config data 000000000000, expected config data 000000000001' \
+             fault_read_keeps:'two readers .* reported by 2 of the two reads' \
+             fault_p1_bounce:'reported the bounce sent after it' \
+             fault_flag_no_reset:'the read of 0x02 in the first cycle after it returned 1'
 
 $(A1_FAULTS_DIR)/Vtlb_unit_tb: $(A1_DIR)/rtl.stamp tests/cases/a1_faults.patch $(BENCH_MODELS) tb/bench.mk
 	rm -rf $(A1_FAULTS_DIR)/rtl
@@ -97,4 +102,17 @@ bench-a1-faults: $(A1_FAULTS_DIR)/Vtlb_unit_tb
 	    echo "FAIL: $$fault not caught ($$log)"; status=1; \
 	  fi; \
 	done; \
+	mkdir -p $(A1_FAULTS_DIR)/zero_bounce; \
+	sed -e "s/ST_TRANSLATED = 3'd0/ST_TRANSLATED = 3'd2/" -e "s/ST_BOUNCE *= 3'd2/ST_BOUNCE     = 3'd0/" \
+	  $(A1_DIR)/rtl/tlb_pkg.sv > $(A1_FAULTS_DIR)/zero_bounce/tlb_pkg.sv; \
+	log=$(A1_FAULTS_DIR)/zero_bounce.log; \
+	if verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Werror-USERFATAL \
+	  --top-module tlb_unit_tb $(A1_FAULTS_DIR)/zero_bounce/tlb_pkg.sv \
+	  $(filter-out $(A1_DIR)/rtl/tlb_pkg.sv,$(A1_RTL_FILES)) $(BENCH_MODELS) > $$log 2>&1; then \
+	  echo "FAIL: a package with ST_BOUNCE at zero builds ($$log)"; status=1; \
+	elif grep -q 'ST_BOUNCE is zero' $$log; then \
+	  echo "zero bounce code: stopped at elaboration"; \
+	else \
+	  echo "FAIL: the package with ST_BOUNCE at zero failed for another reason ($$log)"; status=1; \
+	fi; \
 	exit $$status

@@ -77,6 +77,12 @@ module tlb_unit_tb;
     .scan_out(scan_out)
   );
 
+  // An idle response pin carries zero, so a bounce code of zero would look
+  // like a bounce in every idle cycle.
+  if (ST_BOUNCE == 3'd0) begin : g_bounce_code
+    $fatal(1, "ST_BOUNCE is zero, the value of an idle response pin");
+  end
+
   // A stray reply is withdrawn when the unit puts out a read with the same tag in
   // that cycle, because the tag then has a read outstanding.
   for (genvar s = 0; s < SLICES; s++) begin : g_stray
@@ -1024,6 +1030,8 @@ module tlb_unit_tb;
 
     // responses
     for (int p = 0; p < PORTS; p++) begin
+      if (rsp_valid[p] !== 1'b1 && rsp_data[p] !== 64'd0)
+        fail_once($sformatf("idle data %0d", p), $sformatf("port %0d: response data %h with valid low", p, rsp_data[p]));
       if (rsp_valid[p] === 1'b1) begin
         if (response_credits[p] == 0) fail($sformatf("port %0d: response valid without a credit", p));
         else response_credits[p]--;
@@ -3901,6 +3909,7 @@ module tlb_unit_tb;
 
   localparam int BACK_TO_BACK = 4;
   localparam int MARKED_MISS_BOUND = 300;
+  localparam int WRITTEN_RETRY_BOUND = 16;
 
   // Four page shootdowns of one page are queued back to back while the walk of
   // its first miss is held at the leaf read. Six misses on the page follow the
@@ -4080,6 +4089,8 @@ module tlb_unit_tb;
     int first;
     int index;
     int probe;
+    int again;
+    int more [BACK_TO_BACK];
     leaves.delete();
     everything.delete();
     for (int k = 0; k < WALKS; k++) begin
@@ -4113,10 +4124,26 @@ module tlb_unit_tb;
     probe = translate(7, 2, 16'h22, vpns[target], 0);
     expect_outcome(probe, outcome(ST_RETRY, RETRY_NO_FILL));
     wait_done(probe);
+
+    // The same miss again, sent anew after every retry while page shootdowns
+    // of the page follow back to back. It is retried only until the written
+    // entry has answered its waiters.
+    again = translate(7, 2, 16'h23, vpns[target]);
+    expect_outcome(again, current_outcome(2, vpns[target]));
+    for (int k = 0; k < BACK_TO_BACK; k++) more[k] = shootdown(SD_PAGE, 2, 0, vpns[target]);
+    wait_done(again);
     wait_all(everything);
     wait_acked(index);
+    wait_acked(more[BACK_TO_BACK - 1]);
+    if (revision_a1)
+      check(requests[again].attempts <= WRITTEN_RETRY_BOUND && requests[again].answered - requests[again].queued <= MARKED_MISS_BOUND,
+            $sformatf("slice %0d: a miss on a written, marked entry took %0d attempts and %0d cycles, more than %0d and %0d",
+                      slice, requests[again].attempts, requests[again].answered - requests[again].queued,
+                      WRITTEN_RETRY_BOUND, MARKED_MISS_BOUND));
     $display("revision: slice %0d, miss on a marked entry that had written the lookup array answered with %s, %0d of 8 waiters answered after it",
              slice, outcome_text(result(probe)), count_after(waiters[target], probe));
+    $display("revision: slice %0d, the miss sent again under %0d page shootdowns took %0d attempts and %0d cycles",
+             slice, BACK_TO_BACK, requests[again].attempts, requests[again].answered - requests[again].queued);
     wait_idle();
   endtask
 
@@ -4257,6 +4284,235 @@ module tlb_unit_tb;
              requests[bounce].answered - requests[bounce].sent);
   endtask
 
+  // unit 3, with every bucket at home except one on unit 6
+  task automatic program_away(int bucket);
+    int serial;
+    serial = config_write(0, REG_UNIT_ID, 3);
+    for (int n = 0; n < 4; n++) begin
+      longint map_value;
+      map_value = 48'o3333_3333_3333_3333;
+      if (bucket / 16 == n) map_value = home_map_with(bucket, 6, map_value);
+      serial = config_write(0, 8'(8 + n), 48'(map_value));
+    end
+    wait_done(serial);
+  endtask
+
+  // One bounce, then 50 idle cycles on its port. The pin register holds zero
+  // while the port sends nothing, so reads 20 cycles apart return 1 and 0.
+  task automatic bounce_flag_idle(logic [35:0] away);
+    int serial;
+    int first;
+    int second;
+    serial = translate(3, 1, 16'h1, away);
+    expect_outcome(serial, outcome(ST_BOUNCE, 6));
+    wait_done(serial);
+    cycles(50);
+    first = config_read(0, REG_BOUNCE_STATUS);
+    expect_outcome(first, outcome(ST_CFG_DATA, revision_a1 ? 48'd1 : 48'd0));
+    wait_done(first);
+    cycles(20);
+    second = config_read(0, REG_BOUNCE_STATUS);
+    expect_outcome(second, outcome(ST_CFG_DATA, 0));
+    wait_done(second);
+    wait_idle();
+  endtask
+
+  // A read of 0x02 whose reply waits for an L1 credit, then one that waits at
+  // its queue head behind a full reply slot while a bounce is sent on another
+  // port. Each read takes the flag when the decoder executes it, so both
+  // report a bounce.
+  task automatic bounce_flag_read_held(logic [35:0] away);
+    int port;
+    int serial;
+    int bounce;
+    int first;
+    int second;
+    int fillers [$];
+    logic [47:0] set_value;
+    set_value = revision_a1 ? 48'd1 : 48'd0;
+    port = 5;
+    bounce = translate(1, 1, 16'h1, away);
+    expect_outcome(bounce, outcome(ST_BOUNCE, 6));
+    wait_done(bounce);
+
+    while (response_credits[port] != RSP_CREDITS && !run_over) @(negedge clk_mem);
+    cycles(4);
+    response_stall_until[port] = NEVER;
+    for (int i = 0; i < RSP_CREDITS; i++) begin
+      serial = reserved_opcode(port, 62'(i));
+      expect_outcome(serial, outcome(ST_ERROR, 0));
+      fillers.push_back(serial);
+    end
+    wait_all(fillers);
+    first = config_read(port, REG_BOUNCE_STATUS);
+    expect_outcome(first, outcome(ST_CFG_DATA, set_value));
+    cycles(12);
+
+    serial = reserved_opcode(port, 62'h7);
+    expect_outcome(serial, outcome(ST_ERROR, 0));
+    second = config_read(port, REG_BOUNCE_STATUS);
+    expect_outcome(second, outcome(ST_CFG_DATA, set_value));
+    cycles(8);
+    bounce = translate(1, 1, 16'h1, away);
+    expect_outcome(bounce, outcome(ST_BOUNCE, 6));
+    wait_done(bounce);
+    cycles(10);
+    check(requests[first].active && requests[second].active, "bench: a held read of 0x02 was answered without a credit");
+
+    response_stall_until[port] = 0;
+    wait_done(first);
+    wait_done(second);
+    serial = config_read(0, REG_BOUNCE_STATUS);
+    expect_outcome(serial, outcome(ST_CFG_DATA, 0));
+    wait_done(serial);
+    wait_idle();
+    $display("revision: reads of 0x02 held %0d and %0d cycles at port %0d returned %s and %s", requests[first].answered - requests[first].sent,
+             requests[second].answered - requests[second].sent, port, outcome_text(result(first)), outcome_text(result(second)));
+  endtask
+
+  // Ports 2 and 6 read 0x02 zero to two cycles apart after one bounce. The
+  // decoder executes them in its own order, and exactly one of them reports
+  // the bounce.
+  task automatic bounce_flag_two_readers(logic [35:0] away);
+    for (int gap = 0; gap < 3; gap++) begin
+      int serial;
+      int first;
+      int second;
+      int reported;
+      serial = translate(4, 1, 16'h1, away);
+      expect_outcome(serial, outcome(ST_BOUNCE, 6));
+      wait_done(serial);
+      cycles(2);
+      first = config_read(2, REG_BOUNCE_STATUS);
+      cycles(gap);
+      second = config_read(6, REG_BOUNCE_STATUS);
+      wait_done(first);
+      wait_done(second);
+      reported = int'(result(first) == outcome(ST_CFG_DATA, 1)) + int'(result(second) == outcome(ST_CFG_DATA, 1));
+      check(reported == (revision_a1 ? 1 : 0),
+            $sformatf("two readers %0d cycles apart after one bounce: reported by %0d of the two reads", gap, reported));
+      cycles(4);
+    end
+    wait_idle();
+  endtask
+
+  // Port 2 reads 0x02 and sends a request to the bounced page in the next
+  // cycle, while the other ports keep the decoder busy with writes to 0x02.
+  // The bounce waits behind the read in the port queue, so the read never
+  // reports it, however long it waits for the decoder.
+  task automatic bounce_flag_same_port(logic [35:0] away);
+    for (int skew = 0; skew < PORTS; skew++) begin
+      int serial;
+      int read;
+      int bounce;
+      int writes [$];
+      writes.delete();
+      for (int p = 0; p < PORTS; p++)
+        if (p != 2)
+          for (int w = 0; w < 3; w++) writes.push_back(config_write(p, REG_BOUNCE_STATUS, 48'(w)));
+      cycles(skew);
+      read = config_read(2, REG_BOUNCE_STATUS);
+      expect_outcome(read, outcome(ST_CFG_DATA, 0));
+      cycles(1);
+      bounce = translate(2, 1, 16'h1, away);
+      expect_outcome(bounce, outcome(ST_BOUNCE, 6));
+      wait_done(read);
+      wait_done(bounce);
+      wait_all(writes);
+      check(result(read) == outcome(ST_CFG_DATA, 0),
+            $sformatf("same port, skew %0d: the read of 0x02 on port 2 reported the bounce sent after it", skew));
+      serial = config_read(0, REG_BOUNCE_STATUS);
+      expect_outcome(serial, outcome(ST_CFG_DATA, revision_a1 ? 48'd1 : 48'd0));
+      wait_done(serial);
+      cycles(4);
+    end
+    wait_idle();
+  endtask
+
+  // Replies with every payload bit set, from a register read, an error and a
+  // translation, leave the flag clear, because only bits 63 to 61 carry the
+  // status.
+  task automatic bounce_flag_payloads();
+    logic [35:0] vpn;
+    int serial;
+    int replies [$];
+    for (int k = 0; k < 1000; k++) begin
+      vpn = fresh_vpn(k % SLICES, 36'h0_3900_0000);
+      if (home_bucket(vpn, 1) != 29) break;
+    end
+    void'(add_page(1, vpn));
+    map_page(1, vpn, 36'hf_ffff_ffff, 8'hfb);
+    serial = translate(6, 1, 16'h1, vpn);
+    expect_outcome(serial, current_outcome(1, vpn));
+    replies.push_back(serial);
+    wait_done(serial);
+    serial = config_write(0, 8'h1f, 48'hf_ffff_ffff);
+    serial = config_read(0, 8'h1f);
+    expect_outcome(serial, outcome(ST_CFG_DATA, 48'hf_ffff_ffff));
+    replies.push_back(serial);
+    serial = reserved_opcode(1, 62'h3fff_ffff_ffff_ffff);
+    expect_outcome(serial, outcome(ST_ERROR, 0));
+    replies.push_back(serial);
+    wait_all(replies);
+    serial = config_write(0, 8'h1f, 48'(root_table[15]));
+    wait_done(serial);
+    serial = config_read(3, REG_BOUNCE_STATUS);
+    expect_outcome(serial, outcome(ST_CFG_DATA, 0));
+    wait_done(serial);
+    wait_idle();
+  endtask
+
+  // Reset in mid-traffic: a bounce has just been sent when the reset starts
+  // 0 to 9 cycles later, or waits in its reply slot for an L1 credit. A read
+  // of 0x02 sent in the first cycle after the reset returns zero. The first
+  // pass probes the revision from the reset state with bucket 29 homed on
+  // unit 1, which a driver can do to tell A1 from A0.
+  task automatic bounce_flag_reset(logic [35:0] away, int bucket);
+    for (int pass = 0; pass < 11; pass++) begin
+      int serial;
+      int read;
+      int errors [$];
+      serial = translate(3, 1, 16'h1, away);
+      expect_outcome(serial, outcome(ST_BOUNCE, 6));
+      if (pass < 10) begin
+        cycles(pass);
+      end else begin
+        wait_done(serial);
+        while (response_credits[3] != RSP_CREDITS && !run_over) @(negedge clk_mem);
+        cycles(4);
+        response_stall_until[3] = NEVER;
+        for (int i = 0; i < RSP_CREDITS; i++) errors.push_back(reserved_opcode(3, 62'(i)));
+        wait_all(errors);
+        serial = translate(3, 1, 16'h1, away);
+        cycles(12);
+        check(requests[serial].active, "bench: the bounce before the reset was answered without a credit");
+      end
+      apply_reset(4);
+      response_stall_until[3] = 0;
+      read = config_read(5, REG_BOUNCE_STATUS);
+      expect_outcome(read, outcome(ST_CFG_DATA, 0));
+      wait_done(read);
+      check(requests[read].sent == reset_end + 1, "bench: the read of 0x02 not in the first cycle after reset");
+      check(result(read) == outcome(ST_CFG_DATA, 0),
+            $sformatf("reset %0d cycles after a bounce%s: the read of 0x02 in the first cycle after it returned 1",
+                      pass, (pass == 10) ? " held in its reply slot" : ""));
+
+      if (pass == 0) begin
+        serial = config_write(0, 8'(8 + bucket / 16), 48'(home_map_with(bucket, 1, 0)));
+        wait_done(serial);
+        serial = translate(2, 1, 16'h1, away);
+        expect_outcome(serial, outcome(ST_BOUNCE, 1));
+        wait_done(serial);
+        serial = config_read(2, REG_BOUNCE_STATUS);
+        expect_outcome(serial, outcome(ST_CFG_DATA, revision_a1 ? 48'd1 : 48'd0));
+        wait_done(serial);
+        $display("revision: probe from the reset state reads %s", outcome_text(result(serial)));
+      end
+      program_away(bucket);
+    end
+    wait_idle();
+  endtask
+
   // The neighbour case at every offset from 1 to 8 cycles. At offset 6 the
   // neighbour's walk starts in the cycle in which the slice takes the
   // shootdown, so it is neither marked nor held, follows the page-walk cache
@@ -4271,8 +4527,7 @@ module tlb_unit_tb;
   task automatic run_revision();
     logic [35:0] away;
     int bucket;
-    int serial;
-    edge_limit = 30000;
+    edge_limit = 40000;
     start_run();
     set_latency(6, 12);
 
@@ -4281,31 +4536,20 @@ module tlb_unit_tb;
     for (int s = 0; s < SLICES; s++) written_entry_retry(s);
     for (int s = 0; s < SLICES; s++) walks_held(s, 2, 4);
 
-    // unit 3, with every bucket at home except one on unit 6
     bucket = 29;
     away = vpn_in_bucket(1, bucket, 36'h0_3700_0000);
     void'(add_page(1, away));
     map_page(1, away, random_ppn(), random_permissions(0));
-    serial = config_write(0, REG_UNIT_ID, 3);
-    for (int n = 0; n < 4; n++) begin
-      longint map_value;
-      map_value = 48'o3333_3333_3333_3333;
-      if (bucket / 16 == n) map_value = home_map_with(bucket, 6, map_value);
-      serial = config_write(0, 8'(8 + n), 48'(map_value));
-    end
-    wait_done(serial);
+    program_away(bucket);
     bounce_flag_ports(away);
     bounce_flag_races(away);
     bounce_flag_held(away);
-
-    // a reset clears the flag
-    serial = translate(3, 1, 16'h1, away);
-    expect_outcome(serial, outcome(ST_BOUNCE, 6));
-    wait_done(serial);
-    apply_reset(4);
-    serial = config_read(5, REG_BOUNCE_STATUS);
-    expect_outcome(serial, outcome(ST_CFG_DATA, 0));
-    wait_done(serial);
+    bounce_flag_idle(away);
+    bounce_flag_read_held(away);
+    bounce_flag_two_readers(away);
+    bounce_flag_same_port(away);
+    bounce_flag_payloads();
+    bounce_flag_reset(away, bucket);
   endtask
 
   // ---------------------------------------------------------------------------

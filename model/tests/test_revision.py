@@ -2,9 +2,9 @@ import pytest
 
 from conftest import Bench, bounce, retry, translated
 from tlb_model import (
-    A0, A1, OP_RESERVED, OP_TRANSLATE, REG_BOUNCE_STATUS, REG_CONTROL, REG_HOME_MAP_0, REG_UNIT_ID,
-    RETRY_NO_FILL, RETRY_TABLE_FULL, SD_ASID, SD_PAGE, ST_ERROR, Request, Response, Shootdown, TlbUnitModel,
-    home_bucket,
+    A0, A1, MASK48, OP_RESERVED, OP_TRANSLATE, PPN_MASK, REG_BOUNCE_STATUS, REG_CONTROL, REG_HOME_MAP_0,
+    REG_UNIT_ID, RETRY_NO_FILL, RETRY_TABLE_FULL, SD_ASID, SD_PAGE, ST_BOUNCE, ST_CFG_ACK, ST_CFG_DATA, ST_ERROR,
+    ST_FAULT, ST_RETRY, ST_TRANSLATED, Request, Response, Shootdown, TlbUnitModel, home_bucket,
 )
 
 VPN = 0x7000C0
@@ -132,3 +132,60 @@ def test_bounce_flag_ignores_errors():
     bench = away_bench(A1)
     assert bench.unit.translate(2, Request(OP_RESERVED, 1, 0, 0, 0).encode()) == {Response(ST_ERROR, 1).encode()}
     assert bench.read(0, REG_BOUNCE_STATUS) == {0}
+
+
+def test_bounce_code_marks_only_a_bounce():
+    # an idle pin carries zero, and no payload reaches the status bits
+    assert ST_BOUNCE != 0
+    statuses = [ST_TRANSLATED, ST_FAULT, ST_BOUNCE, ST_RETRY, ST_CFG_ACK, ST_CFG_DATA, ST_ERROR]
+    assert len(set(statuses)) == len(statuses)
+    for status in statuses:
+        word = Response(status, 63, MASK48).encode()
+        assert word >> 61 == status
+    assert Response.translated(63, PPN_MASK, 0xFF).encode() >> 61 == ST_TRANSLATED
+
+
+def test_bounce_flag_two_readers():
+    # the decoder's order decides which reader takes the flag
+    for first, second in ((2, 6), (6, 2)):
+        bench = away_bench(A1)
+        assert bench.translate(1, 1, VPN, port=4) == {bounce(6)}
+        assert bench.read(first, REG_BOUNCE_STATUS) == {1}
+        assert bench.read(second, REG_BOUNCE_STATUS) == {0}
+
+
+def test_bounce_flag_read_ahead_on_same_port():
+    # a read executed before a later bounce on its own port is sampled
+    bench = away_bench(A1)
+    assert bench.read(2, REG_BOUNCE_STATUS) == {0}
+    assert bench.translate(1, 1, VPN, port=2) == {bounce(6)}
+    assert bench.read(2, REG_BOUNCE_STATUS) == {1}
+
+
+def test_bounce_flag_counts_no_bounces():
+    bench = away_bench(A1)
+    for port in (0, 5, 5):
+        assert bench.translate(1, 1, VPN, port=port) == {bounce(6)}
+    assert bench.read(3, REG_BOUNCE_STATUS) == {1}
+    assert bench.read(3, REG_BOUNCE_STATUS) == {0}
+
+
+def test_bounce_flag_reset_in_flight():
+    bench = away_bench(A1)
+    ticket = bench.sample(1, 1, VPN, port=3)
+    bench.unit.reset()
+    assert bench.read(5, REG_BOUNCE_STATUS) == {0}
+    with pytest.raises(ValueError):
+        bench.unit.answer(ticket)
+
+
+@pytest.mark.parametrize("revision, value", [(A0, 0), (A1, 1)])
+def test_revision_probe(revision, value):
+    # from the reset state, one bucket homed elsewhere tells A1 from A0
+    bench = Bench(revision)
+    bucket = home_bucket(VPN, 1)
+    bench.write(0, REG_HOME_MAP_0 + bucket // 16, 1 << 3 * (bucket % 16))
+    assert bench.translate(1, 1, VPN) == {bounce(1)}
+    assert bench.write(2, REG_BOUNCE_STATUS, 1) == {Response(ST_CFG_ACK, 0).encode()}
+    assert bench.read(2, REG_BOUNCE_STATUS) == {value}
+    assert bench.read(2, REG_BOUNCE_STATUS) == {0}

@@ -824,3 +824,175 @@ plan, and was then tried at the tree stage in run t14. It is not taken.
      - low
      - Not taken. The SRAM clock attachment is unchanged.
      - run t14
+
+Review of the top's A1 change from the pin registers
+---------------------------------------------------
+
+A design review of the changed plan for the top's A1 change, in which the
+sticky bounce flag is set from the eight response pin registers, found the
+cases below. Each was decided on the RTL. Rows that only a layout run can
+settle name the stage check, whose run on A0's routed top is owed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 76
+     - A pin register that kept its last flit while its port is idle would
+       set the flag in every cycle after one bounce, and every read would
+       report it. Equivalence cannot see this, since both netlists ignore
+       the valid bit.
+     - serious
+     - Answered from the RTL. The pin data register loads the grant's OR of
+       flits in every cycle, which is zero when nothing is granted, and the
+       valid register loads the same grant, so outside reset the data is
+       zero whenever valid is low. A0's netlist is proved equivalent to that
+       RTL. No qualifier is added. The interface now states the zero.
+     - bench check in every run that the data is zero while valid is low,
+       and bench ``revision`` (one bounce, 50 idle cycles, reads 20 cycles
+       apart return 1 and 0); fault ``fault_pin_hold`` is caught
+   * - 77
+     - A decoder that held a read valid while its reply waits would clear
+       the flag before the reply takes its value.
+     - serious
+     - Answered from the RTL. The command register is loaded from a one-hot
+       grant that pops the queue, so a command is valid for exactly one
+       cycle, and its reply enters the reply slot at the end of that cycle
+       unconditionally. A read waits at its queue head, with no effect,
+       until the slot has room.
+     - bench ``revision``: a read whose reply waits 12 cycles for an L1
+       credit, and one held behind a full reply slot while a bounce is sent,
+       both return 1; fault ``fault_clear_early`` is caught
+   * - 78
+     - The setup slack of the set term and of the read path into the reply
+       slot rests on placement estimates of other databases, not on A0's
+       routed top.
+     - serious
+     - Open. The stage times every patch pin at SS and FF in both modes on
+       extracted parasitics and fails on any miss, but no A0 routed top
+       exists yet, so the run on it is owed and not yet made. The last
+       rehearsal on t15's placement estimates gave +30.8 ps at SS (3.1 ps
+       in a06).
+     - ``make eco-a1-unit`` (owed on A0's routed top); rehearsal a06
+   * - 79
+     - The compares load the status bits of the response pin registers,
+       which drive north pins with a 500 ps output budget.
+     - moderate
+     - Partly answered. The stage takes every patch input from the pin
+       register's own net and fails if only a port net is offered, and it
+       picks spares near their inputs. The output paths, slew and
+       capacitance on those nets are judged by the A1 top's sign-off, whose
+       run on A0's routed top is owed. The top has no Liberty view, so its
+       hand-off netlist and parasitics carry the change.
+     - stage check on patch inputs in ``make eco-a1-unit``; A1 top sign-off
+       (owed)
+   * - 80
+     - The count of 25 gates rests on an unstated spare mix and may leave
+       out the reset gate, the read qualifier and the read mux input.
+     - moderate
+     - Answered. The count is the mapped patch from the A1 netlist, reset
+       and read mux included, proved equivalent, and the stage fails above
+       30 gates or on any flop count other than one. The count on A0's
+       routed top is owed.
+     - spare limit check in ``make eco-a1-unit`` (owed on A0's routed top);
+       25 gates in a06
+   * - 81
+     - The flag's spare flop could sit behind a clock gate, and its reset
+       and scan hop are not stated.
+     - moderate
+     - Answered. The stage fails unless the flop's clock reaches ``clk_mem``
+       through buffers alone. The synchronous reset is a gate of the mapped
+       patch, and the flop's scan hop is timed in shift mode at SS and FF.
+       Equivalence, the scan shift through that chain and the hold figures
+       on A0's routed top are owed.
+     - clock check and shift-mode timing in ``make eco-a1-unit`` (owed)
+   * - 82
+     - With two readers, a read sent after a bounce was sampled can return 0
+       because another port's read was executed first.
+     - moderate
+     - Fixed in the interface: reads are reported in the decoder's order,
+       the flag must have one reader per unit, and the one-reader guarantee
+       is stated.
+     - bench ``revision`` (two ports read 0 to 2 cycles apart after one
+       bounce, exactly one returns 1); model test of both orders; fault
+       ``fault_read_keeps`` is caught
+   * - 83
+     - A read that waits for the decoder could report a bounce whose request
+       arrived after it on the same port.
+     - moderate
+     - Answered from the RTL. The bounce waits behind the read in the in-
+       order port queue and cannot pop in the cycle in which the read
+       executes, so it reaches the pins at least three cycles after the
+       read. The interface now gives the reason.
+     - bench ``revision`` (the other seven ports keep the decoder busy,
+       eight skews, the read returns 0); model test; fault
+       ``fault_p1_bounce`` is caught
+   * - 84
+     - A reset in mid-traffic could lose or report a stale bounce, and an X
+       pin register could make the flag unknown.
+     - moderate
+     - Answered from the RTL. The pins load zero from the third cycle of
+       reset, and the flag is held clear until two cycles after reset ends.
+       The interface names ``rst_mem_n``, states that a held bounce is
+       discarded and that a reset must follow scan.
+     - bench ``revision`` (reset 0 to 9 cycles after a bounce and with one
+       held in its slot, read in the first cycle after reset returns 0;
+       fault ``fault_flag_no_reset`` is caught); ``make check-reset-x-a1``
+       with its rejects
+   * - 85
+     - The plan does not give the ST_ codes or show that bits 63 to 61 carry
+       the status in every flit.
+     - moderate
+     - Answered. ST_BOUNCE is 2, every response is one flit with its status
+       in bits 63 to 61, and no payload reaches them. The interface says so.
+     - elaboration check in the bench that ST_BOUNCE is not zero (seen to
+       stop a build in ``make bench-a1-faults``); bench ``revision`` with
+       all-ones payloads; model test of every code
+   * - 86
+     - A driver cannot tell A0 from A1 by reading 0x02.
+     - moderate
+     - Fixed in the interface: a probe from the reset state, one bucket
+       homed elsewhere and one bounce, reads 1 on A1 and 0 on A0. No
+       revision bit is added. Writes to 0x02 are acknowledged and ignored in
+       both revisions.
+     - bench ``revision`` on both revisions (``make bench``, ``make
+       bench-a1``); model test of both
+   * - 87
+     - Reusing tied spare inputs could change M1, and a merged unit XOR
+       could compare A0's slice with itself.
+     - moderate
+     - Open. The frozen check, DRC and ``make xor-a1-unit`` on the merged
+       units are owed on A0's routed top. The unit's A1 layout merges A1's
+       slice by its own path. A check that the slice cell in the A1 unit's
+       GDS equals the A1 slice is not written.
+     - ``make xor-a1-unit`` and sign-off's frozen check (owed)
+   * - 88
+     - The interface wording promised a report per bounce and did not cover
+       a read that meets a bounce with the flag at 0.
+     - minor
+     - Fixed in the interface: a read returns 1 when one or more bounces
+       have left the pins since the previous executed read or reset, and in
+       the same-cycle case the flag is set after the read.
+     - bench ``revision`` same-cycle sweep (fault ``fault_clear_wins``);
+       model test of three bounces and one report
+   * - 89
+     - Hold on the shortest path from a pin register to the flag is not
+       shown.
+     - minor
+     - Open. The stage judges hold at FF and SS on every patch pin in both
+       modes; the run on A0's routed top is owed.
+     - ``make eco-a1-unit`` timing (owed)
+   * - 90
+     - The slice patch still retries a miss on a written no-fill entry, and
+       its bound and cost are not shown.
+     - minor
+     - Answered. The exception and its reason are in the interface under
+       Lookup and miss handling. The retry lasts until the written entry has
+       answered its waiters. The change took 2 gates on s12's routed slice.
+     - bench ``revision``: the miss sent again under four back-to-back page
+       shootdowns must end within 16 attempts and 300 cycles; run a04

@@ -282,27 +282,55 @@ After reset every unit is unit 0 and every bucket is homed on unit 0, so each
 unit translates every request until the driver programs it. The driver programs
 a VMID's table base before it sends translations for that VMID.
 
-In revision A1, bit 0 of BOUNCE is a sticky flag. It is set by every bounce the
-unit sends and cleared by a read of BOUNCE, which returns the value before the
-clear. Writes to BOUNCE are ignored, and a reset clears the flag.
+In revision A1, bit 0 of BOUNCE is a sticky flag. A read of BOUNCE returns 1
+when one or more bounces have left the response pins since the previous read
+of BOUNCE that the decoder executed, or since the reset, and 0 otherwise. It
+then clears the flag. The flag does not count bounces and does not name their
+ports. Writes to BOUNCE are acknowledged and ignored in both revisions, and a
+read on A0 always returns 0.
 
 A bounce sets the flag at the edge after its response is registered at the
-response pins, which is the edge at which the L1 side samples it. The read
-takes the flag in the cycle in which the decoder executes it. When the read
-falls in the cycle in which the bounce's response is at the pins, the read
-returns the old value and the flag stays set, so the bounce is reported by the
-next read. Every bounce is thus reported by exactly one read, the first that
-the decoder executes after the bounce's response has left the pins, and a
-response held in its reply slot for want of an L1 credit sets the flag only
-once it is sent.
+response pins, which is the edge at which the L1 side samples it. The
+decoder executes one configuration packet per cycle and takes the read's
+value in that cycle, which is also the cycle in which the reply enters the
+port's reply slot. A read that meets a bounce at the pins in that cycle
+returns the flag as it was, and the flag is set after the read, so the next
+read reports that bounce. A response held in its reply slot for want of an L1
+credit sets the flag only once it is sent, and a read whose reply waits for a
+credit still carries the value taken when it was executed.
 
-A read therefore reports every bounce whose response was sampled before the
-read was sent. It never reports a bounce whose request arrived after it on the
-same port, or after the read's response was sampled. A bounce that arrived just
-ahead of the read on the read's own port may be reported by that read or by the
-next, since its response can still wait in the reply slot while the read passes
-the decoder. Between these bounds the order is free. For example, a driver that
-has seen a bounce response and then reads BOUNCE always reads one.
+The flag is set only from the pins. In a cycle in which a port sends nothing,
+outside reset, its ``xbar_rsp{p}_data`` is zero, so status bits 63 to 61 equal
+to 2 mark exactly one bounce flit. Every response is one flit with its status
+in those bits, and no payload reaches them.
+
+The decoder takes packets from different ports in round-robin order, not in
+the order in which they were sent, so the flag must have one reader per unit.
+With one reader, a read reports every bounce whose response was sampled
+before the read was sent. With two readers, only the first read that the
+decoder executes after a bounce reports it, so a driver that has seen a bounce
+can still read 0 if another port's read was executed first.
+
+A read never reports a bounce whose request arrived after it on the same
+port, however long the read waits for the decoder. The port queue is in order,
+and a bounce behind a configuration packet leaves the queue no earlier than
+the second cycle after the packet was executed, so it reaches the pins at
+least three cycles after the read. A read never reports a bounce whose request
+arrived after the read's response was sampled. A bounce whose request arrived
+just ahead of the read on the read's own port may be reported by that read or
+by the next, since its response can still wait in the reply slot while the
+read passes the decoder. Between these bounds the order is free.
+
+A reset of ``rst_mem_n`` clears the flag. A bounce that is in a reply slot or
+at the pins when the reset starts is discarded with everything else, is never
+seen by the L1 side, and does not set the flag. A read of BOUNCE sent in the
+first cycle after reset returns 0. After scan shift the pin registers and the
+flag hold shift data, so a reset must follow scan before functional use.
+
+Neither revision carries a revision number. A driver can tell A1 from A0 from
+the reset state, with no other traffic: it homes one bucket on another unit,
+sends one translate request to a page of that bucket, which bounces, reads
+BOUNCE (1 on A1, 0 on A0) and then programs the home map as usual.
 
 Shootdown
 ---------

@@ -603,12 +603,12 @@ its arrival and the slack through the module are read on the routed A0 slice.
 *Top: sticky bounce flag.* Register 0x02 (``REG_BOUNCE_STATUS``) bit 0 is set by
 every bounce the unit sends and cleared by a configuration read of 0x02, which
 returns the value before the clear. The flag is set from the response pin
-registers of the eight ports. A pin register loads zero in a cycle in which its
-port sends nothing, so its status field (bits 63 to 61) equal to ``ST_BOUNCE``
+registers of the eight ports. Outside reset a pin register loads zero in a
+cycle in which its port sends nothing, so its status field (bits 63 to 61) equal to ``ST_BOUNCE``
 marks a bounce sent in that cycle, once, however long the response waited in
 its reply slot. A bounce therefore sets the flag at the edge after its response
 is registered at the pins. A clearing read in that cycle returns the old value
-and leaves the flag set. A0 has these registers, but it has neither the
+leaves the flag set, or sets it after the read. A0 has these registers, but it has neither the
 any-bounce strobe nor a read select for 0x02. A1 builds both from spares, with
 one spare flop for the flag: the eight status compares, their OR, the address
 compare, the next state and the read mux.
@@ -616,7 +616,7 @@ compare, the next state and the read mux.
 =======================  ===========  =================================
 change                   spare flops  gates (limit 30)
 =======================  ===========  =================================
-allocate on no-fill      0            2 to 11
+allocate on no-fill      0            2 (run a04)
 sticky bounce flag       1            25
 =======================  ===========  =================================
 

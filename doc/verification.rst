@@ -722,9 +722,12 @@ misses on a marked page retried with cause 0, 10 reads of 0x02 that returned
 zero where one was expected, and 20 offsets of the same-cycle sweep at which
 neither read reported the bounce.
 
-``make bench-a1-faults`` builds the A1 copy once more with six faults from
+``make bench-a1-faults`` builds the A1 copy once more with eleven faults from
 ``tests/cases/a1_faults.patch``, each switched on by a plusarg, and requires
-the ``revision`` run to pass with none of them and to fail with each.
+the ``revision`` run to pass with none of them and to fail with each. It
+also lints the bench with a package in which ``ST_BOUNCE`` is zero, which the
+bench's elaboration check must stop, since an idle response pin carries
+zero.
 
 ==================================================  ==========================================  ======
 fault                                               first failing check                         errors
@@ -736,6 +739,11 @@ the any-bounce strobe leaves out port 7             read after the bounce on por
 the flag is set from the reply slot's head          both reads while the bounce is held         2
                                                     return 1
 the status compare leaves out bit 63                read after six error replies returns 1      1
+a pin register holds its flit while the port idles  response data with valid low                see run
+the flag is cleared from the grant, a cycle early   held read of 0x02 returns 0                 see run
+a read of 0x02 does not clear the flag              two readers both report one bounce          see run
+the flag is set from the P1 bounce terms            same-port read reports the later bounce     see run
+the flag keeps its value through reset              read after reset returns 1                  see run
 ==================================================  ==========================================  ======
 
 The second fault fails at offset -1 alone, which confirms that offset -1 puts

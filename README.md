@@ -215,7 +215,7 @@ Verilator, Icarus Verilog, KLayout, OpenSTA, Python 3 with pytest, and
 |---|---|
 | `make ci` | the test command of continuous integration (about 15 minutes from a clean clone on an idle machine) |
 | `make bench` | builds the testbench with Verilator and runs every test |
-| `make a1-rtl`, `make bench-a1`, `make bench-a1-rejects`, `make bench-a1-faults` | the revision A1 RTL copy under `build/a1/`, the bench on it, the A1 cases on the A0 RTL, and six faults in the A1 copy; the last two must fail the A1 cases |
+| `make a1-rtl`, `make bench-a1`, `make bench-a1-rejects`, `make bench-a1-faults` | the revision A1 RTL copy under `build/a1/`, the bench on it, the A1 cases on the A0 RTL, and eleven faults in the A1 copy; the last two must fail the A1 cases |
 | `make eco-a1-slice`, `make views-a1-slice`, `make eco-a1-slice-rejects` | revision A1's slice change on the routed A0 slice, with its GDS, parasitics, patched-path timing and hand-off views under `build/tlb_slice_a1/`; the last must see the compare reject A0's own netlist |
 | `make eco-a1-unit`, `make views-a1-unit`, `make eco-a1-unit-rejects`, `make eco-a1-unit-estimate` | revision A1's top change on the routed A0 top and the A1 slice, with its GDS (the A1 slices merged in), parasitics, patched-path timing in both modes and hand-off files under `build/tlb_unit_a1/`; the third must see the compare reject A0's own netlist; the last rehearses the edit and its timing on placement estimates of another database (`A1_UNIT_BASE`, `A1_UNIT_SLICE_VIEWS`) |
 | `make xor-a1-slice`, `make xor-a1-unit`, `make xor-a1-slice-rejects` | XOR of A1 against A0 on every layer through M1, for the slice and the merged unit, with the difference shapes in `xor/xor.gds` of the A1 folder; the last must see the XOR reject a moved spare gate and an extra M1 rectangle and pass a via landed inside a pin |
@@ -224,7 +224,7 @@ Verilator, Icarus Verilog, KLayout, OpenSTA, Python 3 with pytest, and
 | `make place-slice`, `make cts-slice`, `make route-slice`, `make eco-slice`, `make final-slice`, `make views-slice` | the slice's flow by stage |
 | `make unit-place`, `make unit-cts`, `make unit-route`, `make unit-eco`, `make unit-final` | the top's flow by stage, on the slice's views |
 | `make signoff` | every level to GDS, sign-off and the project's checks (hours, outside CI) |
-| `make check-floorplan`, `make check-reset-x`, `make check-scan-shift`, `make check-unit`, `make check-slvt`, `make check-power-sources`, `make check-scan-shift-unit`, `make check-flat-timing`, `make check-abstract` | the project's own checks; each has a `-rejects` target that must fail on a bad input |
+| `make check-floorplan`, `make check-reset-x`, `make check-reset-x-a1`, `make check-scan-shift`, `make check-unit`, `make check-slvt`, `make check-power-sources`, `make check-scan-shift-unit`, `make check-flat-timing`, `make check-abstract` | the project's own checks; each has a `-rejects` target that must fail on a bad input |
 | `make cell-count COUNT_ODB=...` | placed cells of a database by kind, for the size figures |
 
 Every stage's digest includes its thread count, so a stage run with another

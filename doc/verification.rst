@@ -713,11 +713,22 @@ The ``revision`` run has seven parts.
   then holds a bounce in its reply slot. A read of 0x02 after the errors, and
   two more while the bounce waits, must return zero in both revisions. Once
   credits return and the bounce is answered, one read returns one in A1 and
-  the next zero. The run ends with a bounce, a reset of 4 cycles and a read
-  of 0x02 in the first cycle after it, which must return zero.
+  the next zero. Then come a bounce followed by 50 idle cycles and two reads
+  20 cycles apart (1, then 0), a read whose reply waits for an L1 credit and
+  one held behind a full reply slot while a bounce is sent (both 1), two
+  ports that read 0 to 2 cycles apart after one bounce (exactly one 1), and a
+  read followed on its own port by a bounce while the other seven ports keep
+  the decoder busy, at eight skews (0). Replies with all-ones payloads leave
+  the flag clear. The run ends with eleven resets of 4 cycles, 0 to 9 cycles
+  after a bounce and once with a bounce held in its reply slot, each followed
+  by a read of 0x02 in the first cycle after reset, which must return zero.
+  After the first reset a probe with one bucket homed on unit 1 reads 1 in
+  A1 and 0 in A0. Every run also checks that response data is zero while
+  valid is low.
 
 ``make bench-a1-rejects`` runs ``revision`` with ``+revision=a1`` on the A0
-RTL and requires it to fail. It ends in ``BENCH FAIL`` with 102 errors: 72
+RTL and requires it to fail. It ends in ``BENCH FAIL`` with 117 errors, 15
+of them from the cases added for the review rows 76 to 90, and before them 72
 misses on a marked page retried with cause 0, 10 reads of 0x02 that returned
 zero where one was expected, and 20 offsets of the same-cycle sweep at which
 neither read reported the bounce.
@@ -734,16 +745,16 @@ fault                                               first failing check         
 ==================================================  ==========================================  ======
 a miss allocates past a written no-fill entry       the written-entry miss is translated        4
 a read in the cycle of a bounce clears the flag     same-cycle sweep, offset -1 on both pairs   2
-a write to 0x02 clears the flag                     read after the write of zero returns 0      1
+a write to 0x02 clears the flag                     read after the write of zero returns 0      9
 the any-bounce strobe leaves out port 7             read after the bounce on port 7 returns 0   1
 the flag is set from the reply slot's head          both reads while the bounce is held         2
                                                     return 1
-the status compare leaves out bit 63                read after six error replies returns 1      1
-a pin register holds its flit while the port idles  response data with valid low                see run
-the flag is cleared from the grant, a cycle early   held read of 0x02 returns 0                 see run
-a read of 0x02 does not clear the flag              two readers both report one bounce          see run
-the flag is set from the P1 bounce terms            same-port read reports the later bounce     see run
-the flag keeps its value through reset              read after reset returns 1                  see run
+the status compare leaves out bit 63                read after six error replies returns 1      3
+a pin register holds its flit while the port idles  response data with valid low                84
+the flag is cleared from the grant, a cycle early   held read of 0x02 returns 0                 43
+a read of 0x02 does not clear the flag              two readers both report one bounce          56
+the flag is set from the P1 bounce terms            same-port read reports the later bounce     26
+the flag keeps its value through reset              read after reset returns 1                  18
 ==================================================  ==========================================  ======
 
 The second fault fails at offset -1 alone, which confirms that offset -1 puts

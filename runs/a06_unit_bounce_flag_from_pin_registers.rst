@@ -112,3 +112,77 @@ XOR on routed layouts and the unit's A1 sign-off. The read-mux path is A0's
 worst band net (t13), and on routed parasitics 3.1 ps will likely not hold.
 The slice's A1 stage was not run again. The cone mapping's new option is used
 only by the top's stage.
+
+Review of the changed plan
+--------------------------
+
+A design review of the changed plan found fifteen cases (review rows 76 to
+90). We decided each on the RTL, and none needed an RTL change, so the A1
+patch is as in this run. The pin data register loads the arbiter's OR of
+flits in every cycle, which is zero with no grant, and a configuration
+command is valid for exactly one cycle, with its reply loaded into the reply
+slot in that cycle. A bounce behind a read on the same port cannot pop in the
+cycle in which the read executes. The pins are zero from the third cycle of
+reset, and the flag stays clear until two cycles after it. What the reviews
+showed was wording in the interface that promised more than the flag gives,
+and that is corrected.
+
+New tests, all on commit 8fb4b1a:
+
+=====================================  ============================================  ==============================
+test                                   what it checks                                seen to fail on
+=====================================  ============================================  ==============================
+idle pin data                          zero data while valid is low, every run       ``fault_pin_hold``
+one bounce, 50 idle cycles             reads 20 cycles apart return 1 and 0          ``fault_pin_hold``
+held reads                             12 cycles for a credit, and behind a full     ``fault_clear_early``
+                                       slot, both return 1
+two readers                            exactly one of two reads reports a bounce     ``fault_read_keeps``
+same-port order                        eight skews, the read returns 0               ``fault_p1_bounce``
+reset in mid-traffic                   11 passes, read in the first cycle returns 0  ``fault_flag_no_reset``
+bounce code                            elaboration stops when ``ST_BOUNCE`` is 0     a package with the code at 0
+all-ones payloads                      the flag stays clear                          not shown
+revision probe                         1 on A1, 0 on A0                              ``make bench-a1-rejects``
+retry bound on a written entry         16 attempts and 300 cycles (A1)               not shown
+``make check-reset-x-a1``              flag and pin status bits known after reset    two bad A1 copies
+model tests (7 new)                    orders, reset, probe, codes                   two model mutations
+=====================================  ============================================  ==============================
+
+The model's mutations were made in a copy outside the repository: a read
+that does not clear the flag failed five tests, and a reset that keeps it
+failed two. The all-ones payload case and the retry bound were not seen to
+fail. No response format carries data in bits 63 to 61, and no fault was
+found that stretches the retry.
+
+From the ``revision`` run of ``make bench-a1``::
+
+    revision: slice 0, the miss sent again under 4 page shootdowns took 3 attempts and 114 cycles
+    revision: reads of 0x02 held 39 and 29 cycles at port 5 returned config data 000000000001 and config data 000000000001
+    revision: probe from the reset state reads config data 000000000001
+    run revision seed 1: 16725 cycles, 1079 requests, 1015 L2 reads, 104 shootdowns, retries 11/0/0, 0 stray replies
+
+The retried miss took 2 to 3 attempts and 91 to 120 cycles on the four
+slices.
+
+Results on commit 8fb4b1a, with at most three compile jobs per build:
+
+=============================  ===================================================
+target                         result
+=============================  ===================================================
+``make bench-a1``              11 of 11 runs pass, ``revision`` in 16,725 cycles
+``make bench``                 11 of 11 runs pass on the A0 RTL
+``make bench-a1-rejects``      fails on the A0 RTL as required, 117 errors (102 before)
+``make bench-a1-faults``       11 of 11 faults caught, the zero bounce code stopped
+``make model-test``            81 passed (74 before)
+``make check-reset-x``         passes on the A0 RTL with the pin status bits added
+``make check-reset-x-a1``      passes, and its rejects fail on both bad copies
+=============================  ===================================================
+
+On the A0 RTL the retried miss also took 3 attempts, so the bound separates
+nothing there. The revision cases of A0 see no retry from a written entry
+under these shootdowns either.
+
+Not run: the top's stage on A0's routed top, its extraction, the patched and
+output paths at SS and FF, equivalence on the final netlist, the scan shift
+through the flag's chain, the unit XOR and the A1 top's sign-off. No A0
+routed top exists on this machine, so rows 78 to 81, 87 and 89 stay owed.
+Coverage and mutants of the A1 unit were not run again.

@@ -826,7 +826,7 @@ plan, and was then tried at the tree stage in run t14. It is not taken.
      - run t14
 
 Review of the top's A1 change from the pin registers
----------------------------------------------------
+----------------------------------------------------
 
 A design review of the changed plan for the top's A1 change, in which the
 sticky bounce flag is set from the eight response pin registers, found the

@@ -945,12 +945,12 @@ settle name the stage check, whose run on A0's routed top is owed.
        fault ``fault_flag_no_reset`` is caught); ``make check-reset-x-a1``
        with its rejects
    * - 85
-     - The plan does not give the ST_ codes or show that bits 63 to 61 carry
+     - The plan does not give the status codes or show that bits 63 to 61 carry
        the status in every flit.
      - moderate
-     - Answered. ST_BOUNCE is 2, every response is one flit with its status
+     - Answered. ``ST_BOUNCE`` is 2, every response is one flit with its status
        in bits 63 to 61, and no payload reaches them. The interface says so.
-     - elaboration check in the bench that ST_BOUNCE is not zero (seen to
+     - elaboration check in the bench that ``ST_BOUNCE`` is not zero (seen to
        stop a build in ``make bench-a1-faults``); bench ``revision`` with
        all-ones payloads; model test of every code
    * - 86

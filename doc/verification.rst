@@ -651,8 +651,8 @@ shootdown marked                                                                
 ``shootdown``, miss on the marked page behind  retry, cause 0                    retry, cause 2, since the marked
 twelve held misses                                                               entry has not written and the table
                                                                                  is full
-``config``, read of 0x02 after bounces on its  zero                              one
-own port
+``config``, read of 0x02 once 16 bounces are   zero                              one
+answered
 ``reset``, read of 0x02 in the first cycle     zero                              judged by the flag rule, because
                                                                                  the translate on port 6 may bounce
                                                                                  first
@@ -660,13 +660,16 @@ own port
 
 A read of 0x02 must return one when a bounce surely came before it and no
 other read of 0x02 can have come in between. A bounce surely came before a
-read when its response was sampled before the read was sent, or when it came
-earlier on the read's own port. The read may return one when some bounce may
-have come before it, with no read surely in between. Bounces still in flight
-count when the home-map values that the request may see can bounce it.
-Otherwise the read must return zero. A reset empties both lists.
+read when its response was sampled before the read was sent. A read surely
+came before a bounce or read that was sent after it on its own port, or after
+its response was sampled. A bounce sent just ahead of a read on the read's own
+port is not ordered, because its response can wait in the reply slot. The read
+may return one when some bounce may have come before it, with no read surely
+in between. Bounces still in flight count when the home-map values that the
+request may see can bounce it. Otherwise the read must return zero. A reset
+empties both lists.
 
-The ``revision`` run has six parts.
+The ``revision`` run has seven parts.
 
 * Back-to-back shootdowns. On each slice, a page's first miss is held at its
   leaf read and four page shootdowns of the page are queued back to back. Six
@@ -696,36 +699,68 @@ The ``revision`` run has six parts.
   on port p+3 (one in A1) and a second read on port p+5 (zero). A write of
   all ones to 0x02 with the flag clear, and of zero with the flag set, must
   leave it as it was.
-* The same cycle. A bounce is sent 0 to 9 cycles after a read of 0x02 on
-  another port, and the reading port reads again once both are answered.
-  Exactly one of the two reads must report the bounce in A1, and neither in
-  A0. In A1 the first read reports it at offsets 0 and 1 and not from 2 on,
-  on both port pairs. Each offset moves the bounce by one cycle against the
-  idle read, so at offset 2 the bounce falls in the cycle of the clearing
-  read. The run ends with a bounce, a reset of 4 cycles and a read of 0x02 in
-  the first cycle after it, which must return zero.
+* The same cycle. A bounce is sent from 4 cycles before to 5 cycles after a
+  read of 0x02 on another port, and the reading port reads again once both
+  are answered. Exactly one of the two reads must report the bounce in A1,
+  and neither in A0. In A1 the first read reports it at offsets -4 to -2 and
+  not from -1 on, on both port pairs. Each offset moves the bounce by one
+  cycle against the idle read. A bounce needs three cycles more than a read
+  from its request pins to the point where it acts (its queue, its reply
+  slot and the response pins, against the decoder's command register), so at
+  offset -1 the bounce's response is at the pins in the cycle of the clearing
+  read.
+* A held reply. Port 4 gets no L1 credits back, sends six error replies and
+  then holds a bounce in its reply slot. A read of 0x02 after the errors, and
+  two more while the bounce waits, must return zero in both revisions. Once
+  credits return and the bounce is answered, one read returns one in A1 and
+  the next zero. Then come a bounce followed by 50 idle cycles and two reads
+  20 cycles apart (1, then 0), a read whose reply waits for an L1 credit and
+  one held behind a full reply slot while a bounce is sent (both 1), two
+  ports that read 0 to 2 cycles apart after one bounce (exactly one 1), and a
+  read followed on its own port by a bounce while the other seven ports keep
+  the decoder busy, at eight skews (0). Replies with all-ones payloads leave
+  the flag clear. The run ends with eleven resets of 4 cycles, 0 to 9 cycles
+  after a bounce and once with a bounce held in its reply slot, each followed
+  by a read of 0x02 in the first cycle after reset, which must return zero.
+  After the first reset a probe with one bucket homed on unit 1 reads 1 in
+  A1 and 0 in A0. Every run also checks that response data is zero while
+  valid is low.
 
 ``make bench-a1-rejects`` runs ``revision`` with ``+revision=a1`` on the A0
-RTL and requires it to fail. It ends in ``BENCH FAIL`` with 109 errors: 72
-misses on a marked page retried with cause 0, 9 reads of 0x02 that returned
-zero where one was expected, 8 more that the flag rule rejected, and 20
-offsets of the same-cycle sweep at which neither read reported the bounce.
+RTL and requires it to fail. It ends in ``BENCH FAIL`` with 117 errors, 15
+of them from the cases added for the review rows 76 to 90, and before them 72
+misses on a marked page retried with cause 0, 10 reads of 0x02 that returned
+zero where one was expected, and 20 offsets of the same-cycle sweep at which
+neither read reported the bounce.
 
-``make bench-a1-faults`` builds the A1 copy once more with four faults from
+``make bench-a1-faults`` builds the A1 copy once more with eleven faults from
 ``tests/cases/a1_faults.patch``, each switched on by a plusarg, and requires
-the ``revision`` run to pass with none of them and to fail with each.
+the ``revision`` run to pass with none of them and to fail with each. It
+also lints the bench with a package in which ``ST_BOUNCE`` is zero, which the
+bench's elaboration check must stop, since an idle response pin carries
+zero.
 
 ==================================================  ==========================================  ======
 fault                                               first failing check                         errors
 ==================================================  ==========================================  ======
 a miss allocates past a written no-fill entry       the written-entry miss is translated        4
-a read in the cycle of a bounce clears the flag     same-cycle sweep, offset 2 on both pairs    2
-a write to 0x02 clears the flag                     read after the write of zero returns 0      1
+a read in the cycle of a bounce clears the flag     same-cycle sweep, offset -1 on both pairs   2
+a write to 0x02 clears the flag                     read after the write of zero returns 0      9
 the any-bounce strobe leaves out port 7             read after the bounce on port 7 returns 0   1
+the flag is set from the reply slot's head          both reads while the bounce is held         2
+                                                    return 1
+the status compare leaves out bit 63                read after six error replies returns 1      3
+a pin register holds its flit while the port idles  response data with valid low                84
+the flag is cleared from the grant, a cycle early   held read of 0x02 returns 0                 43
+a read of 0x02 does not clear the flag              two readers both report one bounce          56
+the flag is set from the P1 bounce terms            same-port read reports the later bounce     26
+the flag keeps its value through reset              read after reset returns 1                  18
 ==================================================  ==========================================  ======
 
-The second fault fails at offset 2 alone, which confirms that offset 2 puts
-the bounce in the cycle of the clearing read.
+The second fault fails at offset -1 alone, which confirms that offset -1 puts
+the bounce's response at the pins in the cycle of the clearing read. The fifth
+sets the flag in every cycle in which a bounce waits in its slot, so the read
+after a clearing read returns one again.
 
 Walk start in the cycle of the take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

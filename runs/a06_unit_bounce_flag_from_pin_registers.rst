@@ -92,6 +92,14 @@ output) for three of the inputs (``output1366``, ``output1482``,
 ``output1714``), so those ports' output pins carry the wire to a spare. The
 port budget paths were not timed here.
 
+The stage was then changed at 290bf0a. Patch inputs now read the pin
+registers' own nets instead of the response port nets, and the stage fails
+unless the flag's spare flop is clocked from ``clk_mem`` through buffers
+alone. The rehearsal on t15 again took 25 spare gates and one flop, tapped no
+port net, and kept +30.8 ps of setup at SS on placement estimates. Only that
+figure was read from its log before t15's database was lost with the
+machine, so the table above is the run at the earlier commit.
+
 Logic checks
 ------------
 

@@ -152,7 +152,7 @@ Open:
   is registered at the pins. Rehearsed on t15's placed top with its clock
   tree, the stage takes 25 spare gates and one spare flop, proved equivalent
   to the resynthesised A1 netlist, and the patched paths meet setup at SS by
-  3.1 ps on placement estimates (a06). The unit XOR through M1 of that
+  30.8 ps on placement estimates, with no port net tapped (a06). The unit XOR through M1 of that
   stand-in was empty with the earlier form of the change (a05).
 - The top is not signed off. Run t09 was routed on s09's views, and its
   partial sign-off run gave setup -21.8 ps at SS on 71 endpoints, hold
@@ -189,8 +189,9 @@ Open:
 - The placed total is well above the planned 113,000 cells even with the
   lowest allowed merge table, because the top's port queues, reply slots and
   response queues make its own logic twice the estimate.
-- The top's A1 change keeps only 3.1 ps of setup at SS on placement
-  estimates, on the decoder's read select into the reply slots, which is the
+- The top's A1 change keeps only 30.8 ps of setup at SS on placement
+  estimates (3.1 ps before its patch inputs were moved to the pin registers'
+  own nets), on the decoder's read select into the reply slots, which is the
   band's worst net once routed (a06, t13). Its earlier form, set from A0's
   P1 bounce terms, missed by 873 ps routed on t08 and by 776 ps on t15's
   estimates (row 44, a05). The t08 rehearsal's scripts are on the

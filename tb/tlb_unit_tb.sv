@@ -4517,7 +4517,8 @@ module tlb_unit_tb;
   // neighbour's walk starts in the cycle in which the slice takes the
   // shootdown, so it is neither marked nor held, follows the page-walk cache
   // pointer that the shootdown is about to clear and reads the leaf table
-  // after sd_ack. This run fails on both revisions.
+  // after sd_ack. It failed on both revisions until walk starts were held in
+  // the marking cycle.
   task automatic run_walk_start();
     edge_limit = 30000;
     start_run();

@@ -227,6 +227,15 @@ area). A dash means the stage did not produce the figure.
      - 0
      - 0
      - 55.6% routed, 4,504 um2 of cells on 91.368 x 141.21 um
+   * - `s13 <s13_slice_rebuilt.rst>`_
+     - slice
+     - sign-off of s12's inputs built again (not recorded), SIGNOFF PASS
+     - +5.1
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - the same figures as s12
    * - `a02 <a02_slice_metal_change_s11.rst>`_
      - slice A1
      - sign-off (recorded) of the metal change on s11, frozen M1 and slew over

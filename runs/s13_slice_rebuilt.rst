@@ -1,0 +1,33 @@
+s13: the slice built again from a clean build folder
+====================================================
+
+Commit: 7cbea3f, every stage from synthesis on, four threads and eight for
+detailed route, on a new machine with an empty build folder. The slice's
+inputs are those of s12, whose databases were lost with the machine that
+built them. Sign-off ran at 3bbe0e9, whose later commits change no input of
+the slice.
+
+The run repeats s12 exactly. Detailed route went through the same eight
+passes with the same violation counts (12,118, 1,823, 1,450, 56, 6, 5, 5, 0),
+in 1 h 43 min here against 2 h 18 min. Sign-off reads the same figures as
+s12's recorded run, and its ``record`` check, which compares them with the
+recorded ones, passes::
+
+    setup_slack_ns=0.005097 hold_slack_ns=0.008923 wire_length_um=2.3812e+05
+    power_mw=49.071 cell_area_um2=4408.6 die_area_um2=12902
+    SIGNOFF PASS tlb_slice: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+IR drop is 0.86% and the mutants caught are 26 of 30 and 19 of 20, as in
+s12. The final GDS has SHA-256
+``bf34f746d20906847464021ad2b658d378e1a5f90b0d818bb592f2426c340d18``. No
+checksum of s12's GDS had been kept, so the byte-level match with s12 is
+not shown, only the match of every recorded figure.
+
+The routed slice's LEF and its slow and fast Liberty views from this run are
+now committed as the top's released views (``views/tlb_slice``), and
+``make check-slice-views`` passes on them. Writing the slow view a second
+time from the same database gave the same bytes for the Liberty and the LEF.
+
+This run was not recorded again, since the recorded s12 run stands with the
+same figures.

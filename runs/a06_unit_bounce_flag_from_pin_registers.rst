@@ -193,4 +193,8 @@ Not run: the top's stage on A0's routed top, its extraction, the patched and
 output paths at SS and FF, equivalence on the final netlist, the scan shift
 through the flag's chain, the unit XOR and the A1 top's sign-off. No A0
 routed top exists on this machine, so rows 78 to 81, 87 and 89 stay owed.
-Coverage and mutants of the A1 unit were not run again.
+Coverage and mutants of the A1 unit ran afterwards at 3bbe0e9 (``signoff
+run signoff/tlb_unit_a1.toml --only bench,coverage,mutants``, not recorded).
+Bench, coverage and mutants pass, at 28 of 30 and 17 of 20 against bars of 26
+and 14. The survivors are the five of the A0 unit's draw in CI (11, 13, 99,
+101 and 106).

@@ -22,7 +22,10 @@ IR drop is 0.86% and the mutants caught are 26 of 30 and 19 of 20, as in
 s12. The final GDS has SHA-256
 ``bf34f746d20906847464021ad2b658d378e1a5f90b0d818bb592f2426c340d18``. No
 checksum of s12's GDS had been kept, so the byte-level match with s12 is
-not shown, only the match of every recorded figure.
+not shown by the A0 file itself. The A1 slice stage on s13 (``make
+eco-a1-slice``) gave a final GDS with MD5 ``352c0cfee75917debba42fc9a016fdae``,
+the same as when the stage last ran on s12, and the A1 change keeps every
+shape of A0 through M1 (``make xor-a1-slice`` is empty on s13's pair too).
 
 The routed slice's LEF and its slow and fast Liberty views from this run are
 now committed as the top's released views (``views/tlb_slice``), and

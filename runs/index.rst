@@ -335,6 +335,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - 4,266 hold buffers at the tree stage, 16 slew misses at global route
+   * - `t18 <t18_top_second_slew_repair.rst>`_
+     - top
+     - global route with repairs, a second slew repair after setup (not routed)
+     - -53.0 (after repairs)
+     - --
+     - -29.1 (after repairs, hold repair stalled)
+     - --
+     - --
+     - 16 slew misses at global route
    * - `a05 <a05_unit_metal_change_rehearsal.rst>`_
      - top A1
      - metal change rehearsed on t15's tree stage, placement estimates, not routed

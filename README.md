@@ -199,8 +199,15 @@ Open:
   and `top-zone-taps` hold the taller band and the zone taps of t11, and
   `top-port-lead` the port-stage lead of t14.
 
-CI (`make ci`) passed from a clean clone of commit d7162a1, seven steps in
-about 14 minutes. The commit after it changes only this file.
+CI (`make ci`) passed from a clean clone of commit 7a03129, seven steps in
+about 17 minutes. The later commits (the released slice views, the A1 flag
+review cases, runs s13 and t18) have not been through CI.
+
+The slice built again from an empty folder repeats s12's sign-off figures
+(s13), and its routed views are committed in `views/tlb_slice` for the top.
+The top's last global route (t18) ends at -53.0 ps of setup and -29.1 ps of
+hold; it is not routed, and the top is not signed off. Mutant 106 of the
+unit's draw survives without a listed reason.
 
 ## Tools
 

@@ -2798,6 +2798,99 @@ module tlb_unit_tb;
     $display("drain: slice %0d, %0d upper entry rounds, the page under test held L2 tags%s", slice, rounds.size(), tag_text);
   endtask
 
+  // Eight misses of a slice fault at level 0 or 1 and are held at their
+  // failing reads, so that each of the eight walks serves one of them. Every
+  // miss must get the level of its failing entry. Eight mapped pages then take
+  // the same eight walks and must translate. Rounds 0 and 1 fail on an entry
+  // without its valid bit, rounds 2 and 3 on a valid entry with its leaf bit.
+  task automatic upper_level_faults(int slice);
+    bit tags_seen [8];
+    string tag_text;
+    foreach (tags_seen[t]) tags_seen[t] = 0;
+
+    for (int round = 0; round < 4; round++) begin
+      logic [35:0] region;
+      logic [35:0] mapped_region;
+      int level;
+      int page_of [WALKS];
+      int tag_of [WALKS];
+      longint failing [$];
+      longint leaves [$];
+      int faults [$];
+      int translations [$];
+      bit tag_used [8];
+      int distinct;
+      failing.delete();
+      leaves.delete();
+      faults.delete();
+      translations.delete();
+      foreach (tag_used[t]) tag_used[t] = 0;
+      level = round % 2;
+      region = 36'(64 + 4 * round + slice) << 27;
+      mapped_region = 36'(96 + slice) << 27;
+
+      // one faulting page per VMID, held at its failing entry
+      for (int k = 0; k < WALKS; k++) begin
+        longint table_ppn;
+        longint value;
+        page_of[k] = add_page(4'(k + 1), fresh_vpn(slice, region));
+        table_ppn = table_at(pages[page_of[k]].vmid, pages[page_of[k]].vpn, level, 0);
+        value = (random_ppn() << 12) | (longint'(random_permissions(0)) << 2) | ignored_bits();
+        if (round < 2) value |= longint'(rng.below(2)) << 1;
+        else value |= 64'h3;
+        failing.push_back(pte_address(table_ppn, level, pages[page_of[k]].vpn));
+        pt_init(failing[k], value);
+        hold(failing[k]);
+        check(current_outcome(pages[page_of[k]].vmid, pages[page_of[k]].vpn) == fault(level),
+              $sformatf("bench: slice %0d round %0d, page %0d does not fault at level %0d", slice, round, k, level));
+        faults.push_back(checked_translate((slice + k) % PORTS, page_of[k], 16'h98, 0));
+      end
+
+      wait_leaves(failing, WALKS, 600);
+      cycles(4);
+      check(reads_outstanding(slice) == WALKS,
+            $sformatf("slice %0d level %0d faults: %0d L2 reads outstanding with eight walks held, expected 8",
+                      slice, level, reads_outstanding(slice)));
+      distinct = 0;
+      for (int k = 0; k < WALKS; k++) begin
+        tag_of[k] = read_tag(failing[k]);
+        if (tag_of[k] >= 0 && !tag_used[tag_of[k]]) distinct++;
+        if (tag_of[k] >= 0) tag_used[tag_of[k]] = 1;
+        if (tag_of[k] >= 0) tags_seen[tag_of[k]] = 1;
+      end
+      check(distinct == WALKS,
+            $sformatf("slice %0d level %0d faults: the eight failing reads carry %0d different tags, expected 8",
+                      slice, level, distinct));
+
+      foreach (failing[k]) release_hold(failing[k]);
+      wait_all(faults);
+      for (int k = 0; k < WALKS; k++)
+        check(result(faults[k]) == fault(level),
+              $sformatf("slice %0d walk tag %0d: a fault at level %0d was answered with %s",
+                        slice, tag_of[k], level, outcome_text(result(faults[k]))));
+
+      // the same eight walks, each with a mapped page
+      for (int k = 0; k < WALKS; k++) begin
+        int page;
+        page = held_page(4'(k + 1), slice, mapped_region);
+        leaves.push_back(page_leaf(page));
+        translations.push_back(checked_translate((slice + k + 4) % PORTS, page, 16'h99, 0));
+      end
+      wait_leaves(leaves, WALKS, 600);
+      cycles(4);
+      check(reads_outstanding(slice) == WALKS,
+            $sformatf("slice %0d after level %0d faults: %0d of 8 walks reached their leaf read",
+                      slice, level, reads_outstanding(slice)));
+      foreach (leaves[k]) release_hold(leaves[k]);
+      wait_all(translations);
+      cycles(10);
+    end
+
+    tag_text = "";
+    foreach (tags_seen[t]) if (tags_seen[t]) tag_text = {tag_text, $sformatf(" %0d", t)};
+    $display("drain: slice %0d, faults at levels 0 and 1 on L2 tags%s", slice, tag_text);
+  endtask
+
   // The 56 ordered pairs of start positions are shared out over the slices,
   // which run side by side.
   task automatic run_drain();
@@ -2845,6 +2938,15 @@ module tlb_unit_tb;
       upper_entry_results(1, rounds[1]);
       upper_entry_results(2, rounds[2]);
       upper_entry_results(3, rounds[3]);
+    join
+    wait_idle();
+
+    // faults at levels 0 and 1 on every walk
+    fork
+      upper_level_faults(0);
+      upper_level_faults(1);
+      upper_level_faults(2);
+      upper_level_faults(3);
     join
     wait_idle();
     walks_free(36'h0_8c00_0000);

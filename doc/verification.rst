@@ -255,7 +255,7 @@ run                    what it does                                             
                        reset is followed by the same first-cycle accesses.
 ``drain``              The four slices side by side, 14 rounds each. In a round  walk results held until the
                        eight walks of the slice start one at a time and are      last waiter is answered; walk
-                       held at their leaf reads, with exactly eight L2 reads     release by each merge entry
+                       held at their leaf reads, with exactly eight L2 reads     release by each merge entry,
                        outstanding, and two more misses wait for a walk. Two
                        held walks then fault a cycle apart, first that of a
                        page with one waiter and then that of the page under
@@ -269,6 +269,11 @@ run                    what it does                                             
                        takes each of merge entries 8 to 11 in turn and is
                        given the last of eight held walks, while one more miss
                        waits for a walk. All eight waiters must get the fault.
+                       Last, on each slice, four rounds of eight misses that     and the fault level of every
+                       fault at level 0 or 1 and are held at their failing       walk
+                       reads, so that every walk serves one. Each must get the
+                       level of its failing entry, and then eight mapped pages
+                       on the same walks must translate.
 ``random``, seed 1     Random mix over all sixteen VMIDs of mapped, global and   scoreboard over all rules
                        faulting pages from all ports, with configuration reads
                        and the reserved opcode. Some pages share their VPN
@@ -519,6 +524,9 @@ module and line                    change                                      r
                                                                                ``sd_ack``.
 ``slice_merge_entry.sv``, 97       Merge entry 0 of slice 1 can be freed in    ``drain``. The miss that joins is never
 (control)                          the cycle in which a miss joins it.         answered.
+``slice_walk.sv``, 220             In walk 2 of slice 3, the level that a      ``drain``, in its fault-level rounds
+(control)                          walk keeps when it stops has bit 1 stuck    (below). Faults at levels 0 and 1 on
+                                   at 1.                                       that walk come back as levels 2 and 3.
 =================================  ==========================================  ==========================================
 
 Two mutants survive in each group. None of them changes anything that the
@@ -548,6 +556,62 @@ With the new bench the nine runs took 17.95 s of simulation together in the
 bench check (``--only design,bench,coverage`` on the working tree), against
 14.43 s with the old bench on commit 58c4289. Design, bench and coverage
 passed in both, with line coverage at 99.5% and branch coverage at 99.1%.
+
+A later check of the unit left a third survivor in control logic, number 106
+of its draw. In walk 2 of slice 3, bit 1 of the level that a walk keeps when
+it stops is stuck at 1 (``slice_walk.sv``, line 220). A walk keeps its level
+when it reaches level 3 or meets a fault, and at level 3 that bit is already
+set, so only a fault at level 0 or 1 changes. It comes back as a fault of
+level 2 or 3, but the interface specification gives a fault the level of the
+entry that failed. Nothing else changes at the pins. A walk reads nothing
+more after its fault, and the next walk of the same slot takes its level from
+the page-walk cache probe, so its L2 addresses are as before. The mutant
+survived because no run made that one walk fault at level 0 or 1. The nine
+fault cases of ``merge`` go to whatever slice their pages hash to, and each
+takes whichever walk is free there.
+
+``drain`` now ends with four rounds on each slice. In each round eight misses
+fault at level 0 or 1 and are held at their failing reads, so all eight walks
+of the slice serve them at once, whatever order the design hands walks out
+in. Every walk thus faults twice at each level, once on an entry without its
+valid bit and once on a valid entry with its leaf bit. Every fault must carry
+its level, the eight failing reads must carry eight different tags, and eight
+mapped pages must then translate on the same walks. ``drain`` grew from
+13,627 to 14,973 cycles.
+
+We made the mutant by hand in copies of the A0 and A1 RTL under ``build/``,
+with bit 1 forced in that one instance alone, and ran every run on each.
+
+======================  ==========================  ======================
+RTL                     ``drain``                   the other ten runs
+======================  ==========================  ======================
+A0                      pass, 14,973 cycles         pass
+A0 with the mutant      FAIL, 8 errors              pass
+A1                      pass, 14,973 cycles         pass
+A1 with the mutant      FAIL, 8 errors              pass
+======================  ==========================  ======================
+
+On both revisions the four faults of walk 2 in slice 3, two at each level,
+come back with levels 2 and 3. Each is reported twice, by the response check
+and by the round's own check. The parts of ``drain`` before the new rounds
+pass on the mutant.
+
+We then ran ``signoff run signoff/tlb_unit.toml --only mutants -j 3`` on
+commit 73e48eb, which has the new bench. It ended ``PASS mutants 2 of 2 items
+passed, 1045 s`` and caught mutant 106 in ``drain``. The RTL did not change,
+so the draw is the one that left the survivor, and the other survivors are
+the four in the table above (numbers 11, 13, 99 and 101). Two mutants (22
+and 24) were set aside by rule and drawn again. The earlier figures below are
+those of the recorded sign-off runs at the fixed RTL, since the old bench was
+not run again on this draw. The A1 check was not run again either.
+
+=====================================  ==============  ==============
+bench                                  all modules     control logic
+=====================================  ==============  ==============
+before the fault-level rounds          28 of 30        17 of 20
+with the fault-level rounds            28 of 30        18 of 20
+bar                                    26 of 30        14 of 20
+=====================================  ==============  ==============
 
 Four-state and scan shift checks
 --------------------------------

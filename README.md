@@ -61,10 +61,12 @@ Closed at this commit:
   slice marks its walks for a shootdown.
 - The self-checking testbench: eleven runs pass on the RTL of both revisions.
   The mutant scores reach their bars: slice 26 of 30 and 19 of 20, unit 28 of
-  30 and 17 of 20 (sign-off runs at the fixed RTL).
+  30 and 18 of 20 (sign-off runs at the fixed RTL, the unit's with the
+  fault-level rounds of `drain`).
 - Revision A1 RTL as a patch (`eco/a1/`), the reference model and protocol
   models with the A1 rules, A1 bench cases and sign-off configurations for
-  the logic checks, which pass with the same mutant scores as A0.
+  the logic checks, which passed with A0's mutant scores from before those
+  rounds. A1's mutant check has not been run on the new bench.
 - Protocol models (`make model`) and the reference model (`make model-test`).
 - Both levels to GDS with no router violation, an ECO of threshold-voltage
   swaps for setup, slew and hold on extracted parasitics, fill, and GDS with

@@ -208,8 +208,8 @@ review cases, runs s13 and t18) have not been through CI.
 The slice built again from an empty folder repeats s12's sign-off figures
 (s13), and its routed views are committed in `views/tlb_slice` for the top.
 The top's last global route (t18) ends at -53.0 ps of setup and -29.1 ps of
-hold; it is not routed, and the top is not signed off. Mutant 106 of the
-unit's draw survives without a listed reason.
+hold; it is not routed, and the top is not signed off. Mutant 106 of the unit's
+draw is now caught by `drain` (run on commit 73e48eb, before this merge).
 
 ## Tools
 

@@ -41,16 +41,16 @@ tlb_unit,bench_lookups_per_kcycle,4000
 tlb_unit,bench_shootdown_sweep_cycles,520
 tlb_unit,bench_window_end_ns,17014
 tlb_unit,bench_window_start_ns,13014
-tlb_unit,cell_area_um2,6504.09
-tlb_unit,core_area_um2,74149.4
-tlb_unit,die_area_um2,75407.3
+tlb_unit,cell_area_um2,6996.05
+tlb_unit,core_area_um2,75134.8
+tlb_unit,die_area_um2,76403.9
 tlb_unit,excepted_endpoints,80
 tlb_unit,exceptions,7
-tlb_unit,hold_slack_ns,-0.054114
+tlb_unit,hold_slack_ns,0.001613
 tlb_unit,multicycles,19
 tlb_unit,period_ns,1
-tlb_unit,power_mw,214.859
-tlb_unit,setup_slack_ns,-0.006401
+tlb_unit,power_mw,216.91
+tlb_unit,setup_slack_ns,0.00514
 tlb_unit,synth_cells,34572
-tlb_unit,timed_endpoints,39088
-tlb_unit,wire_length_um,501048
+tlb_unit,timed_endpoints,39116
+tlb_unit,wire_length_um,553192

@@ -193,9 +193,57 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fak
 puts "note: SRAM cell delays derated by 10% as typical-only views"
 
 # constraints, in the mode as sign-off reads them
+# The port budgets count from the mean clock arrival at the top's registers.
+# At the top level, sign-off's helper (sourced by the constraints) leaves out
+# the registers inside hardened blocks, which it finds as block masters in the
+# database. This session has no database, so the slices' registers would join
+# the mean and move the budgets' reference by some 30 ps (run t19: the
+# reference became a register in u_slice2 at 514 ps against the top's mean of
+# 445 ps at SS). The helper's list of registers is cut to the top's own here,
+# so that the budgets are the level's.
+set flat_slice_prefixes [lmap cell [get_cells -filter "ref_name == tlb_slice" *] {
+  string cat [get_full_name $cell] /
+}]
+proc flat_own_registers {found} {
+  set kept {}
+  dict for {clock pins} $found {
+    dict for {pin corners} $pins {
+      set name [sta::get_full_name $pin]
+      set inside 0
+      foreach prefix $::flat_slice_prefixes {
+        if {[string first $prefix $name] == 0} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        dict set kept $clock $pin $corners
+      }
+    }
+  }
+  return $kept
+}
+rename ::source ::flat_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[string match */signoff/sdc.tcl [lindex $args end]]
+      && [info commands ::clock_arrival::latencies_with_slices] eq ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_with_slices
+    proc ::clock_arrival::latencies {{skip {}}} {
+      return [flat_own_registers [::clock_arrival::latencies_with_slices $skip]]
+    }
+    puts "note: port budgets count from the mean clock arrival at the top's own registers"
+  }
+  return $result
+}
 set ::SIGNOFF_MODE $signoff_mode
 set ::clock_tree_built 1
 read_step "constraints" [list read_sdc $::env(FLAT_SDC)]
+rename ::source {}
+rename ::flat_source ::source
+if {[info commands ::clock_arrival::latencies_with_slices] eq ""} {
+  fail "the constraints did not source sign-off's port budget helper, so the budgets' reference is unknown"
+}
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
     set_propagated_clock $clock

@@ -362,6 +362,15 @@ area). A dash means the stage did not produce the figure.
      - 0
      - --
      - first-route overflow 1,925 against t19's 32,040; 13 slew misses at global route
+   * - `t21 <t21_top_routed_eco.rst>`_
+     - top
+     - routed ECO step on t19 for slew, far clock sinks and slice-input hold (stopped in the detailed router, not taken)
+     - +5.1 before the step (its own extraction, equal to sign-off's SS)
+     - 0.0 before the step
+     - +0.8 before the step
+     - --
+     - 109 router-checker markers in t19's routed database (180 to 230 by 160 to 192 um)
+     - 8 slew buffers, 5 clock buffers and 6 delay buffers placed; DRT-1231 at 40% of the first pass in four tries
    * - `a05 <a05_unit_metal_change_rehearsal.rst>`_
      - top A1
      - metal change rehearsed on t15's tree stage, placement estimates, not routed

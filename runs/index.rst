@@ -389,6 +389,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - t15's placed top, 25 spare gates and 1 spare flop, equivalent to A1
+   * - `a07 <a07_unit_metal_change_on_t19.rst>`_
+     - top A1
+     - metal change on t19's routed top (failed: setup on estimates, then no room for an M2 patch)
+     - -221.6 through the patch (-511.5 before the spare exchange)
+     - --
+     - +50.9 through the patch at FF
+     - --
+     - --
+     - 25 spare gates and 1 spare flop; worst path the decoder's read select into a reply slot
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

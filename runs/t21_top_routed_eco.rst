@@ -5,7 +5,7 @@ Commits: 0a8b402 to the tip of branch ``top-run-13b`` (not merged into the
 flow of record). Started from t19's routed database (the flow at main
 repeats t19; its database was kept from the previous session), with twelve
 threads for each ECO session and the released views of the routed slice
-s13. The step did not finish: its detailed route stopped four times on the
+s13. The step did not finish: its detailed route stopped five times on the
 same pin. The layout of record stays t19.
 
 What the step is for
@@ -87,7 +87,7 @@ The route
 The detailed router, started on a database whose nets keep their wires,
 runs its first three passes in its incremental mode, which routes only nets
 without wires; each pass still visits the whole die (pin access 3.6 min,
-each tenth of the first pass about 2 to 3 min on twelve threads). Four
+each tenth of the first pass about 2 to 3 min on twelve threads). Five
 tries stopped at the same place::
 
     Completing 20% with 0 violations.
@@ -102,6 +102,9 @@ try                                         fillers                result
 3: fillers beside new cells, buffers moved  kept                   DRT-1231 at 40%
    out of the slices
 4: as 3, idle repeaters kept                kept                   DRT-1231 at 40% (388 violations)
+5: as 4, and the 319 nets on the 791        kept                   DRT-1231 at 40% (1,343 violations)
+   markers of the router's checker over
+   the whole die lose their wires too
 ==========================================  =====================  =======================
 
 The pin's net (``net12728``, a scan-enable fanout) is not touched by the
@@ -122,12 +125,19 @@ repair, and that repair meets a pin it cannot reach. Not traced further:
 whether the markers come from the write and read of the routed database or
 from the fill-cell step after the route (``5_3_fillcell``).
 
+The fifth try takes the nets on every marker of the router's checker (run
+over the whole die in the same session, after the new cells were placed)
+out of the incremental pass's skip list by removing their wires. The
+router stopped at the same pin and point, so the stop does not come from
+those markers alone.
+
 Outcome
 -------
 
 The slew, clock slew and slice-input hold fixes stay open; t19 is the
 layout of record. The step's scripts stay on branch ``top-run-13b``. Next
-tries, in order: place the slew buffers before detailed routing from the
-previous route's extracted misses (a run of its own), or destroy the wires
-of the nets the router's checker flags in the routed database so that the
-incremental pass routes them as new nets.
+tries: trace why the router finds no access point on that scan-enable pin
+in a session that starts from the written database (its pin access at the
+session's start reports no pin without one), or place the slew buffers
+before detailed routing from the previous route's extracted misses, in a
+full route of its own.

@@ -985,8 +985,10 @@ settle name the stage check, whose run on A0's routed top is owed.
        shown.
      - minor
      - Open. The stage judges hold at FF and SS on every patch pin in both
-       modes; the run on A0's routed top is owed.
-     - ``make eco-a1-unit`` timing (owed)
+       modes. On t19's routed top, on placement estimates, hold through the
+       patch reads +50.9 ps at FF and +117.4 ps at SS, but the stage stopped
+       on setup (-221.6 ps) before its route, so the routed figure is owed.
+     - ``make eco-a1-unit`` timing; run a07 (estimates only)
    * - 90
      - The slice patch still retries a miss on a written no-fill entry, and
        its bound and cost are not shown.
@@ -996,3 +998,43 @@ settle name the stage check, whose run on A0's routed top is owed.
        answered its waiters. The change took 2 gates on s12's routed slice.
      - bench ``revision``: the miss sent again under four back-to-back page
        shootdowns must end within 16 attempts and 300 cycles; run a04
+   * - 91
+     - The ECO's report after its threshold-voltage swaps leaves out the
+       swapped cells' nets, so its figures after the swaps are not the
+       layout's.
+     - moderate
+     - Open. The extraction after the swaps, in the session that made
+       them, holds 46,725 of the final SPEF's 48,632 nets, and the worst
+       slew nets were among those left out. The decisions of the swap
+       rounds and the written database are not affected; sign-off reads the
+       layout. A fresh extraction in a session of its own gives sign-off's
+       slow-corner figures exactly (t21, branch ``top-run-13b``).
+     - run t21 (``flow/lib/eco_extract.tcl`` on the branch)
+   * - 92
+     - Twenty repeaters in t19's top drive nothing: the placement repair
+       buffered scan hops that the stitching after the tree replaced.
+     - minor
+     - Open. Three of them are among the twelve cells beyond the spares'
+       reach. A step that removes them is written (``ECO_REMOVE_IDLE`` on
+       branch ``top-run-13b``) but not in the flow of record, since its
+       route did not finish (t21).
+     - run t21; ``make check-unit`` spare reach (fails on t19)
+   * - 93
+     - The flat check counted the slices' registers into the mean clock
+       arrival of the top's port budgets, since its session has no
+       database to tell a hardened block's registers.
+     - moderate
+     - Fixed: the flat session keeps the top's own registers, as sign-off
+       does at the level. On t19 func SS setup reads +2.3 ps instead of
+       -10.8 ps. The hold miss of -1.6 ps at FF into u_slice2 stays.
+     - ``make check-flat-timing`` and its reject cases on t19
+   * - 94
+     - The top's A1 change cannot meet setup on a routed top: the read of
+       register 0x02 passes through two spare NAND gates placed on the
+       decoder's read select, the band's longest path.
+     - major
+     - Open. On t19 the patch misses setup at SS by 221.6 ps on placement
+       estimates after seven spare exchanges, and its held route finds no
+       room for an M2 patch (a07). It needs a place for spare gates near the
+       decoder's read path in A0, or a read select with the patch's margin.
+     - ``make eco-a1-unit`` on t19; run a07

@@ -239,3 +239,28 @@ slice abstract          passes on M1 to M6
 scan shift, top         passes on all twenty chains
 ======================  =====================================================
 
+
+Recorded sign-off
+-----------------
+
+Run again in a later session on the same build (t19's final top on s13's
+slice, whose own recorded run under ``build/signoff/tlb_slice`` ends
+``SIGNOFF PASS`` with 29 checks passed), from commit c5ad2a5 with the
+lock compared::
+
+    signoff run signoff/tlb_unit.toml -j 6 --record
+
+It ends ``SIGNOFF OPEN tlb_unit (not signed off): 27 passed; open: clocks,
+electrical``, the open items being the pending slew rows (19 pins at SS,
+worst 0.448 ns) and the clock slew at TT (85.1 ps on 10 spare-flop clock
+pins). Among the checks that pass: drc, lvs, levels (the slice's run on the
+same GDS), equivalence, rtl, gate simulation, bench, coverage, mutants,
+goals, slack (setup +5.1 ps at SS, hold +1.6 ps at FF), port skew
+24.7 ps at SS, IR drop 1.26% at 216.9 mW. ``runs/signoff.csv`` holds its
+figures.
+
+With the flat check's port budgets counted from the top's own registers
+(as at the level), flat timing on t19 reads setup +2.3 ps at SS (func) and
+still fails hold by 1.6 ps at FF on the one endpoint into u_slice2. The
+routed ECO step that was to close the slew, clock slew and that hold is
+run t21, which did not finish.

@@ -346,7 +346,7 @@ area). A dash means the stage did not produce the figure.
      - 16 slew misses at global route
    * - `t19 <t19_top_hold_mend.rst>`_
      - top
-     - routed, ECO and final; sign-off not recorded (slack passes, slew fails)
+     - routed, ECO and final; recorded sign-off `SIGNOFF OPEN`, 27 passed (slew and clock slew open)
      - +5.1 (sign-off, SS); -120.0 routed before the ECO; -190.2 at global route
      - 0.0 (sign-off)
      - +1.6 (sign-off, FF)

@@ -18,14 +18,18 @@ routes at 55.6%. Revision A1's slice change, made on s12 in two spare gates,
 ends its recorded sign-off `SIGNOFF PASS` with 29 checks passed, among them
 the frozen check on V0 and M1 and equivalence with the resynthesised A1
 netlist, and its XOR against A0 through M1 is empty (run a04). The slice rebuilds from an empty folder to the same GDS bytes, and the
-A1 slice too (s13, built again at dd7de27). The top `tlb_unit` is routed
-again (t19, on s13's slice): after the ECO's threshold-voltage swaps, sign-off
-(not recorded) passes setup and hold in both modes at every corner (setup
-+5.1 ps at SS, hold +1.6 ps at FF), and fails the slew limit on 19 pins of
-eight nets at SS (worst 0.448 ns), whose drivers are already SLVT; those
-need a larger driver or a buffer on the routed top. The top's last recorded
-sign-off run is t08 (`SIGNOFF OPEN`). Figures come from the runs named in
-the last column, whose records in `runs/` give their commits.
+A1 slice too (s13, built again at dd7de27). The top `tlb_unit` (t19, on
+s13's slice) has a recorded sign-off run that ends `SIGNOFF OPEN` with 27
+checks passed, among them DRC, LVS, levels, equivalence, gate simulation,
+mutants and slack in both modes at every corner (setup +5.1 ps at SS, hold
++1.6 ps at FF). Open are the slew limit on 19 pins of eight long nets at SS
+(worst 0.448 ns), whose drivers are already SLVT, and the clock slew at TT
+on 10 spare-flop clock pins (85.1 ps against 60 ps). A routed ECO step that
+buffers those nets and sinks was written and tried five times on t19 (t21);
+the detailed router stopped each time on one untouched pin, so the step is
+not in the flow of record. Revision A1 of the top, tried on t19, misses
+setup by 221.6 ps on placement estimates (a07). Figures come from the runs
+named in the last column, whose records in `runs/` give their commits.
 
 ![The routed slice, run s12](runs/s12_tlb_slice_routed.png)
 
@@ -33,9 +37,10 @@ the last column, whose records in `runs/` give their commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +5.1 ps; top +5.1 ps (sign-off not recorded) | s12, t19 |
-| hold | SS and FF, 8 ps uncertainty | slice +8.9 ps; top +1.6 ps at FF, +23.7 ps at SS (sign-off not recorded) | s12, t19 |
-| port skew | at most 50 ps about the mean | slice 33.5 ps; top 66.2 ps at SS on one of 1,172 port registers (a spare flop), within 50 ps at TT and FF | s12, t08 |
+| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +5.1 ps; top +5.1 ps | s12, t19 |
+| hold | SS and FF, 8 ps uncertainty | slice +8.9 ps; top +1.6 ps at FF, +23.7 ps at SS | s12, t19 |
+| port skew | at most 50 ps about the mean | slice 33.5 ps; top 24.7 ps at SS | s12, t19 |
+| slew | 320 ps on data, 60 ps on register clock pins at TT | slice passes; top misses on 19 data pins at SS (worst 448 ps) and on 10 spare-flop clock pins (85.1 ps) | s12, t19 |
 | hit latency at the pins | at most 9 cycles | 8 cycles, checked exactly by the bench | bench `workload` |
 | lookups per 1,000 cycles | at least 3,800 | 4,000 | bench `workload`, b01 |
 | placed cells | about 113,000 | over: 33,707 per routed slice with 3,266 taps, 52,308 in the top (fill and decap left out), 187,136 in all | s12, t09 |
@@ -43,7 +48,7 @@ the last column, whose records in `runs/` give their commits.
 | channels between slices | at most 10 um | 7.992 um each | t08 |
 | SLVT share | at most 32% of cells | slice 18.6%, top 7.0% | s12, t19 |
 | spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.35% of instances (792 cells); top 2.37%, 144 clusters, 12 repair buffers beyond 25 um, the farthest 75.3 um from a cluster | s12, t19 |
-| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.86% at 49.1 mW; top 1.22% at 214.9 mW, 204.0 mW of it in the slices | s12, t08 |
+| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.86% at 49.1 mW; top 1.26% at 216.9 mW, 204.9 mW of it in the macros | s12, t19 |
 | outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 91.368 x 141.21 um (12,902 um2); die 392.256 x 192.24 um (75,407 um2) in t08, 392.904 x 192.24 um (75,532 um2) in t09 | s12, t08, t09 |
 
 The kit's SRAMs have typical timing views only, so every slack on a path
@@ -55,7 +60,7 @@ estimates.
 Closed at this commit:
 
 - Interface specification, plan, integration notes, floorplans and the design
-  review table (`doc/`), with closure rows 27 to 75 from the runs, the
+  review table (`doc/`), with closure rows 27 to 94 from the runs, the
   changed plans and the A1 rehearsals.
 - RTL of both levels at full size, with the SRAMs and clock gates behind
   wrappers and the project's own SRAM models. After RTL freeze one change was
@@ -131,10 +136,11 @@ Closed at this commit:
   channels, end strips and south margin, lifted once it has run, with the
   L2 port buffers moved under their pins (t11). At a density of 0.30 the
   placer had put up to 8,369 cells below the band.
-- The top's last recorded sign-off run (t08, on s08's slice) passed 25
-  checks, among them LVS, routing, DRC, equivalence, rtl, gate simulation,
-  crossings, power, IR drop, bench, coverage, mutants (28 of 30 and 17 of
-  20) and the outline goals.
+- The top's recorded sign-off run on t19 (on s13's slice) passes 27
+  checks, among them DRC, LVS, routing, levels (the slice's recorded run on
+  the same GDS), equivalence, rtl, gate simulation, crossings, power, IR
+  drop, bench, coverage, mutants, slack and the outline goals; it ends
+  `SIGNOFF OPEN` on the pending slew and clock-slew rows.
 - The project's own checks, each seen to reject a bad input: floorplan and
   scan targets of the slice, the XOR of A1 against A0 through M1, four-state reset check, scan shift through the
   slice's chains and through all twenty chains of the top, the top's
@@ -145,34 +151,45 @@ Closed at this commit:
   and the scan shift through all twenty chains pass, and the four-state
   reset check passes on the RTL. The top check fails on spare reach (12
   repair buffers in the east end strip beyond 25 um of every cluster, the
-  farthest 75.3 um), and flat timing fails with setup -10.8 ps at SS on six
-  endpoints and hold -1.6 ps at FF on one endpoint across the slice boundary
-  (t19).
+  farthest 75.3 um; three of them drive nothing, review row 92), and flat
+  timing fails on hold, -1.6 ps at FF on one endpoint into u_slice2; its
+  setup passes at +2.3 ps since the flat session counts the port budgets
+  from the top's own registers, as sign-off does at the level (t19, review
+  row 93).
 
 Open:
 
 - Revision A1 of the top is not made. Its change 2 (the sticky bounce
-  flag) is a make stage (`make eco-a1-unit`) on A0's final top, not yet run
-  on a routed top; the unit's sign-off, the unit's XOR on routed layouts and
-  the hand-off release are open. The flag is now set from the eight
+  flag) is a make stage (`make eco-a1-unit`) on A0's final top. Run on
+  t19's routed top it takes 25 spare gates and one spare flop, misses setup
+  at SS by 221.6 ps on placement estimates after seven spare exchanges (the
+  configuration read through two spare NAND gates on the decoder's read
+  select), and its held route finds no room for an M2 patch (a07, review
+  row 94). The unit's sign-off, the unit's XOR on routed layouts and the
+  hand-off release are open. The flag is now set from the eight
   response pin registers, so a bounce sets it at the edge after its response
   is registered at the pins. Rehearsed on t15's placed top with its clock
   tree, the stage takes 25 spare gates and one spare flop, proved equivalent
   to the resynthesised A1 netlist, and the patched paths meet setup at SS by
   30.8 ps on placement estimates, with no port net tapped (a06). The unit XOR through M1 of that
   stand-in was empty with the earlier form of the change (a05).
-- The top is not signed off. Routed in t19 on s13's slice, its ECO's
-  threshold-voltage swaps (486 cells) took extracted setup from -120.0 to
-  +5.9 ps, and sign-off (not recorded, without its drc, lvs and logic
-  checks) passes setup and hold at every corner in both modes, placement,
-  grid, routing, macros, corners, parasitics and power. It fails the slew
-  limit on 19 pins at SS, 16 at TT and 11 at FF, on eight nets whose
-  drivers are already SLVT: five long band nets (one laid as a staircase on
-  M2 and M3), a page-walk cache queue input and three shootdown data
-  buffers that drive slices 1 to 3 (t19). The ECO stage has no step that
-  resizes a driver or adds a buffer, so these stay open. Earlier routed
-  runs: t09 (setup -21.8 ps, hold -24.0 ps at SS, 129 slew misses) and the
-  last recorded one, t08 (`SIGNOFF OPEN`).
+- The top is not signed off. Its recorded run on t19 is `SIGNOFF OPEN`:
+  the slew limit fails on 19 pins at SS, 16 at TT and 11 at FF, on eight
+  nets whose drivers are already SLVT (five long band nets, one laid as a
+  staircase on M2 and M3, a page-walk cache queue input and three
+  shootdown data buffers that drive slices 1 to 3), and the clock slew at
+  TT on 10 spare flops in the south margin at the far ends of one leaf. A
+  routed ECO step (branch `top-run-13b`) places a buffer halfway along each
+  such net, a buffer beside each far clock sink and a delay buffer at the
+  slice inputs with under 6 ps of hold, and routes only the touched nets.
+  In five tries on t19 the detailed router's incremental pass stopped at
+  the same untouched scan-enable pin (DRT-1231), also with the nets of all
+  791 markers of its own checker in the routed database routed again, so
+  the step is not in the flow of record (t21).
+- The ECO's report after its swaps leaves out the swapped cells' nets
+  (1,907 of 48,632), so its post-swap figures are not the layout's; the
+  written database is not affected, and sign-off reads the layout (review
+  row 91, t21).
 - 87% of the top's first global route overflow lies on edges of no
   capacity along the slices' north edge, from 108 nets that reach several
   slices; buffers above their slice pins remove it (32,040 to 1,925), but

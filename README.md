@@ -45,11 +45,11 @@ named in the last column, whose records in `runs/` give their commits.
 | lookups per 1,000 cycles | at least 3,800 | 4,000 | bench `workload`, b01 |
 | placed cells | about 113,000 | over: 33,707 per routed slice with 3,266 taps, 52,308 in the top (fill and decap left out), 187,136 in all | s12, t09 |
 | slice utilization | 56% routed, spares included | 55.6% routed, within the floorplan check's 55.5 to 56% (55.4% in s11) | s12 |
-| channels between slices | at most 10 um | 7.992 um each | t08 |
+| channels between slices | at most 10 um | 7.992 um each | t19 |
 | SLVT share | at most 32% of cells | slice 18.6%, top 7.0% | s12, t19 |
 | spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.35% of instances (792 cells); top 2.37%, 144 clusters, 12 repair buffers beyond 25 um, the farthest 75.3 um from a cluster | s12, t19 |
 | static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.86% at 49.1 mW; top 1.26% at 216.9 mW, 204.9 mW of it in the macros | s12, t19 |
-| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 91.368 x 141.21 um (12,902 um2); die 392.256 x 192.24 um (75,407 um2) in t08, 392.904 x 192.24 um (75,532 um2) in t09 | s12, t08, t09 |
+| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 91.368 x 141.21 um (12,902 um2); die 397.44 x 192.24 um (76,404 um2) | s12, t19 |
 
 The kit's SRAMs have typical timing views only, so every slack on a path
 through an SRAM, the SRAM power and the IR drop that follows from it are

@@ -230,9 +230,9 @@ Open:
   and `top-zone-taps` hold the taller band and the zone taps of t11, and
   `top-port-lead` the port-stage lead of t14.
 
-CI (`make ci`) passed from a clean clone of commit 87475a1, seven steps in
-about 18 minutes on a machine shared with sign-off runs. The later commits
-change only run records, the pending list and this file.
+CI (`make ci`) passed from a clean clone of commit 4e46457, seven steps in
+about 15 minutes on a machine shared with other runs. The later commits
+change only run records and this file.
 
 The slice built again from an empty folder repeats s12's sign-off figures
 and GDS bytes (s13), and its routed views are committed in `views/tlb_slice`

@@ -131,13 +131,33 @@ out of the incremental pass's skip list by removing their wires. The
 router stopped at the same pin and point, so the stop does not come from
 those markers alone.
 
+Probes without the step
+-----------------------
+
+To find whether the step's changes matter, ``detailed_route`` (the same
+arguments, eight threads) was started on three databases of t19 with no
+change at all: the database after the ECO's swaps, the routed database
+before them (after the fill-cell step), and the route stage's own output
+before the fill cells (``5_2_route.odb``). All three stopped the same way::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 253 violations.
+    [ERROR DRT-1231] Pin u_response_crossbar.xbar_rsp_data\[267\]$_DFF_P_/SE does not have access point
+
+So the stop does not come from the step, the swaps or the fill cells: the
+route stage's database, read back in a new session, carries 253 markers
+of the router's checker where the route stage ended its own session with
+none, and the router's repair of them cannot reach that pin. The ECO's
+extra markers (388 against 253) are the new cells' nets before they are
+routed.
+
 Outcome
 -------
 
 The slew, clock slew and slice-input hold fixes stay open; t19 is the
-layout of record. The step's scripts stay on branch ``top-run-13b``. Next
-tries: trace why the router finds no access point on that scan-enable pin
-in a session that starts from the written database (its pin access at the
-session's start reports no pin without one), or place the slew buffers
-before detailed routing from the previous route's extracted misses, in a
-full route of its own.
+layout of record. The step's scripts stay on branch ``top-run-13b``. Since
+any detailed route that starts from the written database stops, the next
+try makes the step's changes inside the route stage's own session, after
+its detailed route (the flow's post-route hook), where the router keeps
+its state and routes only new nets; that needs a full route of its own
+(about 2 h 15 min on twelve threads).

@@ -185,7 +185,11 @@ Open:
   In five tries on t19 the detailed router's incremental pass stopped at
   the same untouched scan-enable pin (DRT-1231), also with the nets of all
   791 markers of its own checker in the routed database routed again, so
-  the step is not in the flow of record (t21).
+  the step is not in the flow of record (t21). The router stops the same
+  way on t19's databases with no change at all, also on the route stage's
+  own output before fill: a detailed route cannot start again from the
+  written database, so the step's changes belong in the route stage's own
+  session, which needs a full route.
 - The ECO's report after its swaps leaves out the swapped cells' nets
   (1,907 of 48,632), so its post-swap figures are not the layout's; the
   written database is not affected, and sign-off reads the layout (review

@@ -1038,3 +1038,15 @@ settle name the stage check, whose run on A0's routed top is owed.
        room for an M2 patch (a07). It needs a place for spare gates near the
        decoder's read path in A0, or a read select with the patch's margin.
      - ``make eco-a1-unit`` on t19; run a07
+   * - 95
+     - A detailed route cannot start again from the top's written routed
+       database, so no routed ECO that adds cells can run as a stage of its
+       own.
+     - major
+     - Open. On t19's route-stage output, before fill and with no change,
+       the router's first pass finds 253 markers of its own checker and
+       stops on a scan-enable pin without an access point (DRT-1231); the
+       route stage had ended its own session with none. The same happens
+       after the fill cells and after the swaps. Changes that add cells go
+       into the route stage's own session instead (owed, a full route).
+     - run t21, its probes without the step

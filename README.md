@@ -60,7 +60,7 @@ estimates.
 Closed at this commit:
 
 - Interface specification, plan, integration notes, floorplans and the design
-  review table (`doc/`), with closure rows 27 to 94 from the runs, the
+  review table (`doc/`), with closure rows 27 to 95 from the runs, the
   changed plans and the A1 rehearsals.
 - RTL of both levels at full size, with the SRAMs and clock gates behind
   wrappers and the project's own SRAM models. After RTL freeze one change was

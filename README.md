@@ -236,7 +236,7 @@ Open:
 
 CI (`make ci`) passed from a clean clone of commit 4e46457, seven steps in
 about 15 minutes on a machine shared with other runs. The later commits
-change only run records and this file.
+change only run records, the design review table and this file.
 
 The slice built again from an empty folder repeats s12's sign-off figures
 and GDS bytes (s13), and its routed views are committed in `views/tlb_slice`

@@ -370,7 +370,7 @@ area). A dash means the stage did not produce the figure.
      - +0.8 before the step
      - --
      - 109 router-checker markers in t19's routed database (180 to 230 by 160 to 192 um)
-     - 8 slew buffers, 5 clock buffers and 6 delay buffers placed; DRT-1231 at 40% of the first pass in five tries
+     - 8 slew buffers, 5 clock buffers and 6 delay buffers placed; DRT-1231 at 40% of the first pass in five tries; with each stopped pin's net unrouted the router stopped on other scan pins, then stalled at 1,724 violations
    * - `a05 <a05_unit_metal_change_rehearsal.rst>`_
      - top A1
      - metal change rehearsed on t15's tree stage, placement estimates, not routed

@@ -151,13 +151,49 @@ none, and the router's repair of them cannot reach that pin. The ECO's
 extra markers (388 against 253) are the new cells' nets before they are
 routed.
 
+Retries with the stopped pin's net unrouted
+-------------------------------------------
+
+Commit 22d105e (branch ``top-run-13b``) takes the workaround for DRT-1231
+that the sign-off tool's notes on closing give: the stopped pin's net loses its wires too, keeping
+its guides, and the route starts again. The step now catches the error in
+its own session, reads the pin from the router's log, removes that net's
+wires and routes again, up to six times (``ECO_ROUTE_TRIES``). The
+checker's markers are no longer routed again (try 5 above). The whole ECO
+stage ran again from t19's routed database, twelve threads::
+
+    eco slew: 8 buffers on data nets, 5 on clock leaves and 6 at slice inputs added, 0 repeaters removed, 34 nets routed again
+    eco slew: try 1 stopped on u_response_crossbar.xbar_rsp_data\[267\]$_DFF_P_/SE; its net net12728 loses its wires
+    eco slew: try 2 stopped on u_response_crossbar.gen_queue\[0\].u_queue.gen_entry\[0\].word\[26\]$_DFF_P_/SE; its net net12551 loses its wires
+    eco slew: try 2 stopped on gen_port\[2\].u_port.u_queue.gen_entry\[0\].word\[37\]$_DFF_P_/SI; its net net14972 loses its wires
+
+==============  ==================================  ============================================
+try             router passes                       result
+==============  ==================================  ============================================
+1               first pass to 40%                   DRT-1231 on net12728's SE pin (as before)
+2               1,664, then 1,065 violations        DRT-1231 on two more scan pins in the third
+                                                    pass (one SE, one SI), about an hour in
+3               2,344, 1,736, 1,724 violations      stopped by hand in the fourth pass, 80 min
+                                                    in: no convergence
+==============  ==================================  ============================================
+
+Unrouting the stopped pin's net does get the router past that pin, but
+the next pass stops on another scan pin elsewhere in the band. In one
+session the router also keeps the markers of the stopped try: try 2 began
+with the 388 markers of try 1, and try 3 began with 2,344, so its passes
+stayed near 1,700 where try 2 had fallen to 1,065. Each pass visits the
+whole die (about 27 min on twelve threads). A fourth try in a new session
+with all three nets unrouted was not made, since each new stop came on a
+pin that no earlier pass had flagged.
+
 Outcome
 -------
 
-The slew, clock slew and slice-input hold fixes stay open; t19 is the
-layout of record. The step's scripts stay on branch ``top-run-13b``. Since
-any detailed route that starts from the written database stops, the next
-try makes the step's changes inside the route stage's own session, after
-its detailed route (the flow's post-route hook), where the router keeps
-its state and routes only new nets; that needs a full route of its own
-(about 2 h 15 min on twelve threads).
+The slew, clock slew and slice-input hold fixes stay open on t19, which
+stays the layout of record. The step's scripts stay on branch
+``top-run-13b``. With every detailed route that starts from the written
+database stopping on some scan pin, the fixes move to the stages where the
+cells are made: the tree stage removes the idle repeaters and buffers the
+far clock sinks, and the global route's repair takes the long band nets
+(run t24, branch ``top-a1-margin``). The routed ECO keeps to threshold
+voltage swaps, which need no new route.

@@ -1014,11 +1014,12 @@ settle name the stage check, whose run on A0's routed top is owed.
      - Twenty repeaters in t19's top drive nothing: the placement repair
        buffered scan hops that the stitching after the tree replaced.
      - minor
-     - Open. Three of them are among the twelve cells beyond the spares'
-       reach. A step that removes them is written (``ECO_REMOVE_IDLE`` on
-       branch ``top-run-13b``) but not in the flow of record, since its
-       route did not finish (t21).
-     - run t21; ``make check-unit`` spare reach (fails on t19)
+     - Open in the flow of record. The tree stage now removes repeaters
+       that drive nothing right after the restitch, and then their drivers
+       if those drive nothing either; on t19's tree-stage database it finds
+       exactly the 20 (branch ``top-a1-margin``). A routed top with the
+       change (t24) is owed.
+     - run t21; run t24; ``make check-unit`` spare reach (fails on t19)
    * - 93
      - The flat check counted the slices' registers into the mean clock
        arrival of the top's port budgets, since its session has no
@@ -1033,11 +1034,19 @@ settle name the stage check, whose run on A0's routed top is owed.
        register 0x02 passes through two spare NAND gates placed on the
        decoder's read select, the band's longest path.
      - major
-     - Open. On t19 the patch misses setup at SS by 221.6 ps on placement
-       estimates after seven spare exchanges, and its held route finds no
-       room for an M2 patch (a07). It needs a place for spare gates near the
-       decoder's read path in A0, or a read select with the patch's margin.
-     - ``make eco-a1-unit`` on t19; run a07
+     - Open in the flow of record. On t19 the patch misses setup at SS by
+       221.6 ps on placement estimates after seven spare exchanges, and its
+       held route finds no room for an M2 patch (a07). The flow's own mode
+       now keeps 150 ps in hand on every path from the decoder's command
+       register and into the reply slots' bit 0 (the slice keeps 80 ps for
+       its change the same way). A reserve on bit 0 alone missed the patch,
+       whose select of register 0x02 comes from the address decode for the
+       banks' clock gates (t22: -101.1 ps); with the decode covered the
+       rehearsal on the tree stage passes at +35.8 ps (t23, branch
+       ``top-a1-margin``). A routed top with the reserve (t24) and the A1
+       change on it are owed.
+     - ``make eco-a1-unit`` on t19; runs a07, t22, t23;
+       ``make eco-a1-unit-estimate`` on t23's tree stage
    * - 95
      - A detailed route cannot start again from the top's written routed
        database, so no routed ECO that adds cells can run as a stage of its
@@ -1047,6 +1056,51 @@ settle name the stage check, whose run on A0's routed top is owed.
        the router's first pass finds 253 markers of its own checker and
        stops on a scan-enable pin without an access point (DRT-1231); the
        route stage had ended its own session with none. The same happens
-       after the fill cells and after the swaps. Changes that add cells go
-       into the route stage's own session instead (owed, a full route).
-     - run t21, its probes without the step
+       after the fill cells and after the swaps. With the stopped pin's net
+       unrouted and the route started again in the same session, the router
+       passed that pin, stopped on two other scan pins a pass later, and
+       then stalled near 1,700 markers, since it keeps a stopped try's
+       markers. Cells are therefore added in the stages that make them (the
+       tree stage and the global route's repair, t24), and the routed ECO
+       keeps to threshold-voltage swaps.
+     - run t21, its probes without the step, its retries
+   * - 96
+     - The floorplan's scan swap makes every flop anew, so a constraint on
+       a flop's pins in the flow's own mode reaches placement as a bare
+       ``set_max_delay`` that applies to no path.
+     - moderate
+     - Fixed on branch ``top-a1-margin``: the hooks before global placement
+       and before the placement repair read the constraints again, and the
+       floorplan takes them afresh (t22). Not yet in the flow of record.
+     - run t22
+   * - 97
+     - The spare-reach grid stepped 5 um from the core's west edge and had
+       no column in the east end strip, so twelve repair buffers there
+       stood up to 75.3 um from a spare cluster.
+     - minor
+     - Fixed on branch ``top-a1-margin``: the grid's last column and row
+       stand on the core's far edges; on t22's tree stage every cell is
+       within 22.1 um of a cluster, with spares at 2.57% of instances. Not
+       yet in the flow of record.
+     - run t22; ``scripts/check_unit.tcl`` spare reach on t22's tree stage
+   * - 98
+     - The south taps' leaves run along the margin under the slices, and
+       spare flops at their far ends missed the clock slew limit at TT
+       (85.1 ps on t19).
+     - minor
+     - Open in the flow of record. The tree stage now gives every flop over
+       45 um from its leaf's driver a buffer beside it (seven buffers for
+       the south margin's spare flops on t19's tree stage, branch
+       ``top-a1-margin``). A routed top with the change (t24) is owed.
+     - run t24; sign-off clock slew at TT
+   * - 99
+     - A fresh global route of t19's final global-route database reads
+       306 pins over the slew limit, and the routed band nets read about
+       twice their global-route slew (net10151 203 ps against 448 ps
+       routed), so no slew margin at the global route singles them out.
+     - moderate
+     - Open. t19's global route stage ended with 43 slew misses after its
+       hold steps had laid the routes again, and nothing repaired them
+       before the route. The stage now ends with one more slew and load
+       repair on the final routes (branch ``top-a1-margin``, t24 owed).
+     - run t24; sign-off slew

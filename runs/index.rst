@@ -371,6 +371,24 @@ area). A dash means the stage did not produce the figure.
      - --
      - 109 router-checker markers in t19's routed database (180 to 230 by 160 to 192 um)
      - 8 slew buffers, 5 clock buffers and 6 delay buffers placed; DRT-1231 at 40% of the first pass in five tries; with each stopped pin's net unrouted the router stopped on other scan pins, then stalled at 1,724 violations
+   * - `t22 <t22_top_a1_read_margin.rst>`_
+     - top
+     - placement and clock tree with a 150 ps flow-mode reserve on the reply slots' bit 0 and spares in the east end strip; A1 rehearsed on it (-101.1 through the patch)
+     - -0.0 (flow mode, placement estimates)
+     - -0.0
+     - +15.0
+     - --
+     - --
+     - 45,075 cells at the tree stage, 149 spare clusters (2.57%), every cell within 22.1 um of one
+   * - `t23 <t23_top_a1_decode_reserve.rst>`_
+     - top
+     - placement and clock tree with the reserve on every path from the decoder's command register; A1 rehearsed on it (+35.8 through the patch)
+     - 0.0 (flow mode, placement estimates)
+     - 0.0
+     - +15.0
+     - --
+     - --
+     - 45,478 cells at the tree stage, 4,098 hold buffers; reply slot bit 0 at +222.6 ps
    * - `a05 <a05_unit_metal_change_rehearsal.rst>`_
      - top A1
      - metal change rehearsed on t15's tree stage, placement estimates, not routed

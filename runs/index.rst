@@ -389,6 +389,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - 45,478 cells at the tree stage, 4,098 hold buffers; reply slot bit 0 at +222.6 ps
+   * - `t24 <t24_top_closure_candidate.rst>`_
+     - top
+     - placement, tree and global route (running) with the A1 reserve, east-strip spares, far clock sinks buffered, idle repeaters removed and a last slew repair
+     - 0.0 after the tree (flow mode, placement estimates)
+     - 0.0 after the tree
+     - +15.0 after the tree
+     - --
+     - --
+     - 45,489 cells and 4,101 hold buffers at the tree stage; A1 rehearsal +35.8 ps at SS
    * - `a05 <a05_unit_metal_change_rehearsal.rst>`_
      - top A1
      - metal change rehearsed on t15's tree stage, placement estimates, not routed

@@ -25,10 +25,16 @@ mutants and slack in both modes at every corner (setup +5.1 ps at SS, hold
 +1.6 ps at FF). Open are the slew limit on 19 pins of eight long nets at SS
 (worst 0.448 ns), whose drivers are already SLVT, and the clock slew at TT
 on 10 spare-flop clock pins (85.1 ps against 60 ps). A routed ECO step that
-buffers those nets and sinks was written and tried five times on t19 (t21);
-the detailed router stopped each time on one untouched pin, so the step is
-not in the flow of record. Revision A1 of the top, tried on t19, misses
-setup by 221.6 ps on placement estimates (a07). Figures come from the runs
+buffers those nets and sinks was tried eight times on t19 (t21); its
+detailed route stopped on scan pins without access point or stalled, so the
+routed ECO keeps to threshold-voltage swaps. Revision A1 of the top, tried
+on t19, misses setup by 221.6 ps on placement estimates (a07), because the
+configuration read it patches had 12 ps of slack. The next top run (t24,
+branch `top-a1-margin`, global route reached in this round) keeps 150 ps in
+hand on the decoder's paths for A1, adds spares in the east end strip,
+removes idle repeaters, buffers far clock sinks at the tree stage and ends
+the global route with a last slew repair; on its tree stage A1's rehearsal
+passes at +35.8 ps of setup at SS on placement estimates. Figures come from the runs
 named in the last column, whose records in `runs/` give their commits.
 
 ![The routed slice, run s12](runs/s12_tlb_slice_routed.png)
@@ -162,34 +168,43 @@ Open:
 - Revision A1 of the top is not made. Its change 2 (the sticky bounce
   flag) is a make stage (`make eco-a1-unit`) on A0's final top. Run on
   t19's routed top it takes 25 spare gates and one spare flop, misses setup
-  at SS by 221.6 ps on placement estimates after seven spare exchanges (the
-  configuration read through two spare NAND gates on the decoder's read
-  select), and its held route finds no room for an M2 patch (a07, review
-  row 94). The unit's sign-off, the unit's XOR on routed layouts and the
-  hand-off release are open. The flag is now set from the eight
-  response pin registers, so a bounce sets it at the edge after its response
-  is registered at the pins. Rehearsed on t15's placed top with its clock
-  tree, the stage takes 25 spare gates and one spare flop, proved equivalent
-  to the resynthesised A1 netlist, and the patched paths meet setup at SS by
-  30.8 ps on placement estimates, with no port net tapped (a06). The unit XOR through M1 of that
-  stand-in was empty with the earlier form of the change (a05).
+  at SS by 221.6 ps on placement estimates after seven spare exchanges, and
+  its held route finds no room for an M2 patch (a07, review row 94). The
+  configuration read that it patches had only 12 ps of slack on t19, and
+  the patch takes its select of register 0x02 from the address decode for
+  the banks' clock gates. The flow's own mode now keeps 150 ps in hand on
+  every path from the decoder's command register and into the reply slots'
+  bit 0, as the slice does for its change (branch `top-a1-margin`): on the
+  tree stage the rehearsal passes at +35.8 ps of setup at SS (t23), against
+  -101.1 ps with bit 0 alone covered (t22). The unit's sign-off, the unit's
+  XOR on routed layouts and the hand-off release are open. The flag is set
+  from the eight response pin registers, so a bounce sets it at the edge
+  after its response is registered at the pins.
 - The top is not signed off. Its recorded run on t19 is `SIGNOFF OPEN`:
   the slew limit fails on 19 pins at SS, 16 at TT and 11 at FF, on eight
   nets whose drivers are already SLVT (five long band nets, one laid as a
   staircase on M2 and M3, a page-walk cache queue input and three
   shootdown data buffers that drive slices 1 to 3), and the clock slew at
-  TT on 10 spare flops in the south margin at the far ends of one leaf. A
-  routed ECO step (branch `top-run-13b`) places a buffer halfway along each
-  such net, a buffer beside each far clock sink and a delay buffer at the
-  slice inputs with under 6 ps of hold, and routes only the touched nets.
-  In five tries on t19 the detailed router's incremental pass stopped at
-  the same untouched scan-enable pin (DRT-1231), also with the nets of all
-  791 markers of its own checker in the routed database routed again, so
-  the step is not in the flow of record (t21). The router stops the same
-  way on t19's databases with no change at all, also on the route stage's
-  own output before fill: a detailed route cannot start again from the
-  written database, so the step's changes belong in the route stage's own
-  session, which needs a full route.
+  TT on 10 spare flops in the south margin at the far ends of south-tap
+  leaves. A routed ECO step that buffers those nets and sinks (branch
+  `top-run-13b`) never finished its detailed route: the router, started on
+  any written routed database of t19 even with no change, stops on a scan
+  pin without access point (DRT-1231), and with each stopped pin's net
+  unrouted it stopped on two more scan pins, then stalled near 1,700
+  markers (t21, review row 95). The fixes therefore move to the stages that
+  make the cells (t24, branch `top-a1-margin`): the tree stage buffers
+  every flop over 45 um from its leaf's driver (9 buffers on t24), idle
+  repeaters go before the global route, and the global route ends with one
+  more slew repair after its hold steps, which on t19 had left 43 misses
+  (review rows 92, 98, 99). t24's global route was still running when
+  this file was last changed; its figures and its route are owed.
+- Spare reach: t19 has 12 repair buffers in the east end strip beyond 25 um
+  of every cluster, since the reach grid had no column there. With a column
+  on the core's far edge every cell of t22's tree stage is within 22.1 um
+  (review row 97). Constraints written on flop pins were lost in the
+  floorplan's scan swap until placement read them again (row 96).
+- Flat timing: -1.6 ps of hold at FF on one endpoint into u_slice2 (t19);
+  no stage adds the slice-input delay buffers yet.
 - The ECO's report after its swaps leaves out the swapped cells' nets
   (1,907 of 48,632), so its post-swap figures are not the layout's; the
   written database is not affected, and sign-off reads the layout (review
@@ -234,8 +249,8 @@ Open:
   and `top-zone-taps` hold the taller band and the zone taps of t11, and
   `top-port-lead` the port-stage lead of t14.
 
-CI (`make ci`) passed from a clean clone of commit 4e46457, seven steps in
-about 15 minutes on a machine shared with other runs. The later commits
+CI (`make ci`) passed from a clean clone of commit 8ecf03e, seven steps in
+about 13 minutes on a machine shared with other runs. The later commits
 change only run records, the design review table and this file.
 
 The slice built again from an empty folder repeats s12's sign-off figures

@@ -113,3 +113,23 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
+
+# Revision A1 patches the configuration read of register 0x02 with spare
+# gates, about 90 ps beside the path and 180 ps at the limit of spare reach.
+# The flow keeps 150 ps in hand on every path from the decoder's command
+# register, whose address decode gives the read select, and on every path
+# into bit 0 of the reply slots. Sign-off's modes keep the full period.
+if {$mode eq "flow"} {
+  set command [get_cells -quiet {u_config.command_address* u_config.command_valid* u_config.command_write*}]
+  set reply_bit0 {}
+  foreach cell [get_cells -quiet {gen_port*.u_port.u_slot.gen_entry*.word*}] {
+    if {[regexp {\.word\[0\]} [get_full_name $cell]]} {
+      lappend reply_bit0 $cell
+    }
+  }
+  if {[llength $command] != 10 || [llength $reply_bit0] != 16} {
+    error "tlb_unit.sdc: A1 reserve found [llength $command] command and [llength $reply_bit0] reply slot registers, expected 10 and 16"
+  }
+  set_max_delay 850 -from $command
+  set_max_delay 850 -to $reply_bit0
+}

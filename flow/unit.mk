@@ -70,7 +70,11 @@ build/tlb_unit/synth.v: build/tlb_unit/synth.hash
 	cp $(UNIT_RESULTS)/1_2_yosys.v $@
 	cp build/tlb_unit/reports/asap7/tlb_unit/base/synth_stat.txt build/tlb_unit/synth_stat.txt
 
+# ORFS copies the constraints at synthesis only, which the netlist may
+# predate, so they are copied again here.
 build/tlb_unit/floorplan.odb: build/tlb_unit/synth.v build/tlb_unit/floorplan.hash
+	mkdir -p $(UNIT_RESULTS)
+	cp constraints/tlb_unit.sdc $(UNIT_RESULTS)/1_2_yosys.sdc
 	$(unit_orfs) do-1_synth do-floorplan
 	cp $(UNIT_RESULTS)/2_floorplan.odb $@
 

@@ -13,8 +13,7 @@ export CTS_CLUSTER_DIAMETER = 15
 export PRE_CTS_TCL = flow/tlb_unit/clock_pre.tcl
 
 # Port budgets follow the tree, so the constraints are read again after it and
-# timing is repaired in the hook. ORFS has unset SDC_FILE by then.
-export UNIT_SDC = constraints/tlb_unit.sdc
+# timing is repaired in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/tlb_unit/clock.tcl
 

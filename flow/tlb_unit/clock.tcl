@@ -11,6 +11,9 @@ build_slice_htree
 # hop runs the band's length and neighbours share a leaf where they can.
 scan_restitch_by_leaf $::unit(first_chain) $::unit(chains) y [dbu 10.0] $::env(REPORTS_DIR)/scan_chains_leaf.rpt
 
+# flops over 45 um from their leaf's driver
+buffer_far_sinks 45.0 10.0 $::unit(delay_buffer)
+
 # the new scan hops are buffered for slew and load
 estimate_parasitics -placement
 repair_design_helper

@@ -536,3 +536,71 @@ proc balance_zone_taps {tolerance step master_name rounds} {
   puts "clock: $added delay buffers ahead of early taps and clock gates"
   return $added
 }
+
+# Flops far from their leaf's driver get a buffer beside them. The south
+# taps' leaves reach the spare flops in the south margin over long wires, and
+# ten of those clock pins missed the clock slew limit at TT (t19, 85.1 ps).
+# Far sinks within a group's span of each other share one buffer.
+proc buffer_far_sinks {reach_um group_um master_name} {
+  set block [ord::get_db_block]
+  set reach [dbu $reach_um]
+  set group [dbu $group_um]
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match clknet_* $name] || [string match clknet_htree_* $name]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [box_centre [$driver getBBox]] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [box_centre [$inst getBBox]] x y
+      if {hypot($x - $driver_x, $y - $driver_y) > $reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] first first_x first_y
+      set members {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink iterm x y
+        if {hypot($x - $first_x, $y - $first_y) <= $group} {
+          lappend members $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [um [expr {$sum_x / [llength $members]}]]
+      set y [um [expr {$sum_y / [llength $members]}]]
+      set output [new_clock_net clknet_far_$count]
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      new_buffer $master_name clkbuf_far_$count $x $y $net $output
+      puts [format "clock: %d far sinks of %s on clkbuf_far_%d at %.1f %.1f" [llength $members] $name $count $x $y]
+      incr count
+    }
+  }
+  puts "clock: $count buffers beside far clock sinks"
+}

@@ -12,6 +12,8 @@ export VERILOG_FILES ?= rtl/tlb_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/s
 export SYNTH_BLACKBOXES = tlb_slice
 export SYNTH_CANONICALIZE_TCL = flow/tlb_unit/synth_canonicalize.tcl
 export SDC_FILE = constraints/tlb_unit.sdc
+# for the hooks that read the constraints again, since ORFS unsets SDC_FILE
+export UNIT_SDC = constraints/tlb_unit.sdc
 
 # page-walk cache SRAMs, and the slice abstract from the floorplan on
 export PWC_LEF = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef

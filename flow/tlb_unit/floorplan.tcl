@@ -4,6 +4,10 @@ source flow/tlb_unit/setup.tcl
 
 scan_replace_flops
 
+# The swap deletes and recreates every flop, so constraints on their pins
+# would name pins that are gone and reach no path. They are read again.
+source $::env(UNIT_SDC)
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]

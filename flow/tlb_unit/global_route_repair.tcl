@@ -102,6 +102,15 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# The hold steps lay every route again, and t19 left the stage with 43 slew
+# misses (worst 612 ps) that nothing repaired before the detailed route. A
+# last slew and load repair lays only the nets that it changes.
+global_route -start_incremental
+repair_design -slew_margin $::env(UNIT_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 check_placement
 report_tns -digits 1
 report_worst_slack -max -digits 1

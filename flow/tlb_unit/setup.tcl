@@ -237,10 +237,23 @@ proc cover_spare_reach {reach_um clock_port} {
       lappend blocks [$inst getBBox]
     }
   }
+  # The last column and row sit on the core's far edges, since the 5 um
+  # steps end inside slice 3 and left the east end strip with no point (t19:
+  # 12 repair buffers there, up to 75.3 um from a cluster).
   set step [dbu 5.0]
   set grid_reach [expr {$reach - round($step * 0.71)}]
-  for {set x [expr {[$core xMin] + $inset}]} {$x < [$core xMax]} {incr x $step} {
-    for {set y [expr {[$core yMin] + $inset}]} {$y < [$core yMax]} {incr y $step} {
+  set columns {}
+  for {set x [expr {[$core xMin] + $inset}]} {$x < [$core xMax] - $inset} {incr x $step} {
+    lappend columns $x
+  }
+  lappend columns [expr {[$core xMax] - $inset}]
+  set rows {}
+  for {set y [expr {[$core yMin] + $inset}]} {$y < [$core yMax] - $inset} {incr y $step} {
+    lappend rows $y
+  }
+  lappend rows [expr {[$core yMax] - $inset}]
+  foreach x $columns {
+    foreach y $rows {
       set free 1
       foreach box $blocks {
         if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {

@@ -19,22 +19,22 @@ Every port is synchronous to the rising edge of ``clk_mem`` (1.0 GHz). There is
 no other functional clock. ``rst_mem_n`` is active low and sampled on the clock
 edge.
 
-``rst_mem_n`` must stay low for at least 4 cycles. While it is low the unit
-drives every crossbar and shootdown output (``valid``, ``credit``,
-``sd_req_ready`` and ``sd_ack``) low and ignores every input. The L2
-request outputs come from the slices, whose reset is a retimed copy, and may
-still be driven in the first three cycles of reset. The L2 partners are in reset
-then and ignore them. A reset
-discards all state, including requests in flight, which are never answered. The
-link partners (L1 TLB groups, L2 slices and the shootdown source) share
-``rst_mem_n`` with the unit, so their flits, credits and outstanding L2 reads are
-cancelled by the same reset, and every credit counter restarts from the value
-given below.
+``rst_mem_n`` must stay low for at least 4 cycles. From the first edge that
+samples ``rst_mem_n`` low, the unit drives every crossbar and shootdown output
+(``valid``, ``credit``, ``sd_req_ready`` and ``sd_ack``) low and ignores every
+input. The L2 request outputs come from the slices, whose reset is a retimed
+copy, and may still be driven in the first three cycles of reset. The L2
+partners are in reset then and ignore them. A reset discards all state,
+including requests in flight, which are never answered. The link partners (L1
+TLB groups, L2 slices and the shootdown source) share ``rst_mem_n`` with the
+unit, so their flits, credits and outstanding L2 reads are cancelled by the same
+reset, and every credit counter restarts from the value given below.
 
 After reset ends the unit behaves as follows.
 
-* The request ports take a flit from the first cycle after reset, since the
-  port registers and port queues are reset by ``rst_mem_n`` directly.
+* A request port takes a flit at the first edge that samples ``rst_mem_n``
+  high, since the port registers and port queues are reset by ``rst_mem_n``
+  directly.
 * A flit waits in its port queue until the logic behind it has left reset.
   Configuration packets, bounces and error replies are held for at most 8
   cycles. Translations are held until every slice has cleared its lookup array
@@ -275,8 +275,10 @@ address        name        bits    reset  meaning
 
 Every register reads back what was written, in the bits shown, with the other
 bits zero. A write to any other address is acknowledged and ignored, and a read
-from it returns zero. A write to a table base also empties the page-walk cache.
-With CONTROL bit 0 low the page-walk cache neither hits nor fills.
+from it returns zero. A write to a table base also empties the page-walk cache,
+which walks still in progress can fill again from the old tables. With CONTROL
+bit 0 low the page-walk cache neither hits nor fills. Clearing the bit keeps the
+cached pointers, which hit again once it is set.
 
 After reset every unit is unit 0 and every bucket is homed on unit 0, so each
 unit translates every request until the driver programs it. The driver programs
@@ -335,14 +337,18 @@ BOUNCE (1 on A1, 0 on A0) and then programs the home map as usual.
 Shootdown
 ---------
 
-=========  ======  ======================================================
-bits       field   meaning
-=========  ======  ======================================================
-63:62      kind    0 page, 1 ASID, 2 VMID, 3 all
-55:52      vmid    for page, ASID and VMID shootdowns
-51:36      asid    for ASID shootdowns
-35:0       vpn     for page shootdowns
-=========  ======  ======================================================
+=========  ========  ======================================================
+bits       field     meaning
+=========  ========  ======================================================
+63:62      kind      0 page, 1 ASID, 2 VMID, 3 all
+61:56      reserved  ignored
+55:52      vmid      for page, ASID and VMID shootdowns
+51:36      asid      for ASID shootdowns
+35:0       vpn       for page shootdowns
+=========  ========  ======================================================
+
+Fields that a kind does not use are ignored. An offer may be withdrawn or
+changed until it is accepted.
 
 ================  ==========================================================
 kind              translations removed
@@ -363,8 +369,9 @@ continue briefly after ``sd_ack``. In A1 such a miss takes a new entry, whose
 walk starts after ``sd_ack``, as described under Lookup and miss handling.
 
 The unit takes one shootdown at a time. ``sd_req_ready`` is low from the cycle
-after a shootdown is taken until the cycle after its ``sd_ack``. ``sd_ack`` is a
-one-cycle pulse. Every shootdown also empties the page-walk cache.
+after a shootdown is taken through the cycle of its ``sd_ack``, and high again
+in the next cycle. ``sd_ack`` is a one-cycle pulse. Every shootdown also empties
+the page-walk cache.
 
 A translate request sampled at the pins after the cycle in which ``sd_ack`` is
 high never receives a translation that the shootdown removed. A request sampled
@@ -376,6 +383,10 @@ A page shootdown costs each slice two lookup slots. The other kinds sweep all
 Requests for that slice wait in their port queues meanwhile, and because a port
 queue is in order, requests behind them on the same port wait too, whatever
 their slice.
+
+No walk starts from the second cycle after a shootdown is taken through the
+cycle after its ``sd_ack``, so under back-to-back shootdowns a slice starts at
+most one walk per shootdown, in round-robin order over its waiting entries.
 
 The driver must make its page-table writes visible to L2 reads before it offers
 the shootdown, because walks that start in the cycle the shootdown is taken are
@@ -398,7 +409,7 @@ several misses to one page                      one walk, every request gets its
 a miss while the page's walk is ending          joins the walk, or hits the newly written entry
 a miss on a page whose entry is marked no-fill  A0: retry, cause 0. A1: a new entry and walk, or retry, cause 0, if a marked entry has written the lookup array
 a shootdown in the cycle of a fill's write      the shootdown removes the translation
-configuration write then translate, one port    the translate sees the write only if sent after the write's acknowledgement arrives; before that either outcome
+configuration write then translate, one port    the translate sees the write only if sent after the write's acknowledgement arrives (for a table base, see the table-base row); before that either outcome
 two configuration packets on one port           take effect in arrival order, a read returns every earlier write of that port
 configuration packets on different ports        order free
 table base write and translations of its VMID   translations may still come from the old tables (lookup array, walks in progress) until the VMID shootdown that the driver issues after the write is acknowledged. Requests sampled after that acknowledgement see the new tables

@@ -1,7 +1,7 @@
 Edremit-TLB top floorplan
 =========================
 
-The top of ``tlb_unit`` is a 392.9 x 192.2 um block (2.04:1) with the four
+The top of ``tlb_unit`` is a 397.4 x 192.2 um block (2.07:1) with the four
 hardened slices in one row along its south edge and a band of top logic above
 them along the north edge. The band holds the port stages, both crossbars, the
 configuration decoder with the home map, the shootdown sequencer and the
@@ -43,16 +43,17 @@ the placement of run t02. It is 6.9 um wider than the planned 84 um, so the die
 is 27.6 um wider than the plan's 368 um and the ratio goes from 1.92:1 to
 2.06:1. A later abstract of the same slice is 92.772 um wide, which by the same
 sum gives a die of 403.056 um (2.10:1). The slice at its corrected width of
-94.068 um ("Edremit-TLB floorplan", section Outline) gave a die of
-408.24 x 192.24 um (2.12:1, 78,480 um2) in run t06, and the final width of
-90.072 um gave 392.256 x 192.24 um (2.04:1, 75,407 um2) in runs t07 and
-t08, and the width of 90.234 um gives 392.904 x 192.24 um (2.04:1, 75,532
-um2) from run t09 on, inside the 77,700 um2 that the outline allows. The figures in
-this note are those of the 90.94 um slice. The channels stay at 8 um, under
-the limit of 10 um, and the ends at 4 um, which leaves 1.9 um of rows beside
-slices 0 and 3 once the core margin and the macro halo are taken off. The
-height is unchanged. The floorplan script stops when the row of slices does
-not fit the die, or when the band left above it is thinner than 45 um.
+94.068 um ("Edremit-TLB floorplan", section Outline) gave a die of 408.24 x
+192.24 um (2.12:1, 78,480 um2) in run t06, and the width of 90.072 um gave
+392.256 x 192.24 um (2.04:1, 75,407 um2) in runs t07 and t08, the width of
+90.234 um gave 392.904 x 192.24 um (2.04:1, 75,532 um2) in run t09, and the
+released width of 91.368 um gives 397.44 x 192.24 um (2.07:1, 76,404 um2) from
+run t15 on, inside the 77,700 um2 that the outline allows. The figures in this
+note are those of the 90.94 um slice. The channels stay at 8 um, under the limit
+of 10 um, and the ends at 4 um, which leaves 1.9 um of rows beside slices 0 and
+3 once the core margin and the macro halo are taken off. The height is
+unchanged. The floorplan script stops when the row of slices does not fit the
+die, or when the band left above it is thinner than 45 um.
 
 The band height comes from the wires that cross the die's centre line
 (x = 197.86 um), which falls in the middle of the channel between slices 1 and

@@ -2,7 +2,7 @@ Edremit-TLB integration notes
 =============================
 
 ``tlb_unit`` is placed once per memory partition, eight times on the GPU, each
-beside its HBM3E stack and its four L2 slices. It is a 392.904 x 192.24 um hard block
+beside its HBM3E stack and its four L2 slices. It is a 397.44 x 192.24 um hard block
 on M1 to M7 with one clock, ``clk_mem``. Its ports, flit formats and registers
 are specified in "Edremit-TLB interface", and this note covers what the chip
 around it must provide.
@@ -10,16 +10,16 @@ around it must provide.
 Pins
 ----
 
-====================  ==============================================  ==========
-group                 placement                                       budget
-====================  ==============================================  ==========
-crossbar ports 0-7    north edge, eight groups of 49 um, port 0 west  0.50 ns
+====================  =================================================  ==========
+group                 placement                                          budget
+====================  =================================================  ==========
+crossbar ports 0-7    north edge, eight groups of 49.68 um, port 0 west  0.50 ns
 clock and reset       north edge, centre
-L2 ports 0-3          south edge, under slice s                       0.35 ns
-shootdown             west edge                                       0.45 ns
+L2 ports 0-3          south edge, under slice s                          0.35 ns
+shootdown             west edge                                          0.45 ns
 scan                  east edge
 supply                M7 straps across the block
-====================  ==============================================  ==========
+====================  =================================================  ==========
 
 The budget is the input or output delay the chip may use outside the block. The
 crossbar ports reach the far side of the die, the L2 ports abut their L2 slice.

@@ -300,18 +300,14 @@ edge, 6 um from it, with 8 um channels between them and 4 um at each end
 the north edge (6 + 141 + 45 = 192 um). The centre of the die (x = 184 um) falls
 in the middle channel.
 
-The slices were built 90.234 um wide from run s09 on ("Edremit-TLB floorplan",
-section Outline), so the die as built is 392.904 x 192.24 um (2.04:1): 3.996 +
-4 x 90.234 + 3 x 7.992 + 3.996 um across, rounded up to whole sites, and 5.94
-+ 141.21 + 45.09 um high, on whole rows. Its centre (x = 196.452 um) is still
-in the middle channel, and the pin groups are 49 um wide. The band count below is made at the plan's 368 um. The
-wires that cross the centre do not depend on the width, but the top's four
-scan chains now run the length of the band and each crosses the centre twice,
-which adds 8 to the scan row.
+The released slices are wider than 84 um, so the die is wider too (section
+Slice outline). The band count below is made at the plan's 368 um. The wires that cross the centre do not
+depend on the width, but the top's four scan chains now run the length of the
+band and each crosses the centre twice, which adds 8 to the scan row.
 
-The crossbar pins take the north edge in eight groups of 46 um, one per port
-pair, in port order from west to east. Clock and reset enter at the centre of
-the north edge, the shootdown pins on the west edge and the scan pins on the east
+The crossbar pins take the north edge in eight groups of equal width, one per
+port pair, in port order from west to east. Clock and reset enter at the centre
+of the north edge, the shootdown pins on the west edge and the scan pins on the east
 edge. Each slice's L2 pins sit on the south edge, and the die's L2 pins directly
 below them with their buffers in the 6 um margin. The shootdown sequencer sits at
 the west end of the band, the PWC and its two SRAMs at the east end, and the
@@ -405,14 +401,19 @@ below. The figures of the first synthesis and placement are added in
 
 RTL freeze was declared with a slice outline of 94.068 x 141.21 um
 (13,283 um2), routed at 54.2% (run s05), and a die of 408.24 x 192.24 um
-(78,480 um2). The outline was then set a last time from 56% routed, once the
-scan chains were restitched by clock leaf: the slice was 90.072 x 141.21 um
-(12,719 um2) and the die 392.256 x 192.24 um (75,407 um2) in runs s07 to t08.
-The repair buffers and hold margin of the next pass grew the slice's cells, so
-from runs s09 and t09 on the slice is 90.234 x 141.21 um (12,742 um2, at most
-13,130 um2) and the die 392.904 x 192.24 um (75,532 um2, at most 77,700 um2). The RTL is unchanged. From
+(78,480 um2). The outline was then set again from 56% routed, once the scan
+chains were restitched by clock leaf and the repair and hold buffers of closure
+were known ("Slice floorplan", section Outline). The RTL is unchanged. From
 here on an RTL change needs a reason from a report, a review or a failing
 test.
+
+The released slice is 91.368 x 141.21 um (12,902 um2, at most 13,130 um2),
+built from run s12 on. The die around it, from run t15 on, is 3.996 + 4 x
+91.368 + 3 x 7.992 + 3.996 = 397.44 um wide on whole sites and 5.94 + 141.21
++ 45.09 = 192.24 um high on whole rows, which gives 76,404 um2 (at most
+77,700 um2) and a ratio of 2.07:1. Its centre (x = 198.72 um) falls in the
+middle channel. The eight crossbar pin groups on the north edge are
+397.44 / 8 = 49.68 um wide.
 
 The top band is 368 x 45 um, and with the channels and margins the top owns
 70,656 - 4 x 11,844 = 23,280 um2. Its 17,000 cells need about 3,000 um2, so the

@@ -331,7 +331,7 @@ metal change on the routed databases of s08 and t08.
      - moderate
      - The routed utilization and the hold-buffer counts are given in the
        floorplan notes and the run records.
-     - runs s07 and s08; "Edremit-TLB floorplan", section Outline
+     - runs s07 and s08; "Slice floorplan", section Outline
    * - 35
      - The plan said the outline was frozen at RTL freeze, and then set it
        again.

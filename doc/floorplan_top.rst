@@ -43,7 +43,7 @@ the placement of run t02. It is 6.9 um wider than the planned 84 um, so the die
 is 27.6 um wider than the plan's 368 um and the ratio goes from 1.92:1 to
 2.06:1. A later abstract of the same slice is 92.772 um wide, which by the same
 sum gives a die of 403.056 um (2.10:1). The slice at its corrected width of
-94.068 um ("Edremit-TLB floorplan", section Outline) gave a die of 408.24 x
+94.068 um ("Slice floorplan", section Outline) gave a die of 408.24 x
 192.24 um (2.12:1, 78,480 um2) in run t06, and the width of 90.072 um gave
 392.256 x 192.24 um (2.04:1, 75,407 um2) in runs t07 and t08, the width of
 90.234 um gave 392.904 x 192.24 um (2.04:1, 75,532 um2) in run t09, and the

@@ -44,7 +44,7 @@ L2 reply s         L2 partner  no credit                  (the unit, any cycle)
 shootdown          source      valid and ready            (the unit)
 =================  ==========  =========================  ===================
 
-The request ports take a flit in the first cycle after reset. Translations wait
+A request port takes a flit at the first edge that samples ``rst_mem_n`` high. Translations wait
 in the port queue until the slices have cleared their lookup arrays, and
 ``sd_req_ready`` rises only then.
 

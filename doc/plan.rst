@@ -397,7 +397,7 @@ about five hold buffers each, some 2,400 cells. The outline is therefore set fro
 the first placement with that growth allowed for, so that the routed slice lands
 at 56%. It was frozen at RTL freeze and set a last time before closure, as
 below. The figures of the first synthesis and placement are added in
-"Edremit-TLB floorplan".
+"Slice floorplan".
 
 RTL freeze was declared with a slice outline of 94.068 x 141.21 um
 (13,283 um2), routed at 54.2% (run s05), and a die of 408.24 x 192.24 um

@@ -19,7 +19,7 @@ bit low, so RTL and netlist agree from the first cycle.
 
 The routed slice stood at 56.7% against the 56% of the specification. The
 width was set again from the routed cell area of s04, 4,700 um2, at 55.5%,
-which gives a die of 94.068 x 141.21 um ("Edremit-TLB floorplan", section
+which gives a die of 94.068 x 141.21 um ("Slice floorplan", section
 Outline).
 
 Placement to global route

@@ -27,7 +27,7 @@ The outline was first set to 89.046 um from s08's routed area. With the
 repair buffers and the larger margin the slice held 4,384 um2 after the tree
 there (56.4%), so it would have been routed near 56.9%, over the target. It
 was stopped after the tree and the outline set to 90.234 x 141.21 um
-("Edremit-TLB floorplan", section Outline).
+("Slice floorplan", section Outline).
 
 Placement to route
 ------------------

@@ -44,9 +44,9 @@ L2 reply s         L2 partner  no credit                  (the unit, any cycle)
 shootdown          source      valid and ready            (the unit)
 =================  ==========  =========================  ===================
 
-A request port takes a flit at the first edge that samples ``rst_mem_n`` high. Translations wait
-in the port queue until the slices have cleared their lookup arrays, and
-``sd_req_ready`` rises only then.
+A request port takes a flit at the first edge that samples ``rst_mem_n`` high.
+Translations wait in the port queue until the slices have cleared their lookup
+arrays, and ``sd_req_ready`` rises only then.
 
 The L1 side must keep returning response credits and the L2 partners must answer
 every read while a shootdown is in progress. ``sd_ack`` waits for every walk that

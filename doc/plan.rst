@@ -87,8 +87,16 @@ a stored entry's ``vpn[15:8]`` is the set index XOR those terms. A tag match on
 ``vmid``, ``vpn[35:16]`` and ``vpn[7:0]`` in the right set is therefore a match
 on the whole VPN.
 
-Replacement is tree pseudo-LRU with three flip-flops per set (768 per slice),
-updated on a hit in S2 and read for the victim when a fill is written.
+Replacement is tree pseudo-LRU with three flip-flops per set (768 per slice).
+A hit or a fill updates its set's state from S3, and a fill reads its victim in
+S1, where it writes the SRAMs. Up to two updates of the same set can therefore
+still be in the pipeline when a fill reads the state, so the victim takes the
+update in S3 (written in that cycle) and a fill's or a clear's update in S2
+(written in the next), oldest first. A lookup in S2 knows its hit way only
+from the SRAM read in the same cycle, too late for the write enables in S1,
+so a fill whose set matches a lookup in S2 waits one cycle, and no lookup
+takes the slot meanwhile. Without this, two walks of one set that end one or
+two cycles apart fill the same way, and the first line is lost.
 
 After reset the slice writes zero into every tag word, all four ways at once,
 one set per cycle. The sweep takes 256 cycles, and only then does the slice send

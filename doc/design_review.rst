@@ -1104,3 +1104,79 @@ settle name the stage check, whose run on A0's routed top is owed.
        before the route. The stage now ends with one more slew and load
        repair on the final routes (branch ``top-a1-margin``, t24 owed).
      - run t24; sign-off slew
+   * - 100
+     - A fill reads its victim in S1 from the stored replacement state,
+       which hits and fills write only from S3, so two walks of one set
+       whose fills come one or two cycles apart fill the same way, and the
+       first line is lost. A third or fourth page of the set ending with
+       them is lost the same way.
+     - fault
+     - Fixed in the RTL: the victim takes the S3 update of its set and a
+       fill's or clear's update in S2, oldest first, and a fill behind a
+       lookup of its set in S2 waits one cycle with no lookup issued.
+       The slice was laid out again on the repaired RTL (s14).
+     - bench run ``fill_pair``, which fails on the RTL before the repair;
+       run s14
+   * - 101
+     - The plan's stage table gave the replacement update in S2, "all
+       registered", while the text gave it in S3. Built as the table
+       reads, an update formed in S2 from a state that an older update had
+       not yet reached would drop that update, and a third update in flight
+       would go unseen by the victim.
+     - minor
+     - The state of a set is written at the end of S3 from its stored
+       value, which by then holds every older update, so two updates are
+       in flight and both are taken by the victim. The table now gives the
+       update in S3.
+     - bench run ``fill_pair`` (fills one, two and three cycles apart)
+   * - 102
+     - The wait costs a slot whenever a fill follows a lookup of its set,
+       which in bursty traffic is often a second miss to the page being
+       filled. A slice needs 950 lookups per 1,000 cycles, so 25 waited
+       fills per 1,000 cycles would use up its spare slots.
+     - minor
+     - Open as a measurement. The sustained-hit run has no fills and keeps
+       4,000 lookups per 1,000 cycles; no run yet counts waited fills under
+       misses. At most eight walks run per slice and each fill waits at most
+       one cycle, since no lookup enters the waiting slot.
+     - bench run ``workload``; a run that counts waited fills is not made
+   * - 103
+     - A fill that lands between an invalidate read and the clear that its
+       compare selects could take the way that the clear then empties, and
+       lose a line that the shootdown does not cover.
+     - minor
+     - Not possible in the RTL: the invalidate sequence locks fills out from
+       the grant of its first read to its last write. Settled by reading
+       the sequencer; no bench case forces a fill into that window.
+     - ``rtl/slice_invalidate.sv`` read; bench run ``shootdown``
+   * - 104
+     - The no-fill flag and the written flag must be taken when the fill is
+       granted, not when it first asks for the slot, or a marking in the
+       wait cycle would still write the array (A0) or set ``tlb_written``
+       (A1).
+     - minor
+     - Both are taken at the grant. No bench case puts a marking in the
+       wait cycle.
+     - not tested; listed as a gap
+   * - 105
+     - The victim now passes two set compares and two tree updates on its
+       way to the SRAM write enables in S1, and the fill's grant takes a set
+       compare too, so setup at SS may be lost there.
+     - moderate
+     - Judged at sign-off of the repaired slice.
+     - run s14, setup at SS
+   * - 106
+     - The replacement state has no reset; a fill before the set's first
+       clear would read an unknown state.
+     - minor
+     - The reset sweep clears every set before the slice sends its first
+       credits, and a clear writes state zero. The four-state reset check
+       runs on the repaired RTL.
+     - ``make check-reset-x``
+   * - 107
+     - The plan did not say what a clear or a no-fill fill does to the
+       replacement state, which the forwarding has to copy.
+     - minor
+     - A clear sets the state to zero and a no-fill fill updates nothing,
+       in the forwarding as in the write; the plan now says so.
+     - bench run ``fill_pair``; bench run ``shootdown``

@@ -37,9 +37,10 @@ S0     3     slice  slice input register and input queue (4 entries,
 S1     4     slice  set index into all eight SRAMs (the SRAM's own address
                     register). Fill and invalidate writes take this slot first
 S2     5     slice  tag, VMID and ASID compare per way, way select of the data
-                    word, LRU update, all registered
-S3     6     slice  permission packing, hit or miss. A hit is loaded into the
-                    slice output register, a miss goes to the merge table
+                    word, all registered
+S3     6     slice  permission packing, hit or miss, LRU update. A hit is
+                    loaded into the slice output register, a miss goes to the
+                    merge table
 P3     7     top    response crossbar: per port a round-robin grant over the
                     four slice response queues and the port's own replies,
                     registered at the pins
@@ -92,7 +93,8 @@ A hit or a fill updates its set's state from S3, and a fill reads its victim in
 S1, where it writes the SRAMs. Up to two updates of the same set can therefore
 still be in the pipeline when a fill reads the state, so the victim takes the
 update in S3 (written in that cycle) and a fill's or a clear's update in S2
-(written in the next), oldest first. A lookup in S2 knows its hit way only
+(written in the next), oldest first. A clear sets the state to zero, and a fill
+with ``tlb_no_fill`` updates nothing. A lookup in S2 knows its hit way only
 from the SRAM read in the same cycle, too late for the write enables in S1,
 so a fill whose set matches a lookup in S2 waits one cycle, and no lookup
 takes the slot meanwhile. Without this, two walks of one set that end one or

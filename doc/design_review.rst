@@ -244,7 +244,10 @@ those runs, the sixth from a bench case written for revision A1, and the rest
 from a review of the changed plan by a reviewer who saw only the requirements
 and the plan. Rows 38 to 42 come from the runs of the second closure pass
 (s08, t08, s09 and t09), and rows 43 to 45 from a rehearsal of revision A1's
-metal change on the routed databases of s08 and t08.
+metal change on the routed databases of s08 and t08. The rehearsal's scripts
+ran outside make and were made on a branch whose commits are not in this
+repository. They are not in the flow, except the cone search, spare mapping
+and A1 synthesis, which the A1 stages took unchanged at commit 4becc5c.
 
 .. list-table::
    :header-rows: 1
@@ -410,9 +413,9 @@ metal change on the routed databases of s08 and t08.
        A1 netlist, the change needs 769 gates and 12 flops, more than the
        slice holds.
        Kept to the tree stage by a dont_touch set ahead of the removal (a
-       trial build of the slice on the branch ``a0-a1-terms``: 14 instances
-       held, 92 more instances kept, 55.5% after the tree against s09's
-       55.3%), the terms and registers survive, but the change still needs
+       trial build of the slice at commit 0f60f61: 14 instances held, 92
+       more instances kept, 55.5% after the tree against s09's 55.3%), the
+       terms and registers survive, but the change still needs
        623 gates and no flops. Synthesis of the A1 RTL folds the allocate
        term into per-entry copies of the allocate logic, and the cone
        mapping substitutes whole A1 nets, so 16 of its 17 fixes rebuild a
@@ -560,7 +563,8 @@ run s10 and row 58 from the top's run t11.
        density of 0.40. Placed and routed globally at both heights, the
        taller band took the band's cells over 90% from 17.2 to 11.3% but
        gave no better setup at the first global route (-136.6 against
-       -94.0 ps).
+       -94.0 ps). The taller band was made on a branch whose commits are
+       not in this repository and is not in the flow.
      - run t11 (placement and global route at both heights)
    * - 52
      - At 197.64 um the outline leaves the slice no room to grow by more
@@ -621,7 +625,8 @@ run s10 and row 58 from the top's run t11.
        Hung from one tap per eighth of the band, the leaves shrink (half
        perimeter over 60 um: 20 to 4), but the taps are joined by the tree
        builder and the tree stage then needed 3,188 hold buffers against
-       168.
+       168. Those zone taps of t11 were made on a branch whose commits are
+       not in this repository and are not in the flow.
      - moderate
      - Partly. Two taps per zone of equal flop count (free registers and
        clock gates) hang from a binary trunk along the band, the tree
@@ -745,7 +750,9 @@ Review of the top's port-stage lead
 A lead for the top's port stage (pin registers and port queues clocked
 ahead of the other registers, to cut the hold buffers behind the inputs)
 was reviewed by a reviewer who saw only the requirements and the changed
-plan, and was then tried at the tree stage in run t14. It is not taken.
+plan, and was then tried at the tree stage in run t14. It is not taken. The
+change was made on a branch whose commits are not in this repository and is
+not in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -1008,18 +1015,20 @@ settle name the stage check, whose run on A0's routed top is owed.
        slew nets were among those left out. The decisions of the swap
        rounds and the written database are not affected; sign-off reads the
        layout. A fresh extraction in a session of its own gives sign-off's
-       slow-corner figures exactly (t21, branch ``top-run-13b``).
-     - run t21 (``flow/lib/eco_extract.tcl`` on the branch)
+       slow-corner figures exactly (t21). Its script was made on a branch
+       whose commits are not in this repository and is not in the flow.
+     - run t21 (``flow/lib/eco_extract.tcl``)
    * - 92
      - Twenty repeaters in t19's top drive nothing: the placement repair
        buffered scan hops that the stitching after the tree replaced.
      - minor
-     - Open in the flow of record. The tree stage now removes repeaters
-       that drive nothing right after the restitch, and then their drivers
-       if those drive nothing either; on t19's tree-stage database it finds
-       exactly the 20 (branch ``top-a1-margin``). A routed top with the
-       change (t24) is owed.
-     - run t21; run t24; ``make check-unit`` spare reach (fails on t19)
+     - In the flow from commit 2736a1c. The hook before the global route
+       removes repeaters that drive nothing, and then their drivers if
+       those drive nothing either. On t19's tree-stage database the removal
+       finds exactly the 20. No top has been routed with it yet, and the
+       first run with it is t25.
+     - run t21; runs t24 (not routed) and t25 (owed); ``make check-unit``
+       spare reach (fails on t19)
    * - 93
      - The flat check counted the slices' registers into the mean clock
        arrival of the top's port budgets, since its session has no
@@ -1034,17 +1043,17 @@ settle name the stage check, whose run on A0's routed top is owed.
        register 0x02 passes through two spare NAND gates placed on the
        decoder's read select, the band's longest path.
      - major
-     - Open in the flow of record. On t19 the patch misses setup at SS by
-       221.6 ps on placement estimates after seven spare exchanges, and its
-       held route finds no room for an M2 patch (a07). The flow's own mode
-       now keeps 150 ps in hand on every path from the decoder's command
+     - Open. On t19 the patch misses setup at SS by 221.6 ps on placement
+       estimates after seven spare exchanges, and its held route finds no
+       room for an M2 patch (a07). From commit 2736a1c the flow's own mode
+       keeps 150 ps in hand on every path from the decoder's command
        register and into the reply slots' bit 0 (the slice keeps 80 ps for
        its change the same way). A reserve on bit 0 alone missed the patch,
        whose select of register 0x02 comes from the address decode for the
        banks' clock gates (t22: -101.1 ps); with the decode covered the
-       rehearsal on the tree stage passes at +35.8 ps (t23, branch
-       ``top-a1-margin``). A routed top with the reserve (t24) and the A1
-       change on it are owed.
+       rehearsal on the tree stage passes at +35.8 ps (t23). No top has
+       been routed with the reserve yet. The first run with it is t25, and
+       the A1 change on it is owed.
      - ``make eco-a1-unit`` on t19; runs a07, t22, t23;
        ``make eco-a1-unit-estimate`` on t23's tree stage
    * - 95
@@ -1061,38 +1070,43 @@ settle name the stage check, whose run on A0's routed top is owed.
        passed that pin, stopped on two other scan pins a pass later, and
        then stalled near 1,700 markers, since it keeps a stopped try's
        markers. Cells are therefore added in the stages that make them (the
-       tree stage and the global route's repair, t24), and the routed ECO
-       keeps to threshold-voltage swaps.
+       tree stage and the global route's repair, in the flow from commit
+       2736a1c), and the routed ECO keeps to threshold-voltage swaps. The
+       step of t21 that adds cells after the route was made on a branch
+       whose commits are not in this repository and is not in the flow.
      - run t21, its probes without the step, its retries
    * - 96
      - The floorplan's scan swap makes every flop anew, so a constraint on
        a flop's pins in the flow's own mode reaches placement as a bare
        ``set_max_delay`` that applies to no path.
      - moderate
-     - Fixed on branch ``top-a1-margin``: the hooks before global placement
-       and before the placement repair read the constraints again, and the
-       floorplan takes them afresh (t22). Not yet in the flow of record.
+     - Fixed in the flow from commit 2736a1c. The floorplan script reads
+       the constraints again right after the scan swap, and the floorplan
+       rule copies them afresh. In t22 the hooks before global placement
+       and before the placement repair read them again instead. No top has
+       been routed with the fix yet, and the first run with it is t25.
      - run t22
    * - 97
      - The spare-reach grid stepped 5 um from the core's west edge and had
        no column in the east end strip, so twelve repair buffers there
        stood up to 75.3 um from a spare cluster.
      - minor
-     - Fixed on branch ``top-a1-margin``: the grid's last column and row
-       stand on the core's far edges; on t22's tree stage every cell is
-       within 22.1 um of a cluster, with spares at 2.57% of instances. Not
-       yet in the flow of record.
+     - Fixed in the flow from commit 2736a1c. The grid's last column and
+       row stand on the core's far edges. On t22's tree stage every cell is
+       within 22.1 um of a cluster, with spares at 2.57% of instances. No
+       top has been routed with the fix yet, and the first run with it is
+       t25.
      - run t22; ``scripts/check_unit.tcl`` spare reach on t22's tree stage
    * - 98
      - The south taps' leaves run along the margin under the slices, and
        spare flops at their far ends missed the clock slew limit at TT
        (85.1 ps on t19).
      - minor
-     - Open in the flow of record. The tree stage now gives every flop over
-       45 um from its leaf's driver a buffer beside it (seven buffers for
-       the south margin's spare flops on t19's tree stage, branch
-       ``top-a1-margin``). A routed top with the change (t24) is owed.
-     - run t24; sign-off clock slew at TT
+     - In the flow from commit 2736a1c. The tree stage gives every flop
+       over 45 um from its leaf's driver a buffer beside it (seven buffers
+       for the south margin's spare flops on t19's tree stage). No top has
+       been routed with it yet, and the first run with it is t25.
+     - runs t24 (not routed) and t25 (owed); sign-off clock slew at TT
    * - 99
      - A fresh global route of t19's final global-route database reads
        306 pins over the slew limit, and the routed band nets read about
@@ -1101,9 +1115,10 @@ settle name the stage check, whose run on A0's routed top is owed.
      - moderate
      - Open. t19's global route stage ended with 43 slew misses after its
        hold steps had laid the routes again, and nothing repaired them
-       before the route. The stage now ends with one more slew and load
-       repair on the final routes (branch ``top-a1-margin``, t24 owed).
-     - run t24; sign-off slew
+       before the route. From commit 2736a1c the stage ends with one more
+       slew and load repair on the final routes. No top has been routed
+       with it yet, and the first run with it is t25.
+     - runs t24 (not routed) and t25 (owed); sign-off slew
    * - 100
      - A fill reads its victim in S1 from the stored replacement state,
        which hits and fills write only from S3, so two walks of one set

@@ -1,8 +1,9 @@
 a07: the top's A1 change on t19's routed top
 ============================================
 
-Commit: 0a8b402 (the A1 scripts are as at c5ad2a5), the top's A1 stage on
-t19's final database and s13's A1 slice views, two threads::
+The run was made on a branch whose commits are not in this repository, with
+the A1 scripts as at c5ad2a5. The top's A1 stage ran on t19's final database
+and s13's A1 slice views, two threads::
 
     make eco-a1-unit views-a1-unit xor-a1-unit
 

@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run that decided something has a record here. Figures come from the
-run named in the first column, at the commit given in its record.
+run named in the first column, made from the commit or branch that its
+record gives.
 
 Slack is at the SS corner in mode ``func`` unless a record says otherwise.
 Utilization is the project's measure (standard cells over core less SRAM

@@ -131,8 +131,8 @@ module, for the metal change to close (review row 49).
 Trial of the next build's changes
 ---------------------------------
 
-Three changes were taken to the tree stage on the branch ``slice-s11``
-(four threads, at the end of the session): the outline 0.6 um wider
+Three changes were taken to the tree stage at commit 71c0f1b (four
+threads, at the end of the session): the outline 0.6 um wider
 (90.828 um), a ``set_max_delay`` of 920 ps through the decision module's
 outputs in the flow's own mode only (80 ps kept in hand for revision A1,
 sign-off's modes keep the full period), and the leaf split's new buffer left

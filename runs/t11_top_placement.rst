@@ -2,9 +2,10 @@ t11: the top's placement kept in the band, a taller band and a tap per zone
 ===========================================================================
 
 Commit: synthesis and floorplan at the commit that carries this record, on
-the tree-stage views of the slice of s10; placement, tree and global route
-on the branches named below, four threads each. None of these was routed in
-detail.
+the tree-stage views of the slice of s10, four threads. The placement rule
+below is in the flow from commit a931794. The taller band and the tap per
+zone were tried on branches whose commits are not in this repository, and
+neither is in the flow. None of these was routed in detail.
 
 Why
 ---
@@ -20,12 +21,11 @@ empty. Both the band and the placement were tried.
 Placement spilled out of the band
 ---------------------------------
 
-At a density of 0.30 (first attempts, branch ``top-band-50`` before its
-last commit) global placement put the top's logic into the channels between
-slices and into the 6 um margin under them: 5,613 cells below the band with
-the taller band and 8,369 with the present one. The registers of the
-configuration decoder's table bases landed at y = 1 to 85 um, up to 400 um
-from their clock gate::
+At a density of 0.30 (first attempts, on the taller band's branch) global
+placement put the top's logic into the channels between slices and into the
+6 um margin under them: 5,613 cells below the band with the taller band and
+8,369 with the present one. The registers of the configuration decoder's
+table bases landed at y = 1 to 85 um, up to 400 um from their clock gate::
 
     [INFO CTS-0098] Clock net "u_config.gen_table_base\[4\].gated_clk"
     [INFO CTS-0099]  Sinks 38
@@ -83,7 +83,8 @@ t09's 138 slew misses. The congestion map of the placed top:
 Global route of the present band
 --------------------------------
 
-The repair of t10 then ran on the present band (branch ``top-density``):
+The repair of t10 then ran on the present band with the placement rule of
+commit a931794:
 
 ==============================  ==========  ==========
 after                           t10e        t11
@@ -117,8 +118,8 @@ diameter of 15 um, yet its leaves over the band are strips up to 104 um long
 and 2 to 8 um high (``clknet_leaf_96_clk_mem_regs``: 13 registers from
 x = 141 to 245 um at y = 159 to 166 um). The builder sees the band as one
 region of 268 x 30 um. With the band's registers and clock gates hung from
-one tap per eighth of the band (``tap_registers_in_band``, branch
-``top-zone-taps``), each zone is about as wide as the band is high, and the
+one tap per eighth of the band (``tap_registers_in_band``, on a branch of
+its own), each zone is about as wide as the band is high, and the
 leaves shrink:
 
 ================================  ===========  ===========

@@ -1,9 +1,10 @@
 t13: the top's register tree on a balanced trunk (tree stage only)
 ==================================================================
 
-Commit: the tree stage of branch ``top-trunk`` on the placement of run t12
-(the slice's build s11, tree-stage views), four threads. Only the tree stage
-was run again. Neither trial was routed, globally or in detail.
+Commit: the tree stage at 139e390 (trial 1) and c63a87e (trial 2) on the
+placement of run t12 (the slice's build s11, tree-stage views), four
+threads. Only the tree stage was run again. Neither trial was routed,
+globally or in detail.
 
 Why
 ---
@@ -140,12 +141,12 @@ flow's own, with both corners loaded.
 First global route
 ------------------
 
-Trial 2 was then taken to global route at the branch's last commit
-(``make unit-grt``, four threads). Its first route reads -192.6 ps of setup
-and -98.5 ps of hold, against t12's -224.6 and -93.0 ps on the same
-placement. After the slew repair it read -148.9 ps of setup and -13.5 ps
-of hold (t12: -150.4 ps of setup). The 3,487 hold buffers still crowd the
-band, so the crossbars' nets stay long.
+Trial 2 was then taken to global route at c63a87e (``make unit-grt``, four
+threads). Its first route reads -192.6 ps of setup and -98.5 ps of hold,
+against t12's -224.6 and -93.0 ps on the same placement. After the slew
+repair it read -148.9 ps of setup and -13.5 ps of hold (t12: -150.4 ps of
+setup). The 3,487 hold buffers still crowd the band, so the crossbars' nets
+stay long.
 
 The global route was run again to its end from the same tree database
 (same commit and threads, 1 h 34 min). The repairs on the global routes

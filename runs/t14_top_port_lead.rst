@@ -1,10 +1,11 @@
 t14: the top's port stage clocked ahead of its other registers (tree stage only)
 ==============================================================================
 
-Commit: branch ``top-port-lead`` (commits 2 and 3 of the branch, b then c
-below) on the placement of t13, with s11's tree-stage views and four
-threads. Only the tree stage was run. Neither trial reached global routing,
-and the flow keeps t13's tree.
+The run was made on a branch whose commits are not in this repository (its
+second and third commits, trials b and c below), on the placement of t13,
+with s11's tree-stage views and four threads. Only the tree stage was run.
+Neither trial reached global routing. The change is not in the flow, which
+keeps t13's tree.
 
 Why
 ---

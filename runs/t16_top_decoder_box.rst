@@ -1,12 +1,12 @@
 t16: the configuration decoder in a box at the band's centre (not taken)
 =======================================================================
 
-Commit: fdf4388 on branch ``top-final-views``, four threads, from the
-floorplan on with t15's synthesis. This is the first top run laid out on the
-routed slice's views (s12) instead of its tree-stage views, and it put the
-configuration decoder into a box at the middle of the band. It was stopped
-during its first global route, so nothing after the first route's overflow
-iterations is part of this record.
+The run was made on a branch whose commits are not in this repository, with
+four threads, from the floorplan on with t15's synthesis. This is the first
+top run laid out on the routed slice's views (s12) instead of its tree-stage
+views, and it put the configuration decoder into a box at the middle of the
+band. It was stopped during its first global route, so nothing after the
+first route's overflow iterations is part of this record.
 
 Why
 ---
@@ -66,5 +66,6 @@ Not taken. The decoder stays where global placement puts it, and t17 carries
 the rest of this run's flow (the routed slice's views) without the box. The
 setup path that t13 showed is left to the repairs on the global routes.
 In t17 the reply slots are no longer among the ten worst endpoints after
-them. The branch keeps the box and a second slew and load
-repair after the setup repair, which was never run.
+them. The box is not in the flow. The run's branch also held a second slew
+and load repair after the setup repair, never run there, which the flow
+took later with t18.

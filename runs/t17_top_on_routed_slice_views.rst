@@ -1,8 +1,8 @@
 t17: the top on the routed slice's views (to detailed route, lost)
 =================================================================
 
-Commit: the top's flow at 32dadaf on branch ``top-final-views-free`` (the
-later commits of that branch change only the ECO stage, the sign-off
+Commit: the top's flow at 32dadaf (the later commits of its branch, which
+main took in with merge 6f54d72, change only the ECO stage, the sign-off
 configurations and documents), from the floorplan on, on s12's routed
 views, four threads and twelve for detailed route. The configuration decoder
 is left where global placement puts it (run t16 boxed it). The machine was

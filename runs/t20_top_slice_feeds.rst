@@ -1,10 +1,10 @@
 t20: a buffer above each slice pin of the nets that reach several slices
 =======================================================================
 
-Commit: 6ff7665 (branch ``top-slice-feeds``), from placement to global
-route with its repairs, four threads, on the released views of the routed
-slice (run s13). Synthesis and floorplan are t19's, copied into the build
-folder unchanged.
+The run was made on a branch whose commits are not in this repository, from
+placement to global route with its repairs, four threads, on the released
+views of the routed slice (run s13). Synthesis and floorplan are t19's,
+copied into the build folder unchanged.
 
 The change follows t19's trace: 87% of the top's first-route overflow lay
 on edges of no capacity along the slices' north edge, from the 108 nets
@@ -70,6 +70,6 @@ guides). The buffers remove the overflow along the slices' edge, but the
 worst setup path still moves by about 70 to 120 ps from one full route to
 the next, so this run does not show that they improve the route's timing.
 
-Decision: not taken into the flow of record. t19's flow, routed in the
-same session, passes setup and hold at sign-off (see t19), and this change
-stays on its branch until a routed run shows what it gains.
+Decision: not taken into the flow. t19's flow, routed in the same
+session, passes setup and hold at sign-off (see t19), and no routed run has
+shown what the slice feed buffers gain.

@@ -1,12 +1,12 @@
 t21: a routed ECO step for slew on t19's top, stopped by the router
 ===================================================================
 
-Commits: 0a8b402 to the tip of branch ``top-run-13b`` (not merged into the
-flow of record). Started from t19's routed database (the flow at main
-repeats t19; its database was kept from the previous session), with twelve
-threads for each ECO session and the released views of the routed slice
-s13. The step did not finish: its detailed route stopped five times on the
-same pin. The layout of record stays t19.
+The run was made on a branch whose commits are not in this repository, and
+the step is not in the flow. It started from t19's routed database (the flow
+at main repeats t19; its database was kept from the previous session), with
+twelve threads for each ECO session and the released views of the routed
+slice s13. The step did not finish: its detailed route stopped five times on
+the same pin. The layout of record stays t19.
 
 What the step is for
 --------------------
@@ -154,7 +154,7 @@ routed.
 Retries with the stopped pin's net unrouted
 -------------------------------------------
 
-Commit 22d105e (branch ``top-run-13b``) takes the workaround for DRT-1231
+A later commit of the same branch takes the workaround for DRT-1231
 that the sign-off tool's notes on closing give: the stopped pin's net loses its wires too, keeping
 its guides, and the route starts again. The step now catches the error in
 its own session, reads the pin from the router's log, removes that net's
@@ -190,10 +190,10 @@ Outcome
 -------
 
 The slew, clock slew and slice-input hold fixes stay open on t19, which
-stays the layout of record. The step's scripts stay on branch
-``top-run-13b``. With every detailed route that starts from the written
-database stopping on some scan pin, the fixes move to the stages where the
-cells are made: the tree stage removes the idle repeaters and buffers the
-far clock sinks, and the global route's repair takes the long band nets
-(run t24, branch ``top-a1-margin``). The routed ECO keeps to threshold
-voltage swaps, which need no new route.
+stays the layout of record. With every detailed route that starts from the
+written database stopping on some scan pin, the fixes move to the stages
+where the cells are made: the tree stage buffers the far clock sinks, the
+hook before the global route removes the idle repeaters, and the global
+route ends with one more slew and load repair on the long band nets (tried
+in run t24, in the flow from commit 2736a1c). The routed ECO keeps to
+threshold voltage swaps, which need no new route.

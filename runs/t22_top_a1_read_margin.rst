@@ -1,9 +1,10 @@
 t22: read margin for the top's A1 change, and spares in the east end strip
 ==========================================================================
 
-Commits: 0e9ae9b to 7e0515c (branch ``top-a1-margin``), placement and clock
-tree of the top, three threads, on the released views of the routed slice
-(run s13). Synthesis and floorplan are t19's, copied into the build folder::
+The run was made on a branch whose commits are not in this repository,
+placement and clock tree of the top, three threads, on the released views of
+the routed slice (run s13). Synthesis and floorplan are t19's, copied into
+the build folder::
 
     make build/tlb_unit/cts.odb NUM_CORES=3
 
@@ -11,6 +12,11 @@ Make was told to take ``synth.v`` and ``floorplan.odb`` as they are, because
 the thread count enters every stage digest. The floorplan did run once with
 the new constraints before the hook fix below, and came out identical to
 t19's in every instance, master, location and pin.
+
+The flow holds the reserve (as widened in t23), the second read of the
+constraints and the reach grid's far column and row from commit 2736a1c.
+There the floorplan script reads the constraints again right after the scan
+swap, instead of the placement hooks below.
 
 Cause
 -----

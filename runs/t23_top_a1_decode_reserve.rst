@@ -1,10 +1,10 @@
 t23: the A1 reserve on the configuration decode, and the A1 rehearsal that passes
 ================================================================================
 
-Commit 1316498 (branch ``top-a1-margin``), placement and clock tree of the
-top with three threads, as in t22, on s13's released slice views; the
-synthesis netlist is t19's. The A1 rehearsal then ran on the tree-stage
-database with spare stubs laid as in a05::
+The run was made on a branch whose commits are not in this repository,
+placement and clock tree of the top with three threads, as in t22, on s13's
+released slice views; the synthesis netlist is t19's. The A1 rehearsal then
+ran on the tree-stage database with spare stubs laid as in a05::
 
     make build/tlb_unit/cts.odb NUM_CORES=3
     make eco-a1-unit-estimate A1_UNIT_BASE=build/tlb_unit/cts_stubs.odb \
@@ -35,7 +35,8 @@ Fix
 In the flow mode the reserve now also covers every path from the
 decoder's command address, valid and write registers, at the same 850 ps,
 so the decode itself has the margin wherever the cone mapper takes the
-select from. Sign-off's modes are unchanged.
+select from. Sign-off's modes are unchanged. The flow holds this reserve
+from commit 2736a1c.
 
 Results
 -------

@@ -1,9 +1,9 @@
 t24: the top with the A1 reserve, east-strip spares, idle repeaters removed and far clock sinks buffered (in progress)
 =====================================================================================================================
 
-Commits 0e9ae9b to the tip of branch ``top-a1-margin`` (not merged into the
-flow of record), on t19's synthesis netlist and s13's released slice views,
-the flow's own thread counts::
+The run was made on a branch whose commits are not in this repository, on
+t19's synthesis netlist and s13's released slice views, the flow's own
+thread counts::
 
     make build/tlb_unit/grt.odb
 
@@ -17,6 +17,10 @@ What the run carries against t19:
   stage;
 - repeaters that drive nothing removed before the global route;
 - a last slew and load repair at the end of the global route.
+
+The flow holds these changes from commit 2736a1c, except that its floorplan
+script reads the constraints again right after the scan swap, instead of
+the placement hooks.
 
 Two tries of the tree stage stopped in its repair after the idle repeaters
 had been removed in the same session (``[ERROR ORD-2018] Pin is not ITerm

@@ -1,5 +1,5 @@
 a03: revision A1's slice change with M1 and V0 frozen
-====================================================
+=====================================================
 
 Commit: ac3ea00. A0 is s11's ``final.odb`` and ``final.gds`` with the spare
 stubs of ``flow/lib/spare_stubs.tcl`` added by hand (through ORFS's ``run``

@@ -1,5 +1,5 @@
 s05: slice at its corrected outline, with the response status bit tied low
-=========================================================================
+==========================================================================
 
 Commit: 2734302 (RTL from e320e4c) to detailed route, 074bf81 for the ECO,
 78424db for the recorded sign-off run. Synthesis to global route on four

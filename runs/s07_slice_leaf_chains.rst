@@ -1,5 +1,5 @@
 s07: slice at 90.072 um with its chains restitched by clock leaf
-===============================================================
+================================================================
 
 Commit: 9cf9c43 to detailed route, 61dfbdc for the ECO, final stage and
 views, on the RTL frozen before the walk-start fix (review row 32), which is

@@ -1,5 +1,5 @@
 s08: slice from the fixed RTL, first closure pass
-================================================
+=================================================
 
 Commit: d0c374f (the walk-start fix) for synthesis to the tree stage, 61dfbdc
 for global and detailed route (the same flow for those stages), a6c4e48 for

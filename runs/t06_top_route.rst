@@ -1,5 +1,5 @@
 t06: top on the corrected slice outline, and why its clock falls apart at global route
-=====================================================================================
+======================================================================================
 
 Commit: 2734302 for synthesis to global route, on the clock-tree views of
 the slice of run s05 (94.068 x 141.21 um); detailed route on twelve threads

@@ -1,5 +1,5 @@
 t07: top with its register tree in the band (stopped at detailed route)
-=====================================================================
+=======================================================================
 
 Commit: 9cf9c43 to global route (the flow of 94fbd5e is the same for these
 stages), on the tree-stage views of slice run s07 (90.072 um). Four threads,

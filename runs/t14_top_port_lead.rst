@@ -1,5 +1,5 @@
 t14: the top's port stage clocked ahead of its other registers (tree stage only)
-==============================================================================
+================================================================================
 
 The run was made on a branch whose commits are not in this repository (its
 second and third commits, trials b and c below), on the placement of t13,

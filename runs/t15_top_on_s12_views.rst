@@ -1,5 +1,5 @@
 t15: the top on s12's tree-stage views (to the first global route)
-=================================================================
+==================================================================
 
 Commit: 713281d's flow for the top (t13's tree), from the floorplan on, with
 t13's synthesis and s12's tree-stage views, four threads. The run was

@@ -1,5 +1,5 @@
 t16: the configuration decoder in a box at the band's centre (not taken)
-=======================================================================
+========================================================================
 
 The run was made on a branch whose commits are not in this repository, with
 four threads, from the floorplan on with t15's synthesis. This is the first

@@ -1,5 +1,5 @@
 t17: the top on the routed slice's views (to detailed route, lost)
-=================================================================
+==================================================================
 
 Commit: the top's flow at 32dadaf (the later commits of its branch, which
 main took in with merge 6f54d72, change only the ECO stage, the sign-off

@@ -1,5 +1,5 @@
 t18: a second slew and load repair after the setup repair (global route)
-=======================================================================
+========================================================================
 
 Commit: 9c5af3c, from synthesis to global route with its repairs, four
 threads, on the released views of the routed slice (run s13, the same

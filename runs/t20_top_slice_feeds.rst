@@ -1,5 +1,5 @@
 t20: a buffer above each slice pin of the nets that reach several slices
-=======================================================================
+========================================================================
 
 The run was made on a branch whose commits are not in this repository, from
 placement to global route with its repairs, four threads, on the released

@@ -1,5 +1,5 @@
 t23: the A1 reserve on the configuration decode, and the A1 rehearsal that passes
-================================================================================
+=================================================================================
 
 The run was made on a branch whose commits are not in this repository,
 placement and clock tree of the top with three threads, as in t22, on s13's

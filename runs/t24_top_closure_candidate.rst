@@ -1,5 +1,5 @@
 t24: the top with the A1 reserve, east-strip spares, idle repeaters removed and far clock sinks buffered (in progress)
-=====================================================================================================================
+======================================================================================================================
 
 The run was made on a branch whose commits are not in this repository, on
 t19's synthesis netlist and s13's released slice views, the flow's own

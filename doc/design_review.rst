@@ -1130,7 +1130,7 @@ settle name the stage check, whose run on A0's routed top is owed.
        fill's or clear's update in S2, oldest first, and a fill behind a
        lookup of its set in S2 waits one cycle with no lookup issued.
        The slice was laid out again on the repaired RTL (s14).
-     - bench run ``fill_pair``, which fails on the RTL before the repair;
+     - bench run ``fill_pairs``, which fails on the RTL before the repair;
        run s14
    * - 101
      - The plan's stage table gave the replacement update in S2, "all
@@ -1143,7 +1143,7 @@ settle name the stage check, whose run on A0's routed top is owed.
        value, which by then holds every older update, so two updates are
        in flight and both are taken by the victim. The table now gives the
        update in S3.
-     - bench run ``fill_pair`` (fills one, two and three cycles apart)
+     - bench run ``fill_pairs`` (fills one, two and three cycles apart)
    * - 102
      - The wait costs a slot whenever a fill follows a lookup of its set,
        which in bursty traffic is often a second miss to the page being
@@ -1194,4 +1194,4 @@ settle name the stage check, whose run on A0's routed top is owed.
      - minor
      - A clear sets the state to zero and a no-fill fill updates nothing,
        in the forwarding as in the write; the plan now says so.
-     - bench run ``fill_pair``; bench run ``shootdown``
+     - bench run ``fill_pairs``; bench run ``shootdown``

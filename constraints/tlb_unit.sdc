@@ -121,14 +121,19 @@ if {$mode eq "flow"} {
 # into bit 0 of the reply slots. Sign-off's modes keep the full period.
 if {$mode eq "flow"} {
   set command [get_cells -quiet {u_config.command_address* u_config.command_valid* u_config.command_write*}]
+  # data pins only, since scan enable keeps its ten-cycle path
   set reply_bit0 {}
   foreach cell [get_cells -quiet {gen_port*.u_port.u_slot.gen_entry*.word*}] {
     if {[regexp {\.word\[0\]} [get_full_name $cell]]} {
-      lappend reply_bit0 $cell
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin name] eq "D"} {
+          lappend reply_bit0 $pin
+        }
+      }
     }
   }
   if {[llength $command] != 10 || [llength $reply_bit0] != 16} {
-    error "tlb_unit.sdc: A1 reserve found [llength $command] command and [llength $reply_bit0] reply slot registers, expected 10 and 16"
+    error "tlb_unit.sdc: A1 reserve found [llength $command] command registers and [llength $reply_bit0] reply slot data pins, expected 10 and 16"
   }
   set_max_delay 850 -from $command
   set_max_delay 850 -to $reply_bit0

@@ -38,7 +38,8 @@ L2 partner          Queue of ``L2_CREDITS`` reads. One read per cycle moves from
                     the queue to the pending set and returns a credit. Pending
                     reads are answered in any order after a random latency,
                     with the entry read from the page-table memory at the time
-                    of the reply. A test can hold the reads of chosen addresses.
+                    of the reply. A test can hold the reads of chosen addresses
+                    and let them go after a chosen number of cycles.
 Shootdown source    Offers the next shootdown as soon as the previous one is
                     taken, and records the edges at which each is taken and
                     acknowledged.
@@ -294,6 +295,17 @@ run                    what it does                                             
 ``walk_start``         A neighbour walk against a page shootdown, at every       walks held from the marking
                        offset from 1 to 8 cycles on each slice (see Revision     cycle on
                        A1, Walk start in the cycle of the take).
+``fill_pairs``         Two pages of one empty set miss together on each slice,   replacement, two fills of one
+                       and their leaf replies are sampled 1, 2 and 3 cycles      set 1 to 3 cycles apart
+                       apart, first in sets left empty by the reset and then in
+                       the same sets after an all shootdown. A tree pseudo-LRU
+                       never picks the way it filled last, so the two fills
+                       take two ways, and each page, sent alone afterwards,
+                       must hit in 8 cycles with no L2 read on its slice. The
+                       page filled first missed at 1 and 2 cycles on every
+                       slice while a fill read its victim before the updates
+                       still in the lookup pipeline had reached the set's
+                       replacement state.
 =====================  ========================================================  ==============================
 
 The throughput figure and the worst hit latency are judged against their goals
@@ -319,7 +331,8 @@ Not covered
 * The head-of-line stall behind a sweep is measured but not bounded.
 * The page-walk cache's replacement. Its sets and ways are not part of the
   interface, so it is not checked at all. The lookup array's tree
-  pseudo-LRU is checked by ``credits`` (see Mutants, Unit).
+  pseudo-LRU is checked by ``credits`` (see Mutants, Unit) and
+  ``fill_pairs``.
 * Arbitration fairness among merge entries and the latency of retry
   responses, which the interface leaves open.
 * How long a merge entry stays allocated after its last waiter is answered,

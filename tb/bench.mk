@@ -4,7 +4,8 @@ BENCH_DIR := build/bench
 BENCH_A1_DIR := build/bench_a1
 BENCH_THREADS ?= 4
 BENCH_RUNS := +test=workload +test=merge +test=config +test=shootdown +test=credits +test=reset +test=drain \
-              +test=random,+seed=1 +test=random,+seed=2 +test=revision +test=walk_start
+              +test=random,+seed=1 +test=random,+seed=2 +test=revision +test=walk_start \
+              +test=fill_pairs
 BENCH_MODELS := $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) tb/tb_types.sv tb/tlb_unit_tb.sv
 BENCH_SOURCES := rtl/tlb_pkg.sv $(filter-out rtl/tlb_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(BENCH_MODELS)
 BENCH_A1_SOURCES := $(A1_DIR)/rtl/tlb_pkg.sv $(filter-out $(A1_DIR)/rtl/tlb_pkg.sv,$(A1_RTL_FILES)) $(BENCH_MODELS)

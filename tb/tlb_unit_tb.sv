@@ -133,6 +133,8 @@ module tlb_unit_tb;
   bit held_address [longint];
   int reads_at [longint];
   int read_total;
+  int slice_reads [SLICES];
+  longint replied_at [longint];
   int stray_percent;
   int stray_total;
 
@@ -844,6 +846,7 @@ module tlb_unit_tb;
     if (reads_at.exists(read.address)) reads_at[read.address]++;
     else reads_at[read.address] = 1;
     read_total++;
+    slice_reads[slice]++;
   endfunction
 
   function automatic void drive_l2(int slice);
@@ -875,6 +878,7 @@ module tlb_unit_tb;
       next_reply_tag[slice] = 3'(read.tag);
       next_reply_data[slice] = pt_read(read.address);
       reply_tag_sent[slice] = read.tag;
+      replied_at[read.address] = now + 1;
       if (trace) $display("trace %0d: L2 %0d reply tag %0d data %h", now + 1, slice, read.tag, next_reply_data[slice]);
     end else if (stray_percent > 0 && rng.chance(stray_percent)) begin
       int tag;
@@ -894,14 +898,22 @@ module tlb_unit_tb;
     held_address[address] = 1;
   endfunction
 
-  function automatic void release_hold(longint address);
+  // held reads are answered after a drawn latency, or after `delay` cycles
+  function automatic void release_hold(longint address, int delay = -1);
     held_address.delete(address);
     for (int s = 0; s < SLICES; s++)
       foreach (l2_pool[s][i])
         if (l2_pool[s][i].held && l2_pool[s][i].address == address) begin
           l2_pool[s][i].held = 0;
-          l2_pool[s][i].due = now + rng.range(l2_latency_min, l2_latency_max);
+          if (delay >= 0) l2_pool[s][i].due = now + delay;
+          else l2_pool[s][i].due = now + rng.range(l2_latency_min, l2_latency_max);
         end
+  endfunction
+
+  function automatic bit read_held(longint address);
+    for (int s = 0; s < SLICES; s++)
+      foreach (l2_pool[s][i]) if (l2_pool[s][i].held && l2_pool[s][i].address == address) return 1;
+    return 0;
   endfunction
 
   function automatic int reads_of(longint address);
@@ -4656,6 +4668,109 @@ module tlb_unit_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // two fills of one set a few cycles apart
+
+  // Two pages of one empty set of a slice miss in the same cycle, and their
+  // leaf reads are held and then answered so that the slice samples the
+  // replies `gap` cycles apart. A tree pseudo-LRU never picks the way that it
+  // filled last, so the second fill must take another way. Each page is then
+  // sent alone into the idle unit and must hit at the lone-hit latency, with
+  // no L2 read on the slice.
+  task automatic fill_pair(int slice, int set, int gap, int first_port, int second_port, ref int kept);
+    logic [3:0] vmid;
+    logic [15:0] asid;
+    int page [2];
+    longint leaf [$];
+    longint replied [2];
+    int serials [$];
+    string order [2];
+    vmid = 4'd11;
+    asid = 16'h3;
+    for (int k = 0; k < 2; k++) begin
+      page[k] = page_in_set(vmid, slice, set, 36'h0_e400_0000);
+      leaf.push_back(page_leaf(page[k]));
+      check(int'(home_slice(pages[page[k]].vpn)) == slice && int'(set_index(pages[page[k]].vpn, vmid)) == set,
+            $sformatf("bench: vpn %h is not in slice %0d set %0d", pages[page[k]].vpn, slice, set));
+      hold(leaf[k]);
+    end
+    serials.push_back(checked_translate(first_port, page[0], asid));
+    serials.push_back(checked_translate(second_port, page[1], asid));
+    wait_leaves(leaf, 2, 300);
+    cycles(4);
+    check(read_held(leaf[0]) && read_held(leaf[1]),
+          $sformatf("bench: slice %0d set %0d: the two leaf reads are not both held", slice, set));
+
+    // replies sampled gap cycles apart
+    release_hold(leaf[0], 1);
+    release_hold(leaf[1], 1 + gap);
+    wait_all(serials);
+    for (int k = 0; k < 2; k++) replied[k] = replied_at.exists(leaf[k]) ? replied_at[leaf[k]] : NEVER;
+    check(replied[1] - replied[0] == gap,
+          $sformatf("bench: slice %0d set %0d: leaf replies sampled at edges %0d and %0d, expected %0d cycles apart",
+                    slice, set, replied[0], replied[1], gap));
+    wait_idle();
+    cycles(10);
+
+    // each page alone after both fills
+    order[0] = "first";
+    order[1] = "second";
+    for (int k = 0; k < 2; k++) begin
+      int serial;
+      int reads;
+      longint latency;
+      reads = slice_reads[slice];
+      serial = checked_translate((slice + 2) % PORTS, page[k], asid);
+      wait_done(serial);
+      latency = requests[serial].answered - requests[serial].sent;
+      if (slice_reads[slice] != reads)
+        fail($sformatf("slice %0d set %0d, leaf replies at edges %0d and %0d: the page whose reply came %s (vmid %0d vpn %h) missed after both fills, with %0d L2 reads and its answer after %0d cycles, expected a hit after %0d cycles",
+                       slice, set, replied[0], replied[1], order[k], vmid, pages[page[k]].vpn,
+                       slice_reads[slice] - reads, latency, HIT_LATENCY));
+      else if (latency != HIT_LATENCY)
+        fail($sformatf("slice %0d set %0d, leaf replies at edges %0d and %0d: the page whose reply came %s (vmid %0d vpn %h) hit after %0d cycles, expected %0d",
+                       slice, set, replied[0], replied[1], order[k], vmid, pages[page[k]].vpn, latency, HIT_LATENCY));
+      else kept++;
+      cycles(10);
+    end
+  endtask
+
+  // Leaf replies 1, 2 and 3 cycles apart on every slice, each in a set of its
+  // own, first in sets left empty by the reset and then in the same sets
+  // after an all shootdown, with the two ports swapped.
+  task automatic run_fill_pairs();
+    bit busy [SLICES][SETS];
+    int sets [SLICES][$];
+    int index;
+    edge_limit = 20000;
+    start_run();
+    set_latency(1, 1);
+    for (int s = 0; s < SLICES; s++)
+      for (int gap = 1; gap <= 3; gap++) sets[s].push_back(free_set(busy, s));
+
+    for (int round = 0; round < 2; round++) begin
+      string start;
+      start = "after reset";
+      if (round == 1) begin
+        start = "after an all shootdown";
+        index = shootdown(SD_ALL, 0, 0, 0);
+        wait_acked(index);
+        wait_idle();
+      end
+      for (int gap = 1; gap <= 3; gap++) begin
+        int kept;
+        string apart;
+        kept = 0;
+        for (int s = 0; s < SLICES; s++)
+          fill_pair(s, sets[s][gap - 1], gap, (round == 0) ? s : s + 4, (round == 0) ? s + 4 : s, kept);
+        apart = $sformatf("%0d cycles", gap);
+        if (gap == 1) apart = "1 cycle";
+        $display("fill_pairs: %s, leaf replies %s apart: %0d of %0d pages hit after both fills",
+                 start, apart, kept, 2 * SLICES);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main
 
   function automatic void report();
@@ -4697,6 +4812,7 @@ module tlb_unit_tb;
     serial_count = 0;
     last_progress = 0;
     read_total = 0;
+    for (int s = 0; s < SLICES; s++) slice_reads[s] = 0;
     stray_total = 0;
     stray_percent = 0;
     window_start = NEVER;
@@ -4772,6 +4888,7 @@ module tlb_unit_tb;
       "random": run_random();
       "revision": run_revision();
       "walk_start": run_walk_start();
+      "fill_pairs": run_fill_pairs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

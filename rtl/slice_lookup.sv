@@ -51,6 +51,8 @@ module slice_lookup
   localparam int DATA_PPN_LSB = 28;
   localparam int DATA_ASID_LSB = 8;
 
+  logic fill_ready;
+  logic fill_wait;
   logic fill_go;
   logic inv_go;
   logic lookup_go;
@@ -95,10 +97,13 @@ module slice_lookup
   logic [WAYS-1:0] s3_hit_way;
   logic [WAYS-1:0] touch_way;
 
-  // S1 slot owner
-  assign fill_go = fill_valid & ~inv_locked;
+  // S1 slot owner. A fill behind a lookup of its set waits one cycle for the
+  // lookup's hit way, and no lookup takes the slot meanwhile.
+  assign fill_ready = fill_valid & ~inv_locked;
+  assign fill_wait = s2_lookup & (s2_set == fill_set);
+  assign fill_go = fill_ready & ~fill_wait;
   assign inv_go = (inv_read | inv_write | inv_clear) & ~fill_go;
-  assign lookup_go = head_valid & lookup_allowed & ~fill_go & ~inv_go;
+  assign lookup_go = head_valid & lookup_allowed & ~fill_ready & ~inv_go;
   assign read_all = lookup_go | (inv_go & inv_read);
 
   assign lookup_issue = lookup_go;
@@ -321,7 +326,11 @@ module slice_lookup
     .touch(s3_hit | (s3_fill & |s3_fill_way)),
     .clear(s3_clear),
     .update_set(s3_set),
-    .update_way(touch_way)
+    .update_way(touch_way),
+    .next_touch(s2_fill & |s2_fill_way),
+    .next_clear(s2_clear),
+    .next_set(s2_set),
+    .next_way(s2_fill_way)
   );
 
 endmodule

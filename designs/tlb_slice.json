@@ -77,7 +77,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=revision",
-      "+test=walk_start"
+      "+test=walk_start",
+      "+test=fill_pairs"
     ]
   },
   "macros": [

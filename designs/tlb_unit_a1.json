@@ -76,7 +76,8 @@
       "+test=random +seed=1 +revision=a1",
       "+test=random +seed=2 +revision=a1",
       "+test=revision +revision=a1",
-      "+test=walk_start +revision=a1"
+      "+test=walk_start +revision=a1",
+      "+test=fill_pairs +revision=a1"
     ]
   },
   "macros": [

@@ -257,8 +257,10 @@ whose page is not global will miss later and walk again.
 A retry response means the request had no effect, and the L1 side may send it
 again at any time.
 
-Replacement within a set is tree pseudo-LRU. It shows at the pins only as hits
-and misses.
+Replacement within a set is tree pseudo-LRU, and a fill counts as a use of the
+way it writes, as a hit does. Two pages filled into one set therefore take two
+ways, however close together their walks end. Replacement shows at the pins
+only as hits and misses.
 
 Configuration registers
 -----------------------

@@ -191,7 +191,8 @@ run                    what it does                                             
                        levels.
 ``shootdown``          Traffic on ports 4 to 7 over two VMIDs. Each kind of      review 1, 10 and 20; order
                        shootdown after a remap of the pages it covers, then the  case "a shootdown in the
-                       remapped pages from the other ports. Five shootdowns      cycle of a fill's write"
+                       remapped pages from the other ports, each answered        cycle of a fill's write"
+                       before the next remap. Five shootdowns
                        back to back. A page shootdown swept over 48 offsets
                        across the fill of the page's walk. A shootdown swept
                        over 32 offsets across a walk whose level-2 entry is
@@ -882,34 +883,40 @@ run fails on a bad design.
 Results
 ~~~~~~~
 
-``make bench`` ran before and after the bench change on the A0 RTL. The
-nine earlier runs gave the same logs apart from the simulator's own timing
-lines.
+``make bench`` and ``make bench-a1`` on the RTL before and after the
+replacement repair (design review row 100). The columns after the repair
+also carry the ``shootdown`` run's wait for its translates before each remap.
 
-=====================  ==============  ==============  ==============  ==============  ==============
-run                    A0, before      A0, after       A1              A0, fixed       A1, fixed
-=====================  ==============  ==============  ==============  ==============  ==============
-``workload``           pass, 17,056    pass, 17,056    pass, 17,056    pass, 17,056    pass, 17,056
-``merge``              pass, 73,576    pass, 73,576    pass, 73,570    pass, 73,576    pass, 73,570
-``config``             pass, 2,240     pass, 2,240     pass, 2,240     pass, 2,240     pass, 2,240
-``shootdown``          pass, 42,255    pass, 42,255    pass, 42,330    pass, 42,173    pass, 42,254
-``credits``            pass, 22,433    pass, 22,433    pass, 22,433    pass, 22,433    pass, 22,433
-``reset``              pass, 4,275     pass, 4,275     pass, 4,275     pass, 4,275     pass, 4,275
-``drain``              pass, 13,627    pass, 13,627    pass, 13,627    pass, 13,627    pass, 13,627
-``random``, seed 1     pass, 9,561     pass, 9,561     pass, 9,490     pass, 10,207    pass, 10,520
-``random``, seed 2     pass, 9,585     pass, 9,585     pass, 9,996     pass, 9,705     pass, 9,914
-``revision``           none            pass, 13,344    pass, 15,357    pass, 13,344    pass, 15,357
-``walk_start``         none            FAIL, 6,072     FAIL, 6,072     pass, 6,272     pass, 6,272
-=====================  ==============  ==============  ==============  ==============  ==============
+=====================  ==============  ==============  ==============  ==============
+run                    A0, before      A1, before      A0              A1
+=====================  ==============  ==============  ==============  ==============
+``workload``           pass, 17,056    pass, 17,056    pass, 15,063    pass, 15,063
+``merge``              pass, 73,576    pass, 73,570    pass, 73,624    pass, 73,618
+``config``             pass, 2,240     pass, 2,240     pass, 2,240     pass, 2,240
+``shootdown``          pass, 42,173    pass, 42,254    pass, 43,446    pass, 43,365
+``credits``            pass, 22,433    pass, 22,433    pass, 22,482    pass, 22,482
+``reset``              pass, 4,275     pass, 4,275     pass, 4,296     pass, 4,296
+``drain``              pass, 14,973    pass, 14,973    pass, 14,973    pass, 14,973
+``random``, seed 1     pass, 10,207    pass, 10,520    pass, 9,293     pass, 9,626
+``random``, seed 2     pass, 9,705     pass, 9,914     pass, 9,679     pass, 9,551
+``revision``           pass, 14,707    pass, 16,725    pass, 14,707    pass, 16,725
+``walk_start``         pass, 6,272     pass, 6,272     pass, 6,272     pass, 6,272
+``fill_pairs``         FAIL, 3,538     FAIL, 3,538     pass, 3,218     pass, 3,218
+=====================  ==============  ==============  ==============  ==============
 
 Figures are cycles. The throughput and latency figures of ``workload`` are
-the same in all three (4,000 lookups per 1,000 cycles, 8 cycles). The
-``revision`` run retries 76 misses with cause 0 on A0 and 4 on A1, the four
-misses on written entries. ``walk_start`` failed at offset 6 on every slice
-of the frozen RTL, as described above, and passes with the fix. The fixed
-columns come from ``make bench`` and ``make bench-a1`` at the commit of the
-fix. The shootdown and random runs take a different number of cycles there,
-because walk starts now wait one cycle longer around each shootdown.
+4,000 lookups per 1,000 cycles and 8 cycles in every column. Before the
+repair ``fill_pairs`` lost the first page of every pair whose leaf replies
+came one or two cycles apart (16 errors, 4 of 8 pages hit in each such
+group) and kept both at three cycles. ``workload`` is shorter after the
+repair because its warm-up no longer fills raced pages twice.
+
+With the repair and the ``shootdown`` run as it was, that run failed once on
+A1: a translate checked against the answer after the ASID shootdown was
+retried 15 times with cause 2, sent again two cycles before the next VMID
+shootdown, and walked only after the all-kinds step had remapped the same
+page, so it got the newer entry, which the general rules allow. The run now
+waits for each kind's translates before the next remap.
 
 The A0 sign-off designs also run ``revision``. With it, ``signoff run
 signoff/tlb_unit.toml --only design,bench`` passes all ten runs. The A0

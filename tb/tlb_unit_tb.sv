@@ -3234,6 +3234,7 @@ module tlb_unit_tb;
     logic [35:0] region;
     logic [35:0] vpn;
     int pool [$];
+    int checked [$];
     int serial;
     int index;
     longint leaf;
@@ -3270,12 +3271,17 @@ module tlb_unit_tb;
       foreach (victims[i]) remap_page(vmid, pages[victims[i]].vpn, random_ppn(), random_permissions(0));
       index = shootdown(2'(kind), vmid, asid, pages[victims[0]].vpn);
       wait_acked(index);
+      checked.delete();
       foreach (victims[i]) begin
         if (kind != SD_PAGE || i == 0) begin
           serial = translate(i % 4, vmid, asid, pages[victims[i]].vpn);
           expect_outcome(serial, current_outcome(vmid, pages[victims[i]].vpn));
+          checked.push_back(serial);
         end
       end
+      // A retried translate is sent again and can outlast the next kind's
+      // remap of the same pages, after which its fixed answer is stale.
+      foreach (checked[i]) wait_done(checked[i]);
       cycles(200);
     end
 

@@ -909,7 +909,8 @@ Figures are cycles. The throughput and latency figures of ``workload`` are
 repair ``fill_pairs`` lost the first page of every pair whose leaf replies
 came one or two cycles apart (16 errors, 4 of 8 pages hit in each such
 group) and kept both at three cycles. ``workload`` is shorter after the
-repair because its warm-up no longer fills raced pages twice.
+repair, we take it because its warm-up no longer has to fill raced pages
+again (it only notes a probe that misses).
 
 With the repair and the ``shootdown`` run as it was, that run failed once on
 A1: a translate checked against the answer after the ASID shootdown was

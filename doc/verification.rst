@@ -393,7 +393,7 @@ module and line                    change                                      w
                                                                                cycle. Retry latency is free, and a lone
                                                                                hit in an idle unit never follows a
                                                                                retry.
-``slice_invalidate.sv``, 131       The decode of ``INV_READ_SECOND`` for       The sequence never enters code 7, so no
+``slice_invalidate.sv``, 136       The decode of ``INV_READ_SECOND`` for       The sequence never enters code 7, so no
                                    ``inv_locked`` ignores state bit 2 and      output changes in any cycle. The
                                    also matches code 7.                        equivalence proof did not finish in its
                                                                                time limit.

@@ -245,7 +245,8 @@ xor-a1-slice-rejects: $(call xor_missing,$(XOR_SLICE_A1))
 
 # hand-off views, each timing model in a session of its own corner
 a1_slice_view = mkdir -p $(dir $(3)) && VIEW_ODB=$(A1_SLICE_DIR)/final.odb VIEW_SPEF=$(A1_SLICE_DIR)/final.spef \
-	VIEW_CORNER=$(1) VIEW_LIB=$(3) VIEW_LEF=$(2) VIEW_SDC=constraints/tlb_slice.sdc PLATFORM_DIR=$(A1_PLATFORM_DIR) \
+	VIEW_CORNER=$(1) VIEW_LIB=$(3) VIEW_LEF=$(2) VIEW_LEF_LAYERS="M1 M2 M3 M4 M5 M6" VIEW_SDC=constraints/tlb_slice.sdc \
+	PLATFORM_DIR=$(A1_PLATFORM_DIR) \
 	openroad -no_init -no_splash -threads $(A1_THREADS) -exit flow/lib/views.tcl > $(basename $(3)).log 2>&1 \
 	|| { tail -20 $(basename $(3)).log; exit 1; }
 A1_SLICE_VIEW_INPUTS = $(A1_SLICE_DIR)/final.odb $(A1_SLICE_DIR)/final.spef flow/lib/views.tcl constraints/tlb_slice.sdc

@@ -154,6 +154,7 @@ image-slice: build/tlb_slice/placed.png
 # corner: $(1) database, $(2) parasitics or empty, $(3) corner, $(4) Liberty,
 # $(5) LEF or empty
 slice_view = mkdir -p $(dir $(4)) && VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=$(3) VIEW_LIB=$(4) VIEW_LEF=$(5) \
+	VIEW_LEF_LAYERS="M1 M2 M3 M4 M5 M6" \
 	VIEW_SDC=constraints/tlb_slice.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/lib/views.tcl > $(basename $(4)).log 2>&1 \
 	|| { tail -20 $(basename $(4)).log; exit 1; }

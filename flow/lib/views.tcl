@@ -1,6 +1,7 @@
 # Hand-off views of a hardened block at one corner: Liberty timing model and LEF abstract
-# Environment: VIEW_ODB, VIEW_SDC, VIEW_CORNER (SS or FF), VIEW_LIB (written),
-# VIEW_SPEF and VIEW_LEF (both optional), PLATFORM_DIR
+# Environment: VIEW_ODB, VIEW_SDC (one or more files), VIEW_CORNER (SS, TT or FF),
+# VIEW_LIB (written), VIEW_SPEF, VIEW_MACRO_LIBS and VIEW_LEF with its
+# obstruction layers VIEW_LEF_LAYERS (all optional), PLATFORM_DIR
 
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
@@ -15,22 +16,44 @@ foreach flavour {L R SL} {
     }
   }
 }
+
+# Macros that the kit does not hold (a hardened block inside this one) come
+# with their own Liberty at this corner; the kit's SRAMs are found by name.
+set own_libs {}
+if {[info exists ::env(VIEW_MACRO_LIBS)]} {
+  set own_libs $::env(VIEW_MACRO_LIBS)
+}
+foreach file $own_libs {
+  read_liberty $file
+}
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && [$master getName] ni $macro_masters} {
     lappend macro_masters [$master getName]
-    read_liberty $library_dir/[$master getName].lib
+    if {[file exists $library_dir/[$master getName].lib]} {
+      read_liberty $library_dir/[$master getName].lib
+    } elseif {$own_libs eq ""} {
+      error "no Liberty for macro [$master getName] at $::env(VIEW_CORNER)"
+    }
   }
 }
 
 # The model is written without the input driver, because write_timing_model
-# would count the clock port's driving cell into every arc.
+# would count the clock port's driving cell into every arc. A block whose
+# constraints set the driver whatever ::timing_model says (the top) has the
+# command held off while they are read.
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/lib/wire_rc.tcl
 set ::clock_tree_built 1
 set ::timing_model 1
-read_sdc $::env(VIEW_SDC)
+rename set_driving_cell view_set_driving_cell
+proc set_driving_cell {args} {}
+foreach sdc $::env(VIEW_SDC) {
+  read_sdc $sdc
+}
+rename set_driving_cell {}
+rename view_set_driving_cell set_driving_cell
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
 } else {
@@ -73,6 +96,6 @@ if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   set ::design $design
   cover_outline $::env(VIEW_LEF) [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] \
     [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-    {M1 M2 M3 M4 M5 M6}
+    $::env(VIEW_LEF_LAYERS)
   puts "views: $::env(VIEW_LEF)"
 }

@@ -142,6 +142,67 @@ build/tlb_unit/final.odb: build/tlb_unit/eco.odb
 	python3 flow/lib/gds_fixed_date.py build/tlb_unit/final.gds
 	cp $(UNIT_RESULTS)/6_final.odb $@
 
+# Hand-off views: the abstract, a timing model per corner and the SDC of each
+# sign-off mode, beside copies of the layout, netlist and parasitics. Each
+# timing model is written in a session of its own corner, because with several
+# corners loaded the fast model takes the slow delays. The slices are macros
+# with the routed slice's Liberty, read and never made here, as for the ECO.
+# A rehearsal names an earlier stage, with its parasitics estimated from
+# placement (UNIT_VIEWS_STAGE=placed UNIT_VIEWS_SPEF= UNIT_VIEWS_DIR=...); that
+# stage has no layout or parasitics to copy.
+UNIT_VIEWS_DIR ?= build/tlb_unit/views
+UNIT_VIEWS_STAGE ?= final
+UNIT_VIEWS_ODB = build/tlb_unit/$(UNIT_VIEWS_STAGE).odb
+UNIT_VIEWS_SPEF ?= build/tlb_unit/$(UNIT_VIEWS_STAGE).spef
+UNIT_VIEWS_SLICE_LIBS ?= $(addprefix $(UNIT_FINAL_VIEWS_DIR)/tlb_slice_,slow.lib typical.lib fast.lib)
+UNIT_VIEW_SDC = constraints/tlb_unit.sdc constraints/tlb_unit_views.sdc
+UNIT_VIEW_SCRIPTS = flow/lib/views.tcl flow/lib/views_sdc.tcl flow/lib/wire_rc.tcl $(UNIT_VIEW_SDC)
+UNIT_VIEWS_MADE = $(addprefix $(UNIT_VIEWS_DIR)/tlb_unit,.lef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
+UNIT_VIEWS = $(UNIT_VIEWS_MADE) $(addprefix $(UNIT_VIEWS_DIR)/tlb_unit,.v .spef .gds)
+
+# timing model, and the abstract with it: $(1) database, $(2) parasitics or
+# empty, $(3) corner, $(4) Liberty, $(5) LEF or empty, $(6) slice Liberty at
+# that corner, $(7) threads
+unit_view_model = mkdir -p $(dir $(4)) && VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=$(3) VIEW_LIB=$(4) VIEW_LEF=$(5) \
+	VIEW_LEF_LAYERS="M1 M2 M3 M4 M5 M6 M7" VIEW_SDC="$(UNIT_VIEW_SDC)" VIEW_MACRO_LIBS=$(6) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -no_splash -threads $(7) -exit flow/lib/views.tcl > $(basename $(4)).log 2>&1 \
+	|| { tail -20 $(basename $(4)).log; exit 1; }
+# SDC of one mode: $(1) database, $(2) parasitics or empty, $(3) mode, $(4) SDC,
+# $(5) slice Liberty at SS, TT and FF, $(6) threads
+unit_view_sdc = mkdir -p $(dir $(4)) && VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_MODE=$(3) VIEW_SDC_OUT=$(4) \
+	VIEW_SDC="$(UNIT_VIEW_SDC)" VIEW_MACRO_LIBS_SS=$(word 1,$(5)) VIEW_MACRO_LIBS_TT=$(word 2,$(5)) \
+	VIEW_MACRO_LIBS_FF=$(word 3,$(5)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -no_splash -threads $(6) -exit flow/lib/views_sdc.tcl > $(basename $(4)).log 2>&1 \
+	|| { tail -20 $(basename $(4)).log; exit 1; }
+unit_view_slice_libs = for view in $(1); do \
+	test -s $$view || { echo "$$view: no routed slice view; build the slice's views first"; exit 1; }; done
+
+UNIT_VIEW_INPUTS = $(UNIT_VIEWS_ODB) $(UNIT_VIEWS_SPEF) $(UNIT_VIEW_SCRIPTS)
+$(UNIT_VIEWS_DIR)/tlb_unit.lef: $(UNIT_VIEWS_DIR)/tlb_unit_slow.lib
+$(UNIT_VIEWS_DIR)/tlb_unit_slow.lib: $(UNIT_VIEW_INPUTS)
+	$(call unit_view_slice_libs,$(UNIT_VIEWS_SLICE_LIBS))
+	$(call unit_view_model,$(UNIT_VIEWS_ODB),$(UNIT_VIEWS_SPEF),SS,$@,$(UNIT_VIEWS_DIR)/tlb_unit.lef,$(word 1,$(UNIT_VIEWS_SLICE_LIBS)),$(NUM_CORES))
+$(UNIT_VIEWS_DIR)/tlb_unit_typical.lib: $(UNIT_VIEW_INPUTS)
+	$(call unit_view_slice_libs,$(UNIT_VIEWS_SLICE_LIBS))
+	$(call unit_view_model,$(UNIT_VIEWS_ODB),$(UNIT_VIEWS_SPEF),TT,$@,,$(word 2,$(UNIT_VIEWS_SLICE_LIBS)),$(NUM_CORES))
+$(UNIT_VIEWS_DIR)/tlb_unit_fast.lib: $(UNIT_VIEW_INPUTS)
+	$(call unit_view_slice_libs,$(UNIT_VIEWS_SLICE_LIBS))
+	$(call unit_view_model,$(UNIT_VIEWS_ODB),$(UNIT_VIEWS_SPEF),FF,$@,,$(word 3,$(UNIT_VIEWS_SLICE_LIBS)),$(NUM_CORES))
+$(UNIT_VIEWS_DIR)/tlb_unit_%.sdc: $(UNIT_VIEW_INPUTS)
+	$(call unit_view_slice_libs,$(UNIT_VIEWS_SLICE_LIBS))
+	$(call unit_view_sdc,$(UNIT_VIEWS_ODB),$(UNIT_VIEWS_SPEF),$*,$@,$(UNIT_VIEWS_SLICE_LIBS),$(NUM_CORES))
+$(UNIT_VIEWS_DIR)/tlb_unit.%: build/tlb_unit/$(UNIT_VIEWS_STAGE).%
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# netlist of the placed top, for a rehearsal
+build/tlb_unit/placed.v: build/tlb_unit/placed.odb
+	openroad -no_init -no_splash -exit /dev/stdin <<< "read_db $<; write_verilog $@" > /dev/null
+
+.PHONY: views-unit
+views-unit: $(UNIT_VIEWS)
+
 # congestion map of the placed top, from a global route of its own
 build/tlb_unit/placed_congestion.png: build/tlb_unit/placed.odb flow/tlb_unit/congestion.tcl
 	IMAGE_ODB=build/tlb_unit/placed.odb IMAGE_FILE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

@@ -161,15 +161,27 @@ $(A1_UNIT_DIR)/final.gds: $(A1_UNIT_DIR)/final.def $(A1_UNIT_SLICE_GDS)
 	cp $(A1_UNIT_ORFS_RESULTS)/6_final.gds $@
 	python3 flow/lib/gds_fixed_date.py $@
 
-# hand-off views: the top has no timing model, so its netlist, layout,
-# parasitics and constraints go as they are
-A1_UNIT_VIEWS = $(addprefix $(A1_UNIT_DIR)/views/tlb_unit,.v .def .spef .gds .sdc)
-$(A1_UNIT_DIR)/views/tlb_unit.%: $(A1_UNIT_DIR)/final.%
+# Hand-off views: the netlist, layout, parasitics and DEF as they are, and the
+# abstract, timing models and SDC of each mode made as for A0 (flow/unit.mk),
+# on A1's database with A1's slices
+A1_UNIT_VIEWS_DIR = $(A1_UNIT_DIR)/views
+A1_UNIT_VIEW_SLICE_LIBS = $(addprefix $(A1_UNIT_SLICE_VIEWS)/tlb_slice_,slow.lib typical.lib fast.lib)
+A1_UNIT_VIEW_INPUTS = $(A1_UNIT_DIR)/final.odb $(A1_UNIT_DIR)/final.spef $(A1_UNIT_VIEW_SLICE_LIBS) \
+	flow/lib/views.tcl flow/lib/views_sdc.tcl flow/lib/wire_rc.tcl $(A1_UNIT_SDC)
+A1_UNIT_VIEWS = $(addprefix $(A1_UNIT_VIEWS_DIR)/tlb_unit,.v .def .spef .gds .lef _slow.lib _typical.lib _fast.lib \
+	_func.sdc _shift.sdc)
+$(A1_UNIT_VIEWS_DIR)/tlb_unit.%: $(A1_UNIT_DIR)/final.%
 	mkdir -p $(dir $@)
 	cp $< $@
-$(A1_UNIT_DIR)/views/tlb_unit.sdc: $(A1_UNIT_SDC)
-	mkdir -p $(dir $@)
-	cat $(A1_UNIT_SDC) > $@
+$(A1_UNIT_VIEWS_DIR)/tlb_unit.lef: $(A1_UNIT_VIEWS_DIR)/tlb_unit_slow.lib
+$(A1_UNIT_VIEWS_DIR)/tlb_unit_slow.lib: $(A1_UNIT_VIEW_INPUTS)
+	$(call unit_view_model,$(A1_UNIT_DIR)/final.odb,$(A1_UNIT_DIR)/final.spef,SS,$@,$(A1_UNIT_VIEWS_DIR)/tlb_unit.lef,$(word 1,$(A1_UNIT_VIEW_SLICE_LIBS)),$(A1_THREADS))
+$(A1_UNIT_VIEWS_DIR)/tlb_unit_typical.lib: $(A1_UNIT_VIEW_INPUTS)
+	$(call unit_view_model,$(A1_UNIT_DIR)/final.odb,$(A1_UNIT_DIR)/final.spef,TT,$@,,$(word 2,$(A1_UNIT_VIEW_SLICE_LIBS)),$(A1_THREADS))
+$(A1_UNIT_VIEWS_DIR)/tlb_unit_fast.lib: $(A1_UNIT_VIEW_INPUTS)
+	$(call unit_view_model,$(A1_UNIT_DIR)/final.odb,$(A1_UNIT_DIR)/final.spef,FF,$@,,$(word 3,$(A1_UNIT_VIEW_SLICE_LIBS)),$(A1_THREADS))
+$(A1_UNIT_VIEWS_DIR)/tlb_unit_%.sdc: $(A1_UNIT_VIEW_INPUTS)
+	$(call unit_view_sdc,$(A1_UNIT_DIR)/final.odb,$(A1_UNIT_DIR)/final.spef,$*,$@,$(A1_UNIT_VIEW_SLICE_LIBS),$(A1_THREADS))
 
 # The compare must reject A0's own netlist, which lacks the change.
 .PHONY: eco-a1-unit eco-a1-unit-rejects views-a1-unit

@@ -184,10 +184,14 @@ $(A1_UNIT_VIEWS_DIR)/tlb_unit_%.sdc: $(A1_UNIT_VIEW_INPUTS)
 	$(call unit_view_sdc,$(A1_UNIT_DIR)/final.odb,$(A1_UNIT_DIR)/final.spef,$*,$@,$(A1_UNIT_VIEW_SLICE_LIBS),$(A1_THREADS))
 
 # The compare must reject A0's own netlist, which lacks the change.
-.PHONY: eco-a1-unit eco-a1-unit-rejects views-a1-unit
+.PHONY: eco-a1-unit eco-a1-unit-rejects views-a1-unit check-views-a1-unit
 eco-a1-unit: $(A1_UNIT_DIR)/final.odb $(A1_UNIT_DIR)/final.gds $(A1_UNIT_DIR)/timing_slow.rpt \
 	$(A1_UNIT_DIR)/timing_fast.rpt
 views-a1-unit: $(A1_UNIT_VIEWS)
+check-views-a1-unit:
+	mkdir -p $(A1_UNIT_VIEWS_DIR)_check
+	$(call unit_views_check,$(A1_UNIT_VIEWS_DIR),$(A1_UNIT_VIEWS),$(word 1,$(A1_UNIT_VIEW_SLICE_LIBS)),$(A1_UNIT_VIEWS_DIR)_check) \
+		> $(A1_UNIT_VIEWS_DIR)_check/check.log 2>&1; status=$$?; cat $(A1_UNIT_VIEWS_DIR)_check/check.log; exit $$status
 eco-a1-unit-rejects: $(A1_UNIT_DIR)/final.odb
 	python3 eco/a1/cone.py compare --a0 $(A1_UNIT_DIR)/work/a0.v --a1 $(A1_UNIT_DIR)/a1.v \
 		--liberty $(A1_SLOW_LIBS) --out $(A1_UNIT_DIR)/rejects --ignore 'port:scan_out*' \

@@ -203,6 +203,40 @@ build/tlb_unit/placed.v: build/tlb_unit/placed.odb
 .PHONY: views-unit
 views-unit: $(UNIT_VIEWS)
 
+# The check judges the folder as it is, so a view that was never made fails
+# it. Its SDC sessions read the netlist of the folder with the kit's slow
+# cells, the page-walk cache SRAM and the slice at SS: $(1) views folder,
+# $(2) views, $(3) slice Liberty at SS, $(4) folder for the sessions
+unit_views_check = python3 scripts/check_views.py $(1) tlb_unit --views $(notdir $(2)) \
+	--layers M1 M2 M3 M4 M5 M6 M7 --clock clk_mem --supplies VDD VSS --work $(4) \
+	--liberty $(A1_SLOW_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(3)
+
+.PHONY: check-views-unit
+check-views-unit:
+	mkdir -p $(UNIT_VIEWS_DIR)_check
+	$(call unit_views_check,$(UNIT_VIEWS_DIR),$(UNIT_VIEWS),$(word 1,$(UNIT_VIEWS_SLICE_LIBS)),$(UNIT_VIEWS_DIR)_check) \
+		> $(UNIT_VIEWS_DIR)_check/check.log 2>&1; status=$$?; cat $(UNIT_VIEWS_DIR)_check/check.log; exit $$status
+
+# It must reject a copy of the views with the sd_ack pin and the M7
+# obstruction taken out of the LEF, the slow model marked at the typical
+# corner, the typical model emptied, the func SDC sourcing the sign-off
+# installation, and the shift SDC naming a port that the top does not have.
+UNIT_VIEWS_REJECTS = $(UNIT_VIEWS_DIR)_rejects
+.PHONY: check-views-unit-rejects
+check-views-unit-rejects:
+	rm -rf $(UNIT_VIEWS_REJECTS) && mkdir -p $(UNIT_VIEWS_REJECTS)/views
+	cp $(UNIT_VIEWS_DIR)/tlb_unit* $(UNIT_VIEWS_REJECTS)/views/
+	tests/cases/edit_unit_views.sh $(UNIT_VIEWS_REJECTS)/views
+	! $(call unit_views_check,$(UNIT_VIEWS_REJECTS)/views,$(UNIT_VIEWS),$(word 1,$(UNIT_VIEWS_SLICE_LIBS)),$(UNIT_VIEWS_REJECTS)) \
+		> $(UNIT_VIEWS_REJECTS)/check.log 2>&1
+	cat $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit.lef: netlist ports without a pin: 1 (sd_ack)$$' $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit.lef: no obstruction on M7$$' $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit_slow.lib: corner 0.7 V 25.0 C, not the slow corner' $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit_typical.lib: empty$$' $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit_func.sdc: reads a file or the environment (source ' $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit_shift.sdc: does not read cleanly alone' $(UNIT_VIEWS_REJECTS)/check.log
+
 # congestion map of the placed top, from a global route of its own
 build/tlb_unit/placed_congestion.png: build/tlb_unit/placed.odb flow/tlb_unit/congestion.tcl
 	IMAGE_ODB=build/tlb_unit/placed.odb IMAGE_FILE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

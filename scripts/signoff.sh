@@ -41,6 +41,10 @@ step unit-final make unit-final
 step power-sources make check-power-sources CHECK_ODB=build/tlb_unit/final.odb
 step unit-signoff signoff run signoff/tlb_unit.toml -j 8 --out build/signoff/tlb_unit
 
+# the top's hand-off views
+step unit-views make views-unit check-views-unit
+step unit-views-rejects make check-views-unit-rejects
+
 # project checks on the top and across the levels
 step check-unit make check-unit CHECK_ODB=build/tlb_unit/final.odb
 step check-abstract make check-abstract

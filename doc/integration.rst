@@ -102,22 +102,102 @@ not defined, so the link partners must ignore them during shift.
 Hand-off views
 --------------
 
-=========  =================================================================
-view       content
-=========  =================================================================
-GDS        full layout
-LEF        abstract with pins and M1 to M7 obstructions
-Liberty    timing model of the block, one per corner (SS and FF, and TT)
-netlist    Verilog of the routed block, with ``tlb_slice`` as a module
-SPEF       parasitics of the top and of ``tlb_slice``
-SDC        the block's constraints in the ``func`` and ``shift`` modes
-=========  =================================================================
+Each revision is handed off as one folder of views, which make builds from
+that revision's routed database and extracted parasitics.
 
-Each revision gets its own GDS, netlist, SPEF and Liberty. The LEF and SDC are
-the same for both, because A1 moves no pin. The Makefile builds every view from
-the routed database of each revision. The views that rest on
-the SRAM models carry the same caveat as the block's timing: the SRAM libraries
-are typical-only and derated by 10%, so their figures are estimates.
+========  ==================================  ====================================================
+view      file                                content
+========  ==================================  ====================================================
+GDS       ``tlb_unit.gds``                    full layout, the revision's slices merged in
+LEF       ``tlb_unit.lef``                    abstract: pins, supply pins on the M7 straps, and
+                                              one obstruction over the whole outline on each of
+                                              M1 to M7
+Liberty   ``tlb_unit_slow.lib``,              timing model at SS (0.63 V, 100 C), TT (0.70 V,
+          ``tlb_unit_typical.lib``,           25 C) and FF (0.77 V, 0 C)
+          ``tlb_unit_fast.lib``
+netlist   ``tlb_unit.v``                      Verilog of the routed top, ``tlb_slice`` as a cell
+SPEF      ``tlb_unit.spef``                   parasitics of the top; each slice's are in the
+                                              slice's own views
+SDC       ``tlb_unit_func.sdc``,              constraints of the ``func`` and ``shift`` modes
+          ``tlb_unit_shift.sdc``
+DEF       ``tlb_unit.def``                    A1 only: the database as the metal change wrote it
+========  ==================================  ====================================================
+
+========  ======================  ============================  ==========================================
+revision  target                  folder                        built from
+========  ======================  ============================  ==========================================
+A0        ``make views-unit``     ``build/tlb_unit/views``      ``build/tlb_unit/final.odb`` and
+                                                                ``final.spef``, slices from
+                                                                ``build/tlb_slice/views``
+A1        ``make views-a1-unit``  ``build/tlb_unit_a1/views``   ``build/tlb_unit_a1/final.odb`` and
+                                                                ``final.spef``, slices from
+                                                                ``build/tlb_slice_a1/views``
+========  ======================  ============================  ==========================================
+
+The GDS, netlist, SPEF and DEF are copies of the revision's final files. The
+abstract is written by ``write_abstract_lef``, and its obstructions are then
+replaced by the whole outline on every routing layer, as for the slice, so
+that no chip wire below M8 enters the block. A1 moves no pin, so its abstract
+has A0's pins and outline.
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD session
+that loads only its own corner: the kit's cells, the slices' models and the
+page-walk cache SRAM's typical model. With several corners loaded, the fast
+model took the slow delays. The constraints are read in the flow's own mode,
+with ``scan_en`` free, so the scan ports have arcs as well as the functional
+ports. The clock is propagated from the port with no source latency, so the
+arcs include the top's insertion delay. The input drivers are left out,
+because ``write_timing_model`` would add the clock port's driver to every
+arc.
+
+The SDC of each mode is the block's constraints read as sign-off reads them,
+with the mode set and the clock tree built, in a session with all three
+corners and the parasitics, and then written out by ``write_sdc``. The port
+budgets count from the mean clock arrival at the top's registers, and in the
+file they name the register nearest that mean at all three corners
+(``-reference_pin``). The file therefore reads with the installed tools
+alone, with no file of the sign-off installation and no environment
+variable. Mode, clock and port names are those of the block's constraints:
+
+======  ============  ===============================  ===========
+mode    clock         period                           ``scan_en``
+======  ============  ===============================  ===========
+func    ``clk_mem``   1.0 ns                           0
+shift   ``scan_clk``  10 ns, on the ``clk_mem`` pin    1
+======  ============  ===============================  ===========
+
+``make check-views-unit`` judges A0's folder as it stands, and ``make
+check-views-a1-unit`` judges A1's. A view that was never made fails it.
+
+=======  ====================================================================
+view     the check fails when
+=======  ====================================================================
+any      the file is missing or empty
+LEF      its pins differ from the netlist's ports in name or direction, its
+         supply pins are not VDD and VSS, one of M1 to M7 has no obstruction,
+         or an obstruction or pin lies above M7
+Liberty  the library name, the corner (nominal voltage and temperature), the
+         cell or the ``clk_mem`` clock pin is wrong, its pins differ from the
+         netlist's ports, or it has no setup, hold or clock-to-output arc
+SDC      it sources a file or reads the environment, ``scan_en`` is not held
+         at the mode's value, its clock is not the mode's, or a fresh ``sta``
+         session with no environment, reading only the folder's netlist, the
+         kit's SS cells, the SRAM and the slice's SS model, gives any warning
+         or error while reading it
+=======  ====================================================================
+
+``make check-views-unit-rejects`` must see the check fail on a copy of the
+views with the ``sd_ack`` pin and the M7 obstruction taken out of the
+abstract, the slow model marked at the typical corner, the typical model
+emptied, a ``source`` line in the func SDC and a port that the top lacks in
+the shift SDC.
+
+The views that rest on the SRAM models carry the same caveat as the block's
+timing: the SRAM libraries are typical-only and derated by 10%, so their
+figures are estimates. No routed top has been built with these targets yet.
+They were rehearsed on a placed top with placement estimates (run v01), where
+every view that a placed stage can give was made and passed the check, but
+its figures are not for hand-off.
 
 Revisions
 ---------

@@ -282,6 +282,7 @@ Verilator, Icarus Verilog, KLayout, OpenSTA, Python 3 with pytest, and
 | `make model` | the protocol models, outside CI (about 11 minutes) |
 | `make place-slice`, `make cts-slice`, `make route-slice`, `make eco-slice`, `make final-slice`, `make views-slice` | the slice's flow by stage |
 | `make unit-place`, `make unit-cts`, `make unit-route`, `make unit-eco`, `make unit-final` | the top's flow by stage, on the slice's views |
+| `make views-unit`, `make check-views-unit`, `make check-views-a1-unit`, `make check-views-unit-rejects` | the top's hand-off views of A0 under `build/tlb_unit/views/` (abstract, timing models at SS, TT and FF, self-contained SDC of the `func` and `shift` modes, and copies of the GDS, netlist and parasitics; A1's join `make views-a1-unit`), and their check on either revision's folder; the last must see the check fail on an edited copy |
 | `make signoff` | every level to GDS, sign-off and the project's checks (hours, outside CI) |
 | `make check-floorplan`, `make check-reset-x`, `make check-reset-x-a1`, `make check-scan-shift`, `make check-unit`, `make check-slvt`, `make check-power-sources`, `make check-scan-shift-unit`, `make check-flat-timing`, `make check-abstract` | the project's own checks; each has a `-rejects` target that must fail on a bad input |
 | `make cell-count COUNT_ODB=...` | placed cells of a database by kind, for the size figures |

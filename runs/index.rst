@@ -452,3 +452,12 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - 4 runs pass, 9 broken rules fail
+   * - `v01 <v01_top_views_rehearsal.rst>`_
+     - top
+     - hand-off views on a placed top (rehearsal)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,702 signal pins; three models and two SDCs pass the views check, GDS and SPEF absent

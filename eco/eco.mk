@@ -161,21 +161,37 @@ $(A1_UNIT_DIR)/final.gds: $(A1_UNIT_DIR)/final.def $(A1_UNIT_SLICE_GDS)
 	cp $(A1_UNIT_ORFS_RESULTS)/6_final.gds $@
 	python3 flow/lib/gds_fixed_date.py $@
 
-# hand-off views: the top has no timing model, so its netlist, layout,
-# parasitics and constraints go as they are
-A1_UNIT_VIEWS = $(addprefix $(A1_UNIT_DIR)/views/tlb_unit,.v .def .spef .gds .sdc)
-$(A1_UNIT_DIR)/views/tlb_unit.%: $(A1_UNIT_DIR)/final.%
+# Hand-off views: the netlist, layout, parasitics and DEF as they are, and the
+# abstract, timing models and SDC of each mode made as for A0 (flow/unit.mk),
+# on A1's database with A1's slices
+A1_UNIT_VIEWS_DIR = $(A1_UNIT_DIR)/views
+A1_UNIT_VIEW_SLICE_LIBS = $(addprefix $(A1_UNIT_SLICE_VIEWS)/tlb_slice_,slow.lib typical.lib fast.lib)
+A1_UNIT_VIEW_INPUTS = $(A1_UNIT_DIR)/final.odb $(A1_UNIT_DIR)/final.spef $(A1_UNIT_VIEW_SLICE_LIBS) \
+	flow/lib/views.tcl flow/lib/views_sdc.tcl flow/lib/wire_rc.tcl $(A1_UNIT_SDC)
+A1_UNIT_VIEWS = $(addprefix $(A1_UNIT_VIEWS_DIR)/tlb_unit,.v .def .spef .gds .lef _slow.lib _typical.lib _fast.lib \
+	_func.sdc _shift.sdc)
+$(A1_UNIT_VIEWS_DIR)/tlb_unit.%: $(A1_UNIT_DIR)/final.%
 	mkdir -p $(dir $@)
 	cp $< $@
-$(A1_UNIT_DIR)/views/tlb_unit.sdc: $(A1_UNIT_SDC)
-	mkdir -p $(dir $@)
-	cat $(A1_UNIT_SDC) > $@
+$(A1_UNIT_VIEWS_DIR)/tlb_unit.lef: $(A1_UNIT_VIEWS_DIR)/tlb_unit_slow.lib
+$(A1_UNIT_VIEWS_DIR)/tlb_unit_slow.lib: $(A1_UNIT_VIEW_INPUTS)
+	$(call unit_view_model,$(A1_UNIT_DIR)/final.odb,$(A1_UNIT_DIR)/final.spef,SS,$@,$(A1_UNIT_VIEWS_DIR)/tlb_unit.lef,$(word 1,$(A1_UNIT_VIEW_SLICE_LIBS)),$(A1_THREADS))
+$(A1_UNIT_VIEWS_DIR)/tlb_unit_typical.lib: $(A1_UNIT_VIEW_INPUTS)
+	$(call unit_view_model,$(A1_UNIT_DIR)/final.odb,$(A1_UNIT_DIR)/final.spef,TT,$@,,$(word 2,$(A1_UNIT_VIEW_SLICE_LIBS)),$(A1_THREADS))
+$(A1_UNIT_VIEWS_DIR)/tlb_unit_fast.lib: $(A1_UNIT_VIEW_INPUTS)
+	$(call unit_view_model,$(A1_UNIT_DIR)/final.odb,$(A1_UNIT_DIR)/final.spef,FF,$@,,$(word 3,$(A1_UNIT_VIEW_SLICE_LIBS)),$(A1_THREADS))
+$(A1_UNIT_VIEWS_DIR)/tlb_unit_%.sdc: $(A1_UNIT_VIEW_INPUTS)
+	$(call unit_view_sdc,$(A1_UNIT_DIR)/final.odb,$(A1_UNIT_DIR)/final.spef,$*,$@,$(A1_UNIT_VIEW_SLICE_LIBS),$(A1_THREADS))
 
 # The compare must reject A0's own netlist, which lacks the change.
-.PHONY: eco-a1-unit eco-a1-unit-rejects views-a1-unit
+.PHONY: eco-a1-unit eco-a1-unit-rejects views-a1-unit check-views-a1-unit
 eco-a1-unit: $(A1_UNIT_DIR)/final.odb $(A1_UNIT_DIR)/final.gds $(A1_UNIT_DIR)/timing_slow.rpt \
 	$(A1_UNIT_DIR)/timing_fast.rpt
 views-a1-unit: $(A1_UNIT_VIEWS)
+check-views-a1-unit:
+	mkdir -p $(A1_UNIT_VIEWS_DIR)_check
+	$(call unit_views_check,$(A1_UNIT_VIEWS_DIR),$(A1_UNIT_VIEWS),$(word 1,$(A1_UNIT_VIEW_SLICE_LIBS)),$(A1_UNIT_VIEWS_DIR)_check) \
+		> $(A1_UNIT_VIEWS_DIR)_check/check.log 2>&1; status=$$?; cat $(A1_UNIT_VIEWS_DIR)_check/check.log; exit $$status
 eco-a1-unit-rejects: $(A1_UNIT_DIR)/final.odb
 	python3 eco/a1/cone.py compare --a0 $(A1_UNIT_DIR)/work/a0.v --a1 $(A1_UNIT_DIR)/a1.v \
 		--liberty $(A1_SLOW_LIBS) --out $(A1_UNIT_DIR)/rejects --ignore 'port:scan_out*' \
@@ -245,7 +261,8 @@ xor-a1-slice-rejects: $(call xor_missing,$(XOR_SLICE_A1))
 
 # hand-off views, each timing model in a session of its own corner
 a1_slice_view = mkdir -p $(dir $(3)) && VIEW_ODB=$(A1_SLICE_DIR)/final.odb VIEW_SPEF=$(A1_SLICE_DIR)/final.spef \
-	VIEW_CORNER=$(1) VIEW_LIB=$(3) VIEW_LEF=$(2) VIEW_SDC=constraints/tlb_slice.sdc PLATFORM_DIR=$(A1_PLATFORM_DIR) \
+	VIEW_CORNER=$(1) VIEW_LIB=$(3) VIEW_LEF=$(2) VIEW_LEF_LAYERS="M1 M2 M3 M4 M5 M6" VIEW_SDC=constraints/tlb_slice.sdc \
+	PLATFORM_DIR=$(A1_PLATFORM_DIR) \
 	openroad -no_init -no_splash -threads $(A1_THREADS) -exit flow/lib/views.tcl > $(basename $(3)).log 2>&1 \
 	|| { tail -20 $(basename $(3)).log; exit 1; }
 A1_SLICE_VIEW_INPUTS = $(A1_SLICE_DIR)/final.odb $(A1_SLICE_DIR)/final.spef flow/lib/views.tcl constraints/tlb_slice.sdc

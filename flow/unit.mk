@@ -146,6 +146,101 @@ build/tlb_unit/final.odb: build/tlb_unit/eco.odb
 	python3 flow/lib/gds_fixed_date.py build/tlb_unit/final.gds
 	cp $(UNIT_RESULTS)/6_final.odb $@
 
+# Hand-off views: the abstract, a timing model per corner and the SDC of each
+# sign-off mode, beside copies of the layout, netlist and parasitics. Each
+# timing model is written in a session of its own corner, because with several
+# corners loaded the fast model takes the slow delays. The slices are macros
+# with the routed slice's Liberty, read and never made here, as for the ECO.
+# A rehearsal names an earlier stage, with its parasitics estimated from
+# placement (UNIT_VIEWS_STAGE=placed UNIT_VIEWS_SPEF= UNIT_VIEWS_DIR=...); that
+# stage has no layout or parasitics to copy.
+UNIT_VIEWS_DIR ?= build/tlb_unit/views
+UNIT_VIEWS_STAGE ?= final
+UNIT_VIEWS_ODB = build/tlb_unit/$(UNIT_VIEWS_STAGE).odb
+UNIT_VIEWS_SPEF ?= build/tlb_unit/$(UNIT_VIEWS_STAGE).spef
+UNIT_VIEWS_SLICE_LIBS ?= $(addprefix $(UNIT_FINAL_VIEWS_DIR)/tlb_slice_,slow.lib typical.lib fast.lib)
+UNIT_VIEW_SDC = constraints/tlb_unit.sdc constraints/tlb_unit_views.sdc
+UNIT_VIEW_SCRIPTS = flow/lib/views.tcl flow/lib/views_sdc.tcl flow/lib/wire_rc.tcl $(UNIT_VIEW_SDC)
+UNIT_VIEWS_MADE = $(addprefix $(UNIT_VIEWS_DIR)/tlb_unit,.lef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
+UNIT_VIEWS = $(UNIT_VIEWS_MADE) $(addprefix $(UNIT_VIEWS_DIR)/tlb_unit,.v .spef .gds)
+
+# timing model, and the abstract with it: $(1) database, $(2) parasitics or
+# empty, $(3) corner, $(4) Liberty, $(5) LEF or empty, $(6) slice Liberty at
+# that corner, $(7) threads
+unit_view_model = mkdir -p $(dir $(4)) && VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CORNER=$(3) VIEW_LIB=$(4) VIEW_LEF=$(5) \
+	VIEW_LEF_LAYERS="M1 M2 M3 M4 M5 M6 M7" VIEW_SDC="$(UNIT_VIEW_SDC)" VIEW_MACRO_LIBS=$(6) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -no_splash -threads $(7) -exit flow/lib/views.tcl > $(basename $(4)).log 2>&1 \
+	|| { tail -20 $(basename $(4)).log; exit 1; }
+# SDC of one mode: $(1) database, $(2) parasitics or empty, $(3) mode, $(4) SDC,
+# $(5) slice Liberty at SS, TT and FF, $(6) threads
+unit_view_sdc = mkdir -p $(dir $(4)) && VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_MODE=$(3) VIEW_SDC_OUT=$(4) \
+	VIEW_SDC="$(UNIT_VIEW_SDC)" VIEW_MACRO_LIBS_SS=$(word 1,$(5)) VIEW_MACRO_LIBS_TT=$(word 2,$(5)) \
+	VIEW_MACRO_LIBS_FF=$(word 3,$(5)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -no_splash -threads $(6) -exit flow/lib/views_sdc.tcl > $(basename $(4)).log 2>&1 \
+	|| { tail -20 $(basename $(4)).log; exit 1; }
+unit_view_slice_libs = for view in $(1); do \
+	test -s $$view || { echo "$$view: no routed slice view; build the slice's views first"; exit 1; }; done
+
+UNIT_VIEW_INPUTS = $(UNIT_VIEWS_ODB) $(UNIT_VIEWS_SPEF) $(UNIT_VIEW_SCRIPTS)
+$(UNIT_VIEWS_DIR)/tlb_unit.lef: $(UNIT_VIEWS_DIR)/tlb_unit_slow.lib
+$(UNIT_VIEWS_DIR)/tlb_unit_slow.lib: $(UNIT_VIEW_INPUTS)
+	$(call unit_view_slice_libs,$(UNIT_VIEWS_SLICE_LIBS))
+	$(call unit_view_model,$(UNIT_VIEWS_ODB),$(UNIT_VIEWS_SPEF),SS,$@,$(UNIT_VIEWS_DIR)/tlb_unit.lef,$(word 1,$(UNIT_VIEWS_SLICE_LIBS)),$(NUM_CORES))
+$(UNIT_VIEWS_DIR)/tlb_unit_typical.lib: $(UNIT_VIEW_INPUTS)
+	$(call unit_view_slice_libs,$(UNIT_VIEWS_SLICE_LIBS))
+	$(call unit_view_model,$(UNIT_VIEWS_ODB),$(UNIT_VIEWS_SPEF),TT,$@,,$(word 2,$(UNIT_VIEWS_SLICE_LIBS)),$(NUM_CORES))
+$(UNIT_VIEWS_DIR)/tlb_unit_fast.lib: $(UNIT_VIEW_INPUTS)
+	$(call unit_view_slice_libs,$(UNIT_VIEWS_SLICE_LIBS))
+	$(call unit_view_model,$(UNIT_VIEWS_ODB),$(UNIT_VIEWS_SPEF),FF,$@,,$(word 3,$(UNIT_VIEWS_SLICE_LIBS)),$(NUM_CORES))
+$(UNIT_VIEWS_DIR)/tlb_unit_%.sdc: $(UNIT_VIEW_INPUTS)
+	$(call unit_view_slice_libs,$(UNIT_VIEWS_SLICE_LIBS))
+	$(call unit_view_sdc,$(UNIT_VIEWS_ODB),$(UNIT_VIEWS_SPEF),$*,$@,$(UNIT_VIEWS_SLICE_LIBS),$(NUM_CORES))
+$(UNIT_VIEWS_DIR)/tlb_unit.%: build/tlb_unit/$(UNIT_VIEWS_STAGE).%
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# netlist of the placed top, for a rehearsal
+build/tlb_unit/placed.v: build/tlb_unit/placed.odb
+	openroad -no_init -no_splash -exit /dev/stdin <<< "read_db $<; write_verilog $@" > /dev/null
+
+.PHONY: views-unit
+views-unit: $(UNIT_VIEWS)
+
+# The check judges the folder as it is, so a view that was never made fails
+# it. Its SDC sessions read the netlist of the folder with the kit's slow
+# cells, the page-walk cache SRAM and the slice at SS: $(1) views folder,
+# $(2) views, $(3) slice Liberty at SS, $(4) folder for the sessions
+unit_views_check = python3 scripts/check_views.py $(1) tlb_unit --views $(notdir $(2)) \
+	--layers M1 M2 M3 M4 M5 M6 M7 --clock clk_mem --supplies VDD VSS --work $(4) \
+	--liberty $(A1_SLOW_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(3)
+
+.PHONY: check-views-unit
+check-views-unit:
+	mkdir -p $(UNIT_VIEWS_DIR)_check
+	$(call unit_views_check,$(UNIT_VIEWS_DIR),$(UNIT_VIEWS),$(word 1,$(UNIT_VIEWS_SLICE_LIBS)),$(UNIT_VIEWS_DIR)_check) \
+		> $(UNIT_VIEWS_DIR)_check/check.log 2>&1; status=$$?; cat $(UNIT_VIEWS_DIR)_check/check.log; exit $$status
+
+# It must reject a copy of the views with the sd_ack pin and the M7
+# obstruction taken out of the LEF, the slow model marked at the typical
+# corner, the typical model emptied, the func SDC sourcing the sign-off
+# installation, and the shift SDC naming a port that the top does not have.
+UNIT_VIEWS_REJECTS = $(UNIT_VIEWS_DIR)_rejects
+.PHONY: check-views-unit-rejects
+check-views-unit-rejects:
+	rm -rf $(UNIT_VIEWS_REJECTS) && mkdir -p $(UNIT_VIEWS_REJECTS)/views
+	cp $(UNIT_VIEWS_DIR)/tlb_unit* $(UNIT_VIEWS_REJECTS)/views/
+	tests/cases/edit_unit_views.sh $(UNIT_VIEWS_REJECTS)/views
+	! $(call unit_views_check,$(UNIT_VIEWS_REJECTS)/views,$(UNIT_VIEWS),$(word 1,$(UNIT_VIEWS_SLICE_LIBS)),$(UNIT_VIEWS_REJECTS)) \
+		> $(UNIT_VIEWS_REJECTS)/check.log 2>&1
+	cat $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit.lef: netlist ports without a pin: 1 (sd_ack)$$' $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit.lef: no obstruction on M7$$' $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit_slow.lib: corner 0.7 V 25.0 C, not the slow corner' $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit_typical.lib: empty$$' $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit_func.sdc: reads a file or the environment (source ' $(UNIT_VIEWS_REJECTS)/check.log
+	grep -q '^FAIL: .*/tlb_unit_shift.sdc: does not read cleanly alone' $(UNIT_VIEWS_REJECTS)/check.log
+
 # congestion map of the placed top, from a global route of its own
 build/tlb_unit/placed_congestion.png: build/tlb_unit/placed.odb flow/tlb_unit/congestion.tcl
 	IMAGE_ODB=build/tlb_unit/placed.odb IMAGE_FILE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

@@ -1178,7 +1178,10 @@ settle name the stage check, whose run on A0's routed top is owed.
        way to the SRAM write enables in S1, and the fill's grant takes a set
        compare too, so setup at SS may be lost there.
      - moderate
-     - Judged at sign-off of the repaired slice.
+     - Met: on the signed-off slice the worst path into an SRAM write
+       enable runs from the walker's fill set through the state select
+       with +32.3 ps at SS, and the slice's worst setup path is elsewhere
+       (+7.1 ps).
      - run s14, setup at SS
    * - 106
      - The replacement state has no reset; a fill before the set's first
@@ -1195,3 +1198,21 @@ settle name the stage check, whose run on A0's routed top is owed.
      - A clear sets the state to zero and a no-fill fill updates nothing,
        in the forwarding as in the write; the plan now says so.
      - bench run ``fill_pairs``; bench run ``shootdown``
+   * - 108
+     - The global route's setup repair can stop in its incremental route
+       with GRT-0229, an edge usage of 65,535 (a count below zero), and no
+       database of the stage is written.
+     - major
+     - Open. t25 stopped so after 900 of 2,000 iterations at -66.8 ps, as
+       t12 had; t19 with the same repair steps did not. The cause in the
+       router was not looked into, nor whether the idle repeaters removed
+       just before the stage play a part.
+     - run t25; the next global route of the top
+   * - 109
+     - The repaired slice routes at 54.8% on the released outline, under
+       the floorplan check's floor of 55.5% and the specification's 56%,
+       because its cells take 71 um2 less than s13's.
+     - minor
+     - Open. A narrower outline changes the slice's abstract and the top's
+       die, so it waits for the next slice run.
+     - run s14; ``scripts/check_floorplan.tcl`` on the final database

@@ -1,22 +1,22 @@
 name,figure,value
-tlb_slice,bench_cycles,17056
+tlb_slice,bench_cycles,15063
 tlb_slice,bench_hit_latency_cycles,8
 tlb_slice,bench_lookups_per_kcycle,4000
-tlb_slice,bench_shootdown_sweep_cycles,520
-tlb_slice,bench_window_end_ns,17014
-tlb_slice,bench_window_start_ns,13014
-tlb_slice,cell_area_um2,4408.58
+tlb_slice,bench_shootdown_sweep_cycles,522
+tlb_slice,bench_window_end_ns,15021
+tlb_slice,bench_window_start_ns,11021
+tlb_slice,cell_area_um2,4337.7
 tlb_slice,core_area_um2,12404.4
 tlb_slice,die_area_um2,12902.1
 tlb_slice,excepted_endpoints,0
 tlb_slice,exceptions,2
-tlb_slice,hold_slack_ns,0.008923
+tlb_slice,hold_slack_ns,0.010379
 tlb_slice,period_ns,1
-tlb_slice,power_mw,49.0709
-tlb_slice,setup_slack_ns,0.005097
-tlb_slice,synth_cells,25311
-tlb_slice,timed_endpoints,21892
-tlb_slice,wire_length_um,238125
+tlb_slice,power_mw,48.9825
+tlb_slice,setup_slack_ns,0.007143
+tlb_slice,synth_cells,25011
+tlb_slice,timed_endpoints,21888
+tlb_slice,wire_length_um,239284
 tlb_slice_a1,bench_cycles,17056
 tlb_slice_a1,bench_hit_latency_cycles,8
 tlb_slice_a1,bench_lookups_per_kcycle,4000

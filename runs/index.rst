@@ -237,6 +237,15 @@ area). A dash means the stage did not produce the figure.
      - 0
      - 0
      - the same figures as s12
+   * - `s14 <s14_slice_replacement_repair.rst>`_
+     - slice
+     - sign-off (recorded) on the repaired lookup replacement, SIGNOFF PASS
+     - +7.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 54.8% routed (under the check's 55.5%), 4,338 um2 of cells on 91.368 x 141.21 um
    * - `a02 <a02_slice_metal_change_s11.rst>`_
      - slice A1
      - sign-off (recorded) of the metal change on s11, frozen M1 and slew over
@@ -273,6 +282,15 @@ area). A dash means the stage did not produce the figure.
      - 0
      - 0 (1 corner on M3 before the check)
      - s12's layout, 2 spare gates, XOR through M1 empty
+   * - `a08 <a08_slice_metal_change_s14.rst>`_
+     - slice A1
+     - metal change on s14, sign-off (recorded), SIGNOFF PASS
+     - +29.2 through the patch
+     - --
+     - +75.3 through the patch at FF
+     - --
+     - --
+     - s14's layout, 2 spare gates, XOR through M1 empty
    * - `t11 <t11_top_placement.rst>`_
      - top
      - global route with repair, on the tree-stage views of s10 (not routed)
@@ -392,13 +410,22 @@ area). A dash means the stage did not produce the figure.
      - 45,478 cells at the tree stage, 4,098 hold buffers; reply slot bit 0 at +222.6 ps
    * - `t24 <t24_top_closure_candidate.rst>`_
      - top
-     - placement, tree and global route (running) with the A1 reserve, east-strip spares, far clock sinks buffered, idle repeaters removed and a last slew repair
+     - placement, tree and global route (left unfinished) with the A1 reserve, east-strip spares, far clock sinks buffered, idle repeaters removed and a last slew repair
      - 0.0 after the tree (flow mode, placement estimates)
      - 0.0 after the tree
      - +15.0 after the tree
      - --
      - --
      - 45,489 cells and 4,101 hold buffers at the tree stage; A1 rehearsal +35.8 ps at SS
+   * - `t25 <t25_top_flow_changes_again.rst>`_
+     - top
+     - global route stopped in its setup repair (GRT-0229), on s13's views
+     - -66.8 (in the repair)
+     - -7,456.5
+     - -48.0 (before hold repair)
+     - 0 (first route)
+     - --
+     - tree stage 0.0 / +15.0, 4,100 hold buffers, every cell within 22.3 um of a spare cluster
    * - `a05 <a05_unit_metal_change_rehearsal.rst>`_
      - top A1
      - metal change rehearsed on t15's tree stage, placement estimates, not routed

@@ -17,24 +17,24 @@ tlb_slice,setup_slack_ns,0.007143
 tlb_slice,synth_cells,25011
 tlb_slice,timed_endpoints,21888
 tlb_slice,wire_length_um,239284
-tlb_slice_a1,bench_cycles,17056
+tlb_slice_a1,bench_cycles,15063
 tlb_slice_a1,bench_hit_latency_cycles,8
 tlb_slice_a1,bench_lookups_per_kcycle,4000
-tlb_slice_a1,bench_shootdown_sweep_cycles,520
-tlb_slice_a1,bench_window_end_ns,17014
-tlb_slice_a1,bench_window_start_ns,13014
-tlb_slice_a1,cell_area_um2,4408.58
+tlb_slice_a1,bench_shootdown_sweep_cycles,522
+tlb_slice_a1,bench_window_end_ns,15021
+tlb_slice_a1,bench_window_start_ns,11021
+tlb_slice_a1,cell_area_um2,4337.7
 tlb_slice_a1,core_area_um2,12404.4
 tlb_slice_a1,die_area_um2,12902.1
 tlb_slice_a1,excepted_endpoints,0
 tlb_slice_a1,exceptions,2
-tlb_slice_a1,hold_slack_ns,0.008923
+tlb_slice_a1,hold_slack_ns,0.010379
 tlb_slice_a1,period_ns,1
-tlb_slice_a1,power_mw,49.0709
-tlb_slice_a1,setup_slack_ns,0.005076
-tlb_slice_a1,synth_cells,24617
-tlb_slice_a1,timed_endpoints,21892
-tlb_slice_a1,wire_length_um,238153
+tlb_slice_a1,power_mw,48.9825
+tlb_slice_a1,setup_slack_ns,0.007143
+tlb_slice_a1,synth_cells,25320
+tlb_slice_a1,timed_endpoints,21888
+tlb_slice_a1,wire_length_um,239309
 tlb_unit,bench_cycles,17056
 tlb_unit,bench_hit_latency_cycles,8
 tlb_unit,bench_lookups_per_kcycle,4000

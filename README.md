@@ -90,7 +90,9 @@ Closed at this commit:
   the next remap, since a retried translate could outlast it and get the
   newer entry, which the general rules allow. The slice's mutant scores at
   the repaired RTL reach their bars, 26 of 30 and 19 of 20 (s14), with the
-  five survivors of "Edremit-TLB verification". @UNITMUTANTS@
+  five survivors of "Edremit-TLB verification".
+  The unit's scores at this RTL are 28 of 30 and 18 of 20 (CI's function
+  check at commit 16b2dee), with the four survivors listed there too.
 - Revision A1 RTL as a patch (`eco/a1/`), the reference model and protocol
   models with the A1 rules, A1 bench cases and sign-off configurations for
   the logic checks.
@@ -171,7 +173,9 @@ No script or patch of an ECO or a metal change became unneeded with the
 repaired slice: the slice's A1 change and the top's A1 stage run on it as
 they are, at this commit.
 
-@CI@
+CI (`make ci`) passed from a clean clone of commit 16b2dee, seven steps in
+about 16 minutes beside a top run. The later commits change only run
+records, the design review table, the pending list and this file.
 
 ## Tools
 

@@ -1,0 +1,58 @@
+t26: the top on the repaired slice's views (global route, unfinished)
+====================================================================
+
+Commit daa648d, every top stage from synthesis with the flow's own thread
+counts, on the released views of s14 (the slice on the repaired lookup
+replacement)::
+
+    make build/tlb_unit/grt.odb
+
+The run was still in its global route when this record was written, and
+nothing after the global route was started.
+
+Tree stage
+----------
+
+==============================================  ===============  ===============
+figure (placement estimates, SS, flow mode)     t25 (s13 views)  t26 (s14 views)
+==============================================  ===============  ===============
+setup / hold after placement repair             -5.7 / -0.1      -4.5 / -22.0
+setup after the tree's setup repair             0.0              +0.0
+hold buffers at the tree stage                  4,100            3,890
+setup / hold at the end of the tree stage       0.0 / +15.0      -42.4 / +15.0
+spare clusters                                  149              150
+buffers beside far clock sinks                  6                6
+idle repeaters removed before the global route  17               18
+==============================================  ===============  ===============
+
+In t26 the tree stage's hold repair took setup from +0.0 to -42.4 ps; the
+path was not read.
+
+Global route
+------------
+
+The first global route has no overflow and reads -140.3 ps of setup and
+-78.5 ps of hold. The stage's steps then read, each after a full route:
+
+=========================================  ===========  ==========
+after                                      setup (ps)   hold (ps)
+=========================================  ===========  ==========
+first route                                -140.3       -78.5
+slew repair (106 misses)                   -86.4        -29.2
+setup repair                               -53.5        -41.3
+second slew repair (69 misses)             -62.5        -54.2
+hold repair (314 buffers)                  -84.9        -51.8
+=========================================  ===========  ==========
+
+The setup repair ran past the iteration at which t25 stopped with
+GRT-0229 (row 108) and finished. The hold mend then gave 200 endpoints a
+buffer each, its limit, and the bounded hold repair after it was at
+-7.3 ps of hold when this record was written. Each full route moves the
+worst setup path by tens of picoseconds, as in t19 and t20, and the stage
+is far from the "timing nearly met" that a detailed route needs.
+
+Not checked
+-----------
+
+The stage's last slew repair, its final figures, the detailed route and
+everything after it.

@@ -45,7 +45,9 @@ s13's views (t25) the flow gives t24's tree-stage figures again (setup
 its global route stopped in the setup repair with GRT-0229 (review row
 108). The top's first run on the repaired slice's views, t26, ends its
 tree stage at -42.4 ps of setup after the hold repair (+0.0 ps before it,
-placement estimates) and was in its global route when this file was last
+placement estimates); its global route passed the setup repair without
+GRT-0229 but read -84.9 ps of setup and -51.8 ps of hold after its hold
+repair's full route, and was still running when this file was last
 changed. Figures come from the runs named in the last column,
 whose records in `runs/` give their commits.
 

@@ -1204,7 +1204,8 @@ settle name the stage check, whose run on A0's routed top is owed.
        database of the stage is written.
      - major
      - Open. t25 stopped so after 900 of 2,000 iterations at -66.8 ps, as
-       t12 had; t19 with the same repair steps did not. The cause in the
+       t12 had; t19 with the same repair steps did not, and neither did
+       t26 on s14's views. The cause in the
        router was not looked into, nor whether the idle repeaters removed
        just before the stage play a part.
      - run t25; the next global route of the top

@@ -1,5 +1,5 @@
 t26: the top on the repaired slice's views (global route, unfinished)
-====================================================================
+=====================================================================
 
 Commit daa648d, every top stage from synthesis with the flow's own thread
 counts, on the released views of s14 (the slice on the repaired lookup

@@ -428,10 +428,10 @@ area). A dash means the stage did not produce the figure.
      - tree stage 0.0 / +15.0, 4,100 hold buffers, every cell within 22.3 um of a spare cluster
    * - `t26 <t26_top_on_s14.rst>`_
      - top
-     - global route (unfinished), on s14's views
-     - -84.9 after the hold repair's full route
-     - --
-     - -51.8 before the hold mend
+     - global route, on s14's views (not routed)
+     - -114.4
+     - -17,798.8
+     - -16.2
      - 0 (first route)
      - --
      - tree stage -42.4 / +15.0, 3,890 hold buffers

@@ -46,9 +46,8 @@ its global route stopped in the setup repair with GRT-0229 (review row
 108). The top's first run on the repaired slice's views, t26, ends its
 tree stage at -42.4 ps of setup after the hold repair (+0.0 ps before it,
 placement estimates); its global route passed the setup repair without
-GRT-0229 but read -84.9 ps of setup and -51.8 ps of hold after its hold
-repair's full route, and was still running when this file was last
-changed. Figures come from the runs named in the last column,
+GRT-0229 and ends at -114.4 ps of setup, -16.2 ps of hold and five slew
+misses, too far from closure for a detailed route. Figures come from the runs named in the last column,
 whose records in `runs/` give their commits.
 
 ![The routed slice, run s14](runs/s14_tlb_slice_routed.png)
@@ -138,8 +137,9 @@ Closed at this commit:
 
 Open:
 
-- The top on the repaired slice: not laid out past the global route (t26,
-  unfinished). Its global route
+- The top on the repaired slice: not laid out past the global route, which
+  ends at -114.4 ps of setup on the configuration read into the reply slots
+  (t26). Its global route
   can stop in the setup repair with GRT-0229 (t25, review row 108); the
   cause was not looked into.
 - The top's slew and clock-slew misses of t19 (19 data pins at SS, 10

@@ -6,7 +6,8 @@ BENCH_THREADS ?= 4
 BENCH_RUNS := +test=workload +test=merge +test=config +test=shootdown +test=credits +test=reset +test=drain \
               +test=random,+seed=1 +test=random,+seed=2 +test=revision +test=walk_start \
               +test=fill_pairs
-BENCH_MODELS := $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) tb/tb_types.sv tb/tlb_unit_tb.sv
+BENCH_MODELS := $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) tb/tb_types.sv tb/tlb_unit_tb.sv \
+                tb/lookup_probe.sv
 BENCH_SOURCES := rtl/tlb_pkg.sv $(filter-out rtl/tlb_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(BENCH_MODELS)
 BENCH_A1_SOURCES := $(A1_DIR)/rtl/tlb_pkg.sv $(filter-out $(A1_DIR)/rtl/tlb_pkg.sv,$(A1_RTL_FILES)) $(BENCH_MODELS)
 
@@ -27,7 +28,7 @@ define bench_run
 	  name=$$(echo $$run | tr -d '+' | tr '=' '-' | tr ',' '_'); \
 	  log=$(1)/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(1)/Vtlb_unit_tb $$args +period_ns=1 > $$log 2>&1; \
+	  $(1)/Vtlb_unit_tb $$args +lookup_probe +period_ns=1 > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
@@ -116,4 +117,46 @@ bench-a1-faults: $(A1_FAULTS_DIR)/Vtlb_unit_tb
 	else \
 	  echo "FAIL: the package with ST_BOUNCE at zero failed for another reason ($$log)"; status=1; \
 	fi; \
+	exit $$status
+
+# Three faults in a copy of the A1 lookup array, each selected by a plusarg of
+# one build, must each make the fill_pairs run fail, and so must the plain A0
+# bench with a sweep moved off the wait cycle.
+LOOKUP_FAULTS_DIR := build/lookup_faults
+LOOKUP_FAULTS := fault_no_wait:'no fill waited behind a lookup of its set' \
+                 fault_flags_at_ask:'flags taken at the grant need exactly one cycle more' \
+                 fault_written_at_ask:'was retried with cause 0, but the marked entry'
+LOOKUP_SWEEPS := +marking_first=-20,+marking_last=-16:'did not show where' \
+                 +written_first=80,+written_last=81:'no miss met the marked entry'
+
+$(LOOKUP_FAULTS_DIR)/Vtlb_unit_tb: $(A1_DIR)/rtl.stamp tests/cases/lookup_faults.patch $(BENCH_MODELS) tb/bench.mk
+	rm -rf $(LOOKUP_FAULTS_DIR)/rtl
+	mkdir -p $(LOOKUP_FAULTS_DIR)
+	cp -r $(A1_DIR)/rtl $(LOOKUP_FAULTS_DIR)/rtl
+	patch --batch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(LOOKUP_FAULTS_DIR) < tests/cases/lookup_faults.patch
+	$(call bench_build,$(LOOKUP_FAULTS_DIR),$(patsubst $(A1_DIR)/%,$(LOOKUP_FAULTS_DIR)/%,$(BENCH_A1_SOURCES)))
+
+.PHONY: bench-lookup-faults
+bench-lookup-faults: $(LOOKUP_FAULTS_DIR)/Vtlb_unit_tb $(BENCH_DIR)/Vtlb_unit_tb
+	@status=0; \
+	$(LOOKUP_FAULTS_DIR)/Vtlb_unit_tb +test=fill_pairs +revision=a1 +lookup_probe +period_ns=1 > $(LOOKUP_FAULTS_DIR)/none.log 2>&1; \
+	grep -q '^BENCH PASS$$' $(LOOKUP_FAULTS_DIR)/none.log || { echo "FAIL: fill_pairs fails with no fault"; status=1; }; \
+	for entry in $(LOOKUP_FAULTS); do \
+	  fault=$${entry%%:*}; pattern=$${entry#*:}; log=$(LOOKUP_FAULTS_DIR)/$$fault.log; \
+	  $(LOOKUP_FAULTS_DIR)/Vtlb_unit_tb +test=fill_pairs +revision=a1 +lookup_probe +period_ns=1 +$$fault > $$log 2>&1; \
+	  if grep -q '^BENCH FAIL$$' $$log && grep -q -- "$$pattern" $$log; then \
+	    echo "$$fault: caught, $$(grep -c '^ERROR' $$log) errors"; \
+	  else \
+	    echo "FAIL: $$fault not caught ($$log)"; status=1; \
+	  fi; \
+	done; \
+	for entry in $(LOOKUP_SWEEPS); do \
+	  sweep=$${entry%%:*}; pattern=$${entry#*:}; log=$(LOOKUP_FAULTS_DIR)/$$(echo $$sweep | tr -d '+' | tr '=,' '_.').log; \
+	  $(BENCH_DIR)/Vtlb_unit_tb +test=fill_pairs +lookup_probe +period_ns=1 $$(echo $$sweep | tr ',' ' ') > $$log 2>&1; \
+	  if grep -q '^BENCH FAIL$$' $$log && grep -q -- "$$pattern" $$log; then \
+	    echo "$$sweep: caught, $$(grep -c '^ERROR' $$log) errors"; \
+	  else \
+	    echo "FAIL: $$sweep not caught ($$log)"; status=1; \
+	  fi; \
+	done; \
 	exit $$status

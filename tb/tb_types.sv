@@ -75,6 +75,17 @@ package tb_types;
     logic [35:0] vpn;
   } page_t;
 
+  // a fill of the lookup array as the probe of make bench saw it
+  typedef struct {
+    longint asked;
+    longint granted;
+    int set;
+    int waits;
+    bit waited_last;
+    bit no_fill_last;
+    bit no_fill_at_grant;
+  } fill_grant_t;
+
   function automatic outcome_t outcome(logic [2:0] status, logic [47:0] payload);
     return {status, payload};
   endfunction

@@ -182,6 +182,14 @@ module tlb_unit_tb;
   longint window_end;
   int window_translated;
 
+  // lookup slots, filled by the probe that make bench binds in
+  bit probe_present;
+  bit probe_wanted;
+  int probe_lookups [SLICES];
+  int probe_fills [SLICES];
+  int probe_waited [SLICES];
+  fill_grant_t probe_grants [SLICES][$];
+
   // pages for generated traffic
   page_t pages [$];
   int port_pool [PORTS][$];
@@ -1502,6 +1510,7 @@ module tlb_unit_tb;
   task automatic start_run();
     apply_reset(4);
     cycles(2);
+    if (probe_wanted && !probe_present) fail("bench: +lookup_probe given, but this build has no lookup probe");
     program_roots(0);
     wait_idle();
   endtask
@@ -1550,6 +1559,36 @@ module tlb_unit_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // waited fills
+
+  function automatic void probe_counts(ref int counts [SLICES][3]);
+    for (int s = 0; s < SLICES; s++) begin
+      counts[s][0] = probe_lookups[s];
+      counts[s][1] = probe_fills[s];
+      counts[s][2] = probe_waited[s];
+    end
+  endfunction
+
+  function automatic void fill_figures(string part, int start_counts [SLICES][3], longint span);
+    if (!probe_present) begin
+      $display("note: %s: this build has no lookup probe, so waited fills were not counted", part);
+      return;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      int lookups;
+      int fills;
+      int waited;
+      lookups = probe_lookups[s] - start_counts[s][0];
+      fills = probe_fills[s] - start_counts[s][1];
+      waited = probe_waited[s] - start_counts[s][2];
+      $display("%s: slice %0d, %0d cycles: %0d lookups, %0d fills, %0d fills waited one cycle",
+               part, s, span, lookups, fills, waited);
+      $display("FIGURE %s_waited_fills_slice%0d %0d", part, s, waited);
+      $display("FIGURE %s_waited_per_kcycle_slice%0d %0.1f", part, s, real'(waited) * 1000.0 / real'(span));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // workload: all-hit window with ports p and p+4 on slice p
 
   localparam int HIT_LATENCY = 8;
@@ -1561,6 +1600,8 @@ module tlb_unit_tb;
     longint worst;
     int reads_before;
     int window;
+    int counts [SLICES][3];
+    longint warm_start;
     edge_limit = 40000;
     start_run();
     set_latency(4, 8);
@@ -1578,7 +1619,10 @@ module tlb_unit_tb;
         everything.push_back(index);
       end
     end
+    probe_counts(counts);
+    warm_start = now;
     warm_up(everything, 16'h42);
+    fill_figures("warm_up", counts, now - warm_start);
     cycles(20);
 
     // lone hits on an idle unit
@@ -4742,12 +4786,22 @@ module tlb_unit_tb;
 
   // Leaf replies 1, 2 and 3 cycles apart on every slice, each in a set of its
   // own, first in sets left empty by the reset and then in the same sets
-  // after an all shootdown, with the two ports swapped.
+  // after an all shootdown, with the two ports swapped. Then fills behind
+  // lookups of their set: misses in bursts on one set, and a shootdown's
+  // marking in a fill's wait cycle.
   task automatic run_fill_pairs();
     bit busy [SLICES][SETS];
     int sets [SLICES][$];
     int index;
-    edge_limit = 20000;
+    int first_delay;
+    int last_delay;
+    int first_send;
+    int last_send;
+    longint waited_from [SLICES];
+    longint offset_step [SLICES];
+    int stream_page [SLICES][2];
+    int fill_set [SLICES][2];
+    edge_limit = 100000;
     start_run();
     set_latency(1, 1);
     for (int s = 0; s < SLICES; s++)
@@ -4773,6 +4827,366 @@ module tlb_unit_tb;
         $display("fill_pairs: %s, leaf replies %s apart: %0d of %0d pages hit after both fills",
                  start, apart, kept, 2 * SLICES);
       end
+    end
+
+    set_bursts();
+
+    // A plusarg can move the sweeps, which shows that a sweep that misses the
+    // wait cycle fails.
+    if (!$value$plusargs("marking_first=%d", first_delay)) first_delay = -1;
+    if (!$value$plusargs("marking_last=%d", last_delay)) last_delay = 3;
+    if (!$value$plusargs("written_first=%d", first_send)) first_send = -8;
+    if (!$value$plusargs("written_last=%d", last_send)) last_send = 6;
+    marking_in_wait(first_delay, last_delay, waited_from, offset_step, stream_page, fill_set);
+    written_in_wait(waited_from, offset_step, stream_page, fill_set, first_send, last_send);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // misses in bursts on one set
+
+  localparam int BURST_INTERVAL = 40;
+  localparam int BURST_REQUESTS = 16;
+  localparam int BURST_WINDOW = 3000;
+
+  // Every 40 cycles a new page of one set of each slice is requested 16 times
+  // over 32 cycles from the slice's two ports, while both ports fill their
+  // other cycles with hits to 32 pages of other sets.
+  task automatic set_bursts();
+    logic [35:0] region;
+    bit busy [SLICES][SETS];
+    int background [SLICES][$];
+    int warm [$];
+    int burst_set [SLICES];
+    int burst_page [SLICES];
+    int serials [$];
+    int counts [SLICES][3];
+    longint start;
+    region = 36'h0_a500_0000;
+    set_latency(6, 12);
+    for (int s = 0; s < SLICES; s++) begin
+      burst_set[s] = free_set(busy, s);
+      for (int k = 0; k < 32; k++) begin
+        int index;
+        index = page_in_set(4'd12, s, free_set(busy, s), region);
+        background[s].push_back(index);
+        warm.push_back(index);
+      end
+    end
+    warm_up(warm, 16'h61);
+
+    for (int p = 0; p < PORTS; p++) begin
+      port_pool[p] = background[p % SLICES];
+      port_asid[p] = 16'h61;
+      generator[p] = 1;
+    end
+    cycles(50);
+    probe_counts(counts);
+    start = now;
+    for (int t = 0; now < start + BURST_WINDOW && !run_over; t++) begin
+      if (t % BURST_INTERVAL == 0)
+        for (int s = 0; s < SLICES; s++) burst_page[s] = page_in_set(4'd12, s, burst_set[s], region);
+      if (t % BURST_INTERVAL < 2 * BURST_REQUESTS && t % 2 == 0)
+        for (int s = 0; s < SLICES; s++)
+          serials.push_back(checked_translate(s + 4 * ((t / 2) % 2), burst_page[s], 16'h61));
+      cycles(1);
+    end
+    fill_figures("bursts", counts, now - start);
+    if (probe_present)
+      for (int s = 0; s < SLICES; s++)
+        check(probe_waited[s] > counts[s][2],
+              $sformatf("slice %0d: no fill waited behind a lookup of its set during the bursts", s));
+    stop_generators();
+    wait_all(serials);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // a shootdown's marking in the cycle that a fill waits
+
+  localparam logic [3:0] STREAM_VMID = 4'd5;
+  localparam logic [3:0] MARKED_VMID = 4'd6;
+  localparam logic [15:0] STREAM_ASID = 16'h55;
+  localparam logic [15:0] FILL_ASID = 16'h1;
+  localparam logic [15:0] SHOT_ASID = 16'h3;
+
+  // One trial on all four slices at once. Each slice walks a fresh page of
+  // MARKED_VMID with its leaf read held, and its two ports keep a lookup in S2
+  // in every cycle, of the page's own set where `waited` is set and of another
+  // set elsewhere. The leaf replies are let go and an ASID shootdown of
+  // another ASID of MARKED_VMID is taken `delay` cycles later. It marks the
+  // walk but sweeps nothing of FILL_ASID, so after sd_ack the page still hits
+  // if and only if its fill wrote the lookup array.
+  task automatic marking_trial(int delay, bit waited [SLICES], int stream_page [SLICES][2], int fill_set [SLICES][2],
+                               ref longint offset [SLICES], ref bit written [SLICES], ref fill_grant_t grant [SLICES],
+                               ref bit granted [SLICES]);
+    logic [35:0] region;
+    int target [SLICES];
+    longint leaf [$];
+    int firsts [$];
+    int serials [$];
+    int reads [SLICES];
+    int index;
+    longint released;
+    region = 36'h0_b600_0000;
+    for (int s = 0; s < SLICES; s++) begin
+      target[s] = page_in_set(MARKED_VMID, s, fill_set[s][waited[s]], region);
+      leaf.push_back(page_leaf(target[s]));
+      hold(leaf[s]);
+      firsts.push_back(checked_translate(s, target[s], FILL_ASID));
+    end
+    wait_leaves(leaf, SLICES, 600);
+    cycles(4);
+    check(leaves_waiting(leaf) == SLICES, "bench: marking trial, the four leaf reads are not all held");
+
+    for (int p = 0; p < PORTS; p++) begin
+      port_pool[p] = {stream_page[p % SLICES][waited[p % SLICES]]};
+      port_asid[p] = STREAM_ASID;
+      generator[p] = 1;
+    end
+    cycles(30);
+
+    released = now;
+    if (delay < 0) begin
+      index = shootdown(SD_ASID, MARKED_VMID, SHOT_ASID, 0);
+      cycles(-delay);
+    end
+    foreach (leaf[s]) release_hold(leaf[s], 1);
+    if (delay >= 0) begin
+      cycles(delay);
+      index = shootdown(SD_ASID, MARKED_VMID, SHOT_ASID, 0);
+    end
+    wait_acked(index);
+    stop_generators();
+    wait_all(firsts);
+    wait_idle();
+
+    for (int s = 0; s < SLICES; s++) begin
+      offset[s] = shootdowns[index].taken - replied_at[leaf[s]];
+      reads[s] = slice_reads[s];
+      serials.push_back(checked_translate((s + 2) % PORTS, target[s], FILL_ASID));
+    end
+    wait_all(serials);
+    for (int s = 0; s < SLICES; s++) begin
+      written[s] = slice_reads[s] == reads[s];
+      granted[s] = 0;
+      foreach (probe_grants[s][i])
+        if (!granted[s] && probe_grants[s][i].granted >= released && probe_grants[s][i].set == fill_set[s][waited[s]]) begin
+          grant[s] = probe_grants[s][i];
+          granted[s] = 1;
+        end
+    end
+    wait_idle();
+  endtask
+
+  // first offset from which a fill wrote, or NEVER when the sweep did not show
+  // one change from unwritten to written
+  function automatic longint written_from(longint offsets [$], bit written [$]);
+    longint first;
+    first = NEVER;
+    foreach (offsets[i]) begin
+      if (written[i] && first == NEVER) first = offsets[i];
+      if (!written[i] && first != NEVER) return NEVER;
+    end
+    return first;
+  endfunction
+
+  // The reference fill is granted in the cycle that the waited fill asks, and
+  // the waited one a cycle later. A marking taken at the grant therefore lets
+  // the waited fill write from a take one cycle later than the reference.
+  task automatic marking_in_wait(int first_delay, int last_delay, ref longint waited_from [SLICES],
+                                 ref longint offset_step [SLICES], ref int stream_page [SLICES][2],
+                                 ref int fill_set [SLICES][2]);
+    logic [35:0] region;
+    bit busy [SLICES][SETS];
+    int warm [$];
+    longint offsets [SLICES][2][$];
+    bit written_at [SLICES][2][$];
+    fill_grant_t grants [SLICES][2][$];
+    bit granted_at [SLICES][2][$];
+    int reached [SLICES];
+    region = 36'h0_b600_0000;
+    set_latency(4, 8);
+    for (int s = 0; s < SLICES; s++) begin
+      reached[s] = 0;
+      for (int m = 0; m < 2; m++) begin
+        fill_set[s][m] = free_set(busy, s);
+        stream_page[s][m] = page_in_set(STREAM_VMID, s, (m == 1) ? fill_set[s][m] : free_set(busy, s), region);
+        warm.push_back(stream_page[s][m]);
+      end
+    end
+    warm_up(warm, STREAM_ASID);
+
+    for (int delay = first_delay; delay <= last_delay; delay++)
+      for (int half = 0; half < 2; half++) begin
+        bit waited [SLICES];
+        longint offset [SLICES];
+        bit written [SLICES];
+        fill_grant_t grant [SLICES];
+        bit granted [SLICES];
+        for (int s = 0; s < SLICES; s++) waited[s] = (s + half) % 2;
+        marking_trial(delay, waited, stream_page, fill_set, offset, written, grant, granted);
+
+        for (int s = 0; s < SLICES; s++) begin
+          offsets[s][waited[s]].push_back(offset[s]);
+          written_at[s][waited[s]].push_back(written[s]);
+          grants[s][waited[s]].push_back(grant[s]);
+          granted_at[s][waited[s]].push_back(granted[s]);
+          offset_step[s] = offset[s] - delay;
+          if (trace)
+            $display("trace %0d: marking slice %0d %s, take offset %0d, written %0d, probe %0d: asked %0d granted %0d waits %0d no-fill %0d then %0d",
+                     now, s, waited[s] ? "waited" : "reference", offset[s], written[s], granted[s], grant[s].asked,
+                     grant[s].granted, grant[s].waits, grant[s].no_fill_last, grant[s].no_fill_at_grant);
+        end
+      end
+
+    for (int s = 0; s < SLICES; s++) begin
+      longint reference_from;
+      reference_from = written_from(offsets[s][0], written_at[s][0]);
+      waited_from[s] = written_from(offsets[s][1], written_at[s][1]);
+      if (reference_from == NEVER || waited_from[s] == NEVER) begin
+        fail($sformatf("slice %0d: take offsets %0d to %0d did not show where the %s fill starts to write the lookup array",
+                       s, offsets[s][0][0], offsets[s][0][$], (reference_from == NEVER) ? "reference" : "waited"));
+        waited_from[s] = NEVER;
+        continue;
+      end
+      $display("fill_pairs: slice %0d, ASID shootdown of another ASID across a fill: the fill writes the lookup array from take offset %0d, or from %0d when it waits behind a lookup of its set (offset: take edge less leaf reply edge)",
+               s, reference_from, waited_from[s]);
+      check(waited_from[s] == reference_from + 1,
+            $sformatf("slice %0d: the fill that waited one cycle wrote the lookup array from take offset %0d, and the fill that did not wait from offset %0d; flags taken at the grant need exactly one cycle more",
+                      s, waited_from[s], reference_from));
+      if (!probe_present) continue;
+
+      // slot and flag as the probe saw them, at the two takes around each change
+      for (int m = 0; m < 2; m++)
+        foreach (offsets[s][m][i]) begin
+          string mode;
+          string seen;
+          fill_grant_t grant;
+          mode = (m == 1) ? "waited" : "reference";
+          seen = written_at[s][m][i] ? "hit" : "missed";
+          grant = grants[s][m][i];
+          if (offsets[s][m][i] < ((m == 1) ? waited_from[s] : reference_from) - 1 ||
+              offsets[s][m][i] > ((m == 1) ? waited_from[s] : reference_from))
+            continue;
+          if (!granted_at[s][m][i]) begin
+            fail($sformatf("slice %0d, %s fill, take offset %0d: the probe saw no grant of the fill",
+                           s, mode, offsets[s][m][i]));
+            continue;
+          end
+          if (m == 1 && !(grant.waits == 1 && grant.waited_last && grant.granted == grant.asked + 1))
+            fail($sformatf("slice %0d, take offset %0d: the fill behind lookups of its set asked at edge %0d, waited %0d cycles and was granted at edge %0d, expected one wait and the grant in the next cycle",
+                           s, offsets[s][m][i], grant.asked, grant.waits, grant.granted));
+          if (m == 0 && grant.waits != 0)
+            fail($sformatf("slice %0d, take offset %0d: the reference fill waited %0d cycles behind a lookup of its set",
+                           s, offsets[s][m][i], grant.waits));
+          if (written_at[s][m][i] != !grant.no_fill_at_grant)
+            fail($sformatf("slice %0d, %s fill, take offset %0d: the no-fill flag was %0d at the grant (edge %0d) but the page %s after sd_ack",
+                           s, mode, offsets[s][m][i], grant.no_fill_at_grant, grant.granted, seen));
+          if (m == 1 && grant.waited_last && !grant.no_fill_last && grant.no_fill_at_grant) reached[s]++;
+        end
+      check(reached[s] > 0, $sformatf("slice %0d: no waited fill saw the marking between its wait and its grant", s));
+    end
+  endtask
+
+  // The written flag in A1. A fill with eight waiters waits behind lookups of
+  // its set, and a page shootdown of its page is taken one cycle before a
+  // waited fill starts to write (found above), so that the marking falls in
+  // the wait. The fill writes nothing, and a miss on the page that meets the
+  // marked entry must allocate in A1. In A0 it is retried with cause 0, which
+  // shows that the miss met the entry. One miss per trial from an idle port,
+  // sent 8 cycles before to 6 cycles after the leaf reply is let go, and one
+  // slice at a time, because a page shootdown covers one slice.
+  task automatic written_trial(int slice, int delay, int send, int stream_page, int fill_set, ref int probe,
+                               ref fill_grant_t grant, ref bit granted);
+    logic [35:0] region;
+    int target;
+    int waiters [$];
+    longint leaf [$];
+    longint released;
+    int index;
+    int moments [2];
+    int first;
+    int last;
+    region = 36'h0_c700_0000;
+    moments = '{delay, send};
+    target = page_in_set(MARKED_VMID, slice, fill_set, region);
+    leaf.push_back(page_leaf(target));
+    hold(leaf[0]);
+    for (int k = 0; k < WAITER_SLOTS; k++)
+      waiters.push_back(translate((slice + k) % PORTS, MARKED_VMID, FILL_ASID, pages[target].vpn, 0));
+    wait_leaves(leaf, 1, 600);
+    cycles(4);
+    check(read_held(leaf[0]), $sformatf("bench: slice %0d, written-flag trial, the leaf read is not held", slice));
+    for (int p = slice; p < PORTS; p += SLICES) begin
+      port_pool[p] = {stream_page};
+      port_asid[p] = STREAM_ASID;
+      generator[p] = 1;
+    end
+    cycles(12);
+
+    // leaf reply, page shootdown and the miss
+    first = 0;
+    last = 0;
+    foreach (moments[i]) begin
+      if (moments[i] < first) first = moments[i];
+      if (moments[i] > last) last = moments[i];
+    end
+    for (int t = first; t <= last; t++) begin
+      if (t == 0) begin
+        released = now;
+        release_hold(leaf[0], 1);
+      end
+      if (t == delay) index = shootdown(SD_PAGE, MARKED_VMID, 0, pages[target].vpn);
+      if (t == send) begin
+        probe = translate((slice + 1) % PORTS, MARKED_VMID, FILL_ASID, pages[target].vpn, 0);
+      end
+      cycles(1);
+    end
+    wait_acked(index);
+    stop_generators();
+    wait_all(waiters);
+    wait_done(probe);
+    wait_idle();
+
+    granted = 0;
+    foreach (probe_grants[slice][i])
+      if (!granted && probe_grants[slice][i].granted >= released && probe_grants[slice][i].set == fill_set) begin
+        grant = probe_grants[slice][i];
+        granted = 1;
+      end
+  endtask
+
+  task automatic written_in_wait(longint waited_from [SLICES], longint offset_step [SLICES],
+                                 int stream_page [SLICES][2], int fill_set [SLICES][2], int first_send, int last_send);
+    set_latency(4, 8);
+    for (int s = 0; s < SLICES; s++) begin
+      int delay;
+      int met;
+      if (waited_from[s] == NEVER) continue;
+      delay = int'(waited_from[s] - offset_step[s]) - 1;
+      met = 0;
+      for (int send = first_send; send <= last_send; send++) begin
+        int probe;
+        fill_grant_t grant;
+        bit granted;
+        bit retried;
+        written_trial(s, delay, send, stream_page[s][1], fill_set[s][1], probe, grant, granted);
+        retried = requests[probe].status == ST_RETRY && requests[probe].payload == 48'(RETRY_NO_FILL);
+        if (retried) met++;
+        if (trace)
+          $display("trace %0d: written flag slice %0d, miss sent at %0d cycles from the release answered with %s",
+                   now, s, send, outcome_text(result(probe)));
+        if (revision_a1 && retried)
+          fail($sformatf("slice %0d: a miss sent at %0d cycles from the leaf reply's release was retried with cause 0, but the marked entry's fill waited and was marked before its grant, so it has not written the lookup array",
+                         s, send));
+        if (probe_present && (!granted || !grant.waited_last || grant.no_fill_last || !grant.no_fill_at_grant))
+          fail($sformatf("slice %0d, written-flag trial with the miss at %0d cycles from the release: the marking did not fall between the fill's wait and its grant",
+                         s, send));
+      end
+      $display("fill_pairs: slice %0d, %0d of %0d misses after a marking in the fill's wait were retried with cause 0",
+               s, met, last_send - first_send + 1);
+      if (!revision_a1)
+        check(met > 0, $sformatf("slice %0d: no miss met the marked entry whose fill waited (none retried with cause 0 in A0)", s));
     end
   endtask
 
@@ -4824,6 +5238,12 @@ module tlb_unit_tb;
     window_start = NEVER;
     window_end = NEVER;
     window_translated = 0;
+    probe_wanted = $test$plusargs("lookup_probe");
+    for (int s = 0; s < SLICES; s++) begin
+      probe_lookups[s] = 0;
+      probe_fills[s] = 0;
+      probe_waited[s] = 0;
+    end
     edge_limit = 60000;
     quiet_limit = 3000;
     in_reset = 0;

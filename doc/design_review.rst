@@ -1150,11 +1150,17 @@ settle name the stage check, whose run on A0's routed top is owed.
        filled. A slice needs 950 lookups per 1,000 cycles, so 25 waited
        fills per 1,000 cycles would use up its spare slots.
      - minor
-     - Open as a measurement. The sustained-hit run has no fills and keeps
-       4,000 lookups per 1,000 cycles; no run yet counts waited fills under
-       misses. At most eight walks run per slice and each fill waits at most
-       one cycle, since no lookup enters the waiting slot.
-     - bench run ``workload``; a run that counts waited fills is not made
+     - Measured, with no limit set, since the plan gives none. The probe of
+       ``make bench`` counts the fills that wait. In the warm-up of
+       ``workload`` (512 fills per slice from waves of misses over every
+       set) no fill waited. In the bursts of ``fill_pairs``, a new page of
+       one set every 40 cycles requested 16 times, 18 to 32 of 74 fills per
+       slice waited in 3,000 cycles, 6.0 to 10.7 per 1,000 cycles on both
+       revisions, and fills and waits together took 31 to 35 slots per
+       1,000 cycles against the 50 spare. A fill waits at most one cycle,
+       since no lookup enters the waiting slot.
+     - bench runs ``workload`` and ``fill_pairs`` (figures with the lookup
+       probe of ``make bench`` and ``make bench-a1`` only)
    * - 103
      - A fill that lands between an invalidate read and the clear that its
        compare selects could take the way that the clear then empties, and
@@ -1170,9 +1176,16 @@ settle name the stage check, whose run on A0's routed top is owed.
        wait cycle would still write the array (A0) or set ``tlb_written``
        (A1).
      - minor
-     - Both are taken at the grant. No bench case puts a marking in the
-       wait cycle.
-     - not tested; listed as a gap
+     - Both are taken at the grant. ``fill_pairs`` times an ASID shootdown of
+       another ASID so that the marking falls in a fill's wait cycle. The
+       fill writes nothing, and a waited fill writes only from a take one
+       cycle later than one that does not wait (2 against 1 cycles after
+       the leaf reply on every slice, both revisions). A page shootdown in
+       the wait leaves the written flag clear, so in A1 none of the misses
+       that meet the marked entry is retried with cause 0 (six per slice
+       in A0). Each check fails on a lookup array copy that takes the
+       flags in the wait cycle.
+     - bench run ``fill_pairs``; ``make bench-lookup-faults``
    * - 105
      - The victim now passes two set compares and two tree updates on its
        way to the SRAM write enables in S1, and the fill's grant takes a set

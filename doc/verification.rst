@@ -15,6 +15,19 @@ unless each run ends in ``BENCH PASS``. A run is chosen by ``+test=NAME`` and
 ``+seed=N``, and its clock period comes from ``+period_ns``. With
 ``+revision=a1`` the bench checks revision A1 instead (see Revision A1 below).
 
+``make bench`` and ``make bench-a1`` also bind ``tb/lookup_probe.sv`` into the
+bench and pass ``+lookup_probe`` to every run. The probe is the only part of
+the bench that reaches inside the unit. In each slice it samples the lookup
+array's slot signals (``fill_valid``, ``fill_ready``, ``fill_wait``,
+``fill_go``, ``fill_no_fill``, ``fill_set`` and ``lookup_go`` of ``u_lookup``)
+at the falling edge, and counts lookups, fills and fills that waited a cycle
+behind a lookup of their set (``fill_ready`` and ``fill_wait`` both high).
+It also records, for every fill, the no-fill flag in the cycle before its
+grant and at its grant. The sign-off command does not let a bench reach
+inside the design, so the sign-off designs list only the two bench files,
+and there the runs make their checks at the pins alone. A run given
+``+lookup_probe`` on a build without the probe fails.
+
 Link partners
 -------------
 
@@ -130,6 +143,9 @@ run                    what it does                                             
                        ``lookups_per_kcycle``, the translated responses per
                        1,000 cycles, and the window as ``window_start_ns`` and
                        ``window_end_ns`` for the power activity.
+                       With the probe it also prints, per slice, the fills of    review 102
+                       the warm-up that waited a cycle behind a lookup of
+                       their set.
 ``merge``              Eight ports miss on one page (one leaf read). Twelve      review 10 (ASIDs on a
                        misses on one held walk (eight served, four retried with  merge); merge and retry
                        cause 1). Twenty misses to held walks in one slice        rules; faults; order case
@@ -307,6 +323,37 @@ run                    what it does                                             
                        slice while a fill read its victim before the updates
                        still in the lookup pipeline had reached the set's
                        replacement state.
+                       Then misses in bursts on one set. On each slice, every    review 102, fills that wait
+                       40 cycles a new page of one set is requested 16 times     under bursty misses
+                       over 32 cycles from ports p and p+4, which send hits to
+                       32 pages of other sets in their other cycles, for 3,000
+                       cycles. With the probe the run prints the fills that
+                       waited on each slice, and fails if none waited.
+                       Then a marking in the wait cycle. On every slice a page   review 104, no-fill flag
+                       of VMID 6 and ASID 1 has its leaf reply let go while      taken at the grant
+                       ports p and p+4 send a hit in every cycle, either to a
+                       page of the same set, so that the fill waits one cycle,
+                       or to another set (the reference). An ASID shootdown of
+                       ASID 3 of VMID 6 is taken -1 to 3 cycles after the
+                       reply. It marks the walk but leaves ASID 1 in the lookup
+                       array, so the page hits after ``sd_ack`` exactly when
+                       its fill wrote. The waited fill is granted a cycle
+                       later, so it must start to write at a take one cycle
+                       later than the reference. With the probe, the fills
+                       around each change must wait as stated, the page must
+                       hit exactly when the no-fill flag was low at the grant,
+                       and on each slice a waited fill must see the flag rise
+                       between its wait and its grant.
+                       Last, the written flag. A fill with eight waiters waits   review 104, written flag of
+                       in the same way, and a page shootdown of its page is      A1
+                       taken one cycle before a waited fill starts to write, so
+                       that the marking falls in the wait. One miss on the page
+                       follows from an idle port, 8 cycles before to 6 cycles
+                       after the reply is let go, one trial for each. In A1 no
+                       such miss may be retried with cause 0, since the entry
+                       has not written. In A0 some must be, which shows that
+                       the misses meet the marked entry. With the probe, every
+                       such marking must fall in the wait.
 =====================  ========================================================  ==============================
 
 The throughput figure and the worst hit latency are judged against their goals
@@ -314,6 +361,114 @@ by the sign-off configuration. The bench itself requires the 8 cycles that the
 interface specification gives for a lone hit in an idle unit. It prints a note
 instead when a latency probe or the all-hit window misses in the lookup array,
 since replacement is free within the specification.
+
+Fills that wait
+---------------
+
+A fill whose set is being looked up in S2 waits one cycle, and no lookup
+takes the slot meanwhile (plan, section Lookup array). Review row 102 asks how
+often that happens under misses. A slice needs 950 lookups per 1,000 cycles,
+and each waited fill takes a second slot, so 25 of them per 1,000 cycles would
+use up the spare slots. The plan gives no limit for waited fills, so the runs
+print the count and do not judge it, except that ``fill_pairs`` fails when no
+fill waits at all in its bursts, since the count would then show nothing.
+
+The figures below come from ``make bench`` and ``make bench-a1``, each as
+waited fills of all fills in the part, and per 1,000 cycles.
+
+=====  ========================  ========================  ======================  ======================
+slice  ``workload`` warm-up, A0  ``workload`` warm-up, A1  ``fill_pairs`` bursts,  ``fill_pairs`` bursts,
+                                                           A0                      A1
+=====  ========================  ========================  ======================  ======================
+0      0 of 512 (0.0)            0 of 512 (0.0)            18 of 74 (6.0)          18 of 74 (6.0)
+1      0 of 512 (0.0)            0 of 512 (0.0)            27 of 74 (9.0)          27 of 74 (9.0)
+2      0 of 512 (0.0)            0 of 512 (0.0)            23 of 74 (7.7)          23 of 74 (7.7)
+3      0 of 512 (0.0)            0 of 512 (0.0)            32 of 74 (10.7)         32 of 74 (10.7)
+=====  ========================  ========================  ======================  ======================
+
+The warm-up of ``workload`` fills 512 pages per slice in 10,622 cycles. Its
+misses come in waves of 48 spread over every set, two pages per set, so a
+fill never met a lookup of its own set. In the bursts every fill lands in the
+set that the burst's duplicates and their retries keep looking up, and 24
+to 43% of the fills waited. The bursts fill 74 pages per slice
+in 3,000 cycles, close to the 25 per 1,000 cycles at which the spare slots
+would run out even if every fill waited, and the fills and waits together
+took 31 to 35 slots per 1,000 cycles. That is inside the 50 spare slots of a
+slice. The bursts window is not a throughput measurement. The slices took
+882 to 884 lookups per 1,000 cycles there, and the idle slots beyond the
+fills and waits were not traced to their cause.
+
+The marking in the wait cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review row 104 requires the no-fill flag and the written flag to be taken at
+the fill's grant. The only marking is a shootdown's, and a shootdown's take
+is timed at the pins, so a marking can fall between a fill's wait and its
+grant. ``fill_pairs`` puts it there. On all four slices, and on both
+revisions, the results were the same.
+
+==============================  ==============================================================
+case                            result
+==============================  ==============================================================
+reference fill                  writes the lookup array from take offset 1 (take edge less
+                                leaf reply edge)
+fill that waits on a lookup     writes from take offset 2
+waited fill at take offset 1    the probe sees the no-fill flag low in the wait and high at
+                                the grant, and the page misses after ``sd_ack``
+page shootdown in the wait      A0: of 15 misses sent 8 cycles before to 6 after the release,
+                                6 retried with cause 0 (3 before to 2 after), 5 with cause 1
+                                and 4 translated by a new walk. A1: none with cause 0, 5
+                                with cause 1 and 10 translated
+==============================  ==============================================================
+
+A0 and A1 take the same path up to the merge decision, and A0's six retries
+with cause 0 show that the misses of those trials meet the marked entry. On
+A1 the fault ``fault_written_at_ask`` below turns exactly those six into
+retries with cause 0 on every slice. The pin checks of the first two rows
+and of the last run in the sign-off bench too. The probe's checks run only
+with ``make bench`` and ``make bench-a1``.
+
+``make bench-lookup-faults`` shows that each new check fails on a bad input.
+It builds the A1 RTL copy once more with three faults in the lookup array
+from ``tests/cases/lookup_faults.patch``, each switched on by a plusarg, and
+requires ``fill_pairs`` with ``+revision=a1`` to pass with none of them and
+to fail with each. It also runs the A0 bench with each sweep moved off the
+wait cycle by plusargs, which must fail too.
+
+===========================  ================================  ========================================  ======
+fault                        change                            first failing check                       errors
+===========================  ================================  ========================================  ======
+``+fault_no_wait``           a fill never waits                no fill waited during the bursts          80
+``+fault_flags_at_ask``      the write and the written flag    the waited fill writes from the same      68
+                             take the no-fill flag of the      take offset as the reference, and hits
+                             wait cycle                        with the flag high at its grant
+``+fault_written_at_ask``    only the written flag takes it    A1 misses on the marked entry retried     24
+                             from the wait cycle               with cause 0 (sent 3 cycles before to 2
+                                                               after the release)
+takes off the wait cycle     A0 bench with takes swept 20 to   no change from unwritten to written       4
+                             16 cycles before the reply
+                             (``+marking_first=-20``,
+                             ``+marking_last=-16``)
+misses after the drain       A0 bench with misses sent 80 and  no miss retried with cause 0 on A0        4
+                             81 cycles after the release
+                             (``+written_first=80``,
+                             ``+written_last=81``)
+===========================  ================================  ========================================  ======
+
+With ``fault_no_wait`` the run also fails every check of the two marking
+cases, since no fill waits there either. The first part of ``fill_pairs``
+passes with it, because its fills meet no lookup. ``fault_flags_at_ask`` puts
+the written-flag trials a cycle early, since their take comes from the sweep
+before, and there the probe reports that the marking missed the wait.
+
+``fill_pairs`` grew from 3,218 to 21,161 cycles on A0 and 21,468 on A1, and
+from 0.3 s to 2.6 to 3.7 s of simulation on a machine busy with layout runs.
+``signoff run signoff/tlb_unit.toml --only design,bench`` built the bench
+without the probe and passed all twelve runs, 35.8 s of simulation together
+against the sign-off's 40 s. ``fill_pairs`` printed the same offsets and A0
+retries there, and a note in place of the waited fills. The A1 sign-off
+bench was not run, and neither revision's coverage or mutant check was run
+on the new bench. Each mutant run now takes about 2.3 s longer.
 
 Not covered
 -----------
@@ -340,6 +495,9 @@ Not covered
   and when its walk slot is freed. Only their effects at the pins are
   checked: a miss while the page's walk is ending never walks again, and a
   waiter never gets another page's translation.
+* The probe's counts and checks in the sign-off bench and in gate-level runs,
+  which build the bench without ``tb/lookup_probe.sv``. There ``fill_pairs``
+  makes its pin checks only, and prints a note instead of the waited fills.
 * Clock-gate enables and the SRAM scan gating, which make no difference at
   the pins in functional mode.
 * Gate-level runs, which sign-off performs on the same bench.
@@ -901,11 +1059,13 @@ run                    A0, before      A1, before      A0              A1
 ``random``, seed 2     pass, 9,705     pass, 9,914     pass, 9,679     pass, 9,551
 ``revision``           pass, 14,707    pass, 16,725    pass, 14,707    pass, 16,725
 ``walk_start``         pass, 6,272     pass, 6,272     pass, 6,272     pass, 6,272
-``fill_pairs``         FAIL, 3,538     FAIL, 3,538     pass, 3,218     pass, 3,218
+``fill_pairs``         FAIL, 3,538     FAIL, 3,538     pass, 21,161    pass, 21,468
 =====================  ==============  ==============  ==============  ==============
 
 Figures are cycles. The throughput and latency figures of ``workload`` are
-4,000 lookups per 1,000 cycles and 8 cycles in every column. Before the
+4,000 lookups per 1,000 cycles and 8 cycles in every column. The last two
+figures of ``fill_pairs`` include its bursts and marking cases (section Fills
+that wait), without which the run took 3,218 cycles on both revisions. Before the
 repair ``fill_pairs`` lost the first page of every pair whose leaf replies
 came one or two cycles apart (16 errors, 4 of 8 pages hit in each such
 group) and kept both at three cycles. ``workload`` is shorter after the

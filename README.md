@@ -89,8 +89,11 @@ Closed at this commit:
 - The self-checking testbench: twelve runs pass on the RTL of both
   revisions. The `shootdown` run now waits for each kind's translates before
   the next remap, since a retried translate could outlast it and get the
-  newer entry, which the general rules allow. The slice's mutant scores at
-  the repaired RTL reach their bars, 26 of 30 and 19 of 20 (s14), with the
+  newer entry, which the general rules allow. `fill_pairs` also counts the
+  fills that wait behind a lookup of their set (6.0 to 10.7 per 1,000 cycles
+  in its bursts) and puts a shootdown's marking in that wait (review rows
+  102 and 104). The slice's mutant scores at the repaired RTL reach their
+  bars, 26 of 30 and 19 of 20 (s14), with the
   five survivors of "Edremit-TLB verification".
   The unit's scores at this RTL are 28 of 30 and 18 of 20 (CI's function
   check at commit 16b2dee), with the four survivors listed there too.
@@ -192,8 +195,9 @@ Verilator, Icarus Verilog, KLayout, OpenSTA, Python 3 with pytest, and
 | command | what it does |
 |---|---|
 | `make ci` | the test command of continuous integration (about 15 minutes from a clean clone on an idle machine) |
-| `make bench` | builds the testbench with Verilator and runs every test |
+| `make bench` | builds the testbench with Verilator, with the lookup probe bound in, and runs every test |
 | `make a1-rtl`, `make bench-a1`, `make bench-a1-rejects`, `make bench-a1-faults` | the revision A1 RTL copy under `build/a1/`, the bench on it, the A1 cases on the A0 RTL, and eleven faults in the A1 copy; the last two must fail the A1 cases |
+| `make bench-lookup-faults` | three faults in a copy of the A1 lookup array (no wait behind a lookup of the set, both flags or the written flag taken in the wait cycle) and two sweeps moved off the wait cycle; each must fail `fill_pairs` |
 | `make eco-a1-slice`, `make views-a1-slice`, `make eco-a1-slice-rejects` | revision A1's slice change on the routed A0 slice, with its GDS, parasitics, patched-path timing and hand-off views under `build/tlb_slice_a1/`; the last must see the compare reject A0's own netlist |
 | `make eco-a1-unit`, `make views-a1-unit`, `make eco-a1-unit-rejects`, `make eco-a1-unit-estimate` | revision A1's top change on the routed A0 top and the A1 slice, with its GDS (the A1 slices merged in), parasitics, patched-path timing in both modes and hand-off files under `build/tlb_unit_a1/`; the third must see the compare reject A0's own netlist; the last rehearses the edit and its timing on placement estimates of another database (`A1_UNIT_BASE`, `A1_UNIT_SLICE_VIEWS`) |
 | `make xor-a1-slice`, `make xor-a1-unit`, `make xor-a1-slice-rejects` | XOR of A1 against A0 on every layer through M1, for the slice and the merged unit, with the difference shapes in `xor/xor.gds` of the A1 folder; the last must see the XOR reject a moved spare gate and an extra M1 rectangle and pass a via landed inside a pin |

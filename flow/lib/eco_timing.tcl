@@ -12,7 +12,18 @@ proc extracted_slack {stage} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+  # Read once, the parasitics left the fast corner's hold a few ps off
+  # sign-off's (t26: +0.2 ps here, -1.3 ps on a scan input at FF in a
+  # session of one corner). With ECO_SPEF_BY_CORNER set, every corner reads
+  # the file.
+  if {[info exists ::env(ECO_SPEF_BY_CORNER)] && $::env(ECO_SPEF_BY_CORNER) == 1} {
+    foreach corner [sta::scenes] {
+      read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    }
+  } else {
+    read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  }
 
   # Port budgets count from the built tree's mean arrival.
   set ::clock_tree_built 1
@@ -200,6 +211,10 @@ puts "eco: $slew_swaps swaps for slew, [llength [slew_violators]] slew misses le
 # a slower threshold voltage where their setup keeps its margin, which moves
 # nothing and keeps every wire.
 set slower [dict create SL L L R]
+set hold_floor 0.0
+if {[info exists ::env(ECO_HOLD_SWAP_MARGIN)]} {
+  set hold_floor $::env(ECO_HOLD_SWAP_MARGIN)
+}
 for {set round 1} {$round <= 3} {incr round} {
   set hold_swaps 0
   foreach inst [$block getInsts] {
@@ -208,7 +223,7 @@ for {set round 1} {$round <= 3} {incr round} {
         || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
       continue
     }
-    if {[worst_output_slack $inst min] >= 0} {
+    if {[worst_output_slack $inst min] >= $hold_floor} {
       continue
     }
 

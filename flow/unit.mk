@@ -112,7 +112,7 @@ build/tlb_unit/routed.odb: build/tlb_unit/grt.odb build/tlb_unit/detail.hash
 # swaps for setup, then hold buffers on the nets that still miss; last, as in
 # the slice, a VIA12 and an M2 stub on every spare and unloaded output, so that
 # revision A1 needs no change on M1 or V0
-UNIT_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=25 ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFERS=0 ECO_REGISTER_SWAPS=1 \
+UNIT_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=25 ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFERS=0 \
 	ECO_SPEF_BY_CORNER=1 ECO_HOLD_SWAP_MARGIN=3
 build/tlb_unit/eco.hash: flow-force
 	@for view in $(UNIT_FINAL_VIEWS); do \

@@ -94,63 +94,11 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   puts "eco: round $round, $reverted swaps undone for hold"
-  if {$reverted == 0} {
-    break
-  }
-}
 
-# The repair leaves registers alone, but on the top many failing paths start
-# at a scan flop whose output drives a long band net (t26: 157 ps from clock
-# to QN at 246 ps of slew). With ECO_REGISTER_SWAPS set, the register that
-# starts such a path goes to SLVT when every path it launches keeps the hold
-# guard and its own setup slack improves.
-proc register_swaps {} {
-  set starts {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 \
-                      -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
-    set start [get_property $path_end startpoint]
-    if {[get_property $start is_port]} {
-      continue
-    }
-    set cell [get_cells -of_objects $start]
-    if {[lsearch -exact $starts $cell] < 0} {
-      lappend starts $cell
-    }
-  }
-  set swapped 0
-  foreach cell $starts {
-    set inst [sta::sta_to_db_inst $cell]
-    set name [get_full_name $cell]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^((SDF|DFF).*_ASAP7_75t_)(R|L)$} $master -> stem]} {
-      continue
-    }
-    set setup_before [worst_output_slack $inst max]
-    unset_dont_touch $cell
-    replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
-    if {[worst_output_slack $inst min] < $::env(ECO_HOLD_GUARD)
-        || [worst_output_slack $inst max] <= $setup_before} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-    } else {
-      puts [format "eco: register %s %s to %sSL, setup %.1f to %.1f ps" $name $master $stem \
-        $setup_before [worst_output_slack $inst max]]
-      incr swapped
-    }
-    set_dont_touch $cell
-  }
-  return $swapped
-}
-if {[info exists ::env(ECO_REGISTER_SWAPS)] && $::env(ECO_REGISTER_SWAPS) == 1} {
-  for {set round 1} {$round <= 3} {incr round} {
-    set swapped [register_swaps]
-    puts "eco: register round $round, $swapped registers to SLVT"
-    report_worst_slack -max -digits 1
-    if {$swapped == 0} {
-      break
-    }
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
-      -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
-      -skip_last_gasp -verbose
+  # A round that undoes nothing may still leave setup short (t26: -0.1 ps
+  # after the first round), so the next round runs unless setup is met.
+  if {$reverted == 0 && [sta::worst_slack_cmd max] * 1e12 >= $::env(ECO_SETUP_MARGIN)} {
+    break
   }
 }
 

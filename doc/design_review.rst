@@ -1102,23 +1102,22 @@ settle name the stage check, whose run on A0's routed top is owed.
        spare flops at their far ends missed the clock slew limit at TT
        (85.1 ps on t19).
      - minor
-     - In the flow from commit 2736a1c. The tree stage gives every flop
-       over 45 um from its leaf's driver a buffer beside it (seven buffers
-       for the south margin's spare flops on t19's tree stage). No top has
-       been routed with it yet, and the first run with it is t25.
-     - runs t24 (not routed) and t25 (owed); sign-off clock slew at TT
+     - Met. The tree stage gives every flop over 45 um from its leaf's
+       driver a buffer beside it (from commit 2736a1c), and the routed top
+       t26 passes sign-off's clock slew at every corner in both modes.
+     - run t26, sign-off clock slew at TT
    * - 99
      - A fresh global route of t19's final global-route database reads
        306 pins over the slew limit, and the routed band nets read about
        twice their global-route slew (net10151 203 ps against 448 ps
        routed), so no slew margin at the global route singles them out.
      - moderate
-     - Open. t19's global route stage ended with 43 slew misses after its
-       hold steps had laid the routes again, and nothing repaired them
-       before the route. From commit 2736a1c the stage ends with one more
-       slew and load repair on the final routes. No top has been routed
-       with it yet, and the first run with it is t25.
-     - runs t24 (not routed) and t25 (owed); sign-off slew
+     - Open, smaller. From commit 2736a1c the global route stage ends with
+       one more slew and load repair on the final routes. The routed top
+       t26 misses the limit on 3 pins at SS (worst 329.5 ps), against 19
+       on t19 (448 ps), all BUFx2 drivers of broadcast nets into the slice
+       pins that the ECO had already swapped to SLVT.
+     - run t26, sign-off slew
    * - 100
      - A fill reads its victim in S1 from the stored replacement state,
        which hits and fills write only from S3, so two walks of one set
@@ -1218,10 +1217,10 @@ settle name the stage check, whose run on A0's routed top is owed.
      - major
      - Open. t25 stopped so after 900 of 2,000 iterations at -66.8 ps, as
        t12 had; t19 with the same repair steps did not, and neither did
-       t26 on s14's views. The cause in the
-       router was not looked into, nor whether the idle repeaters removed
-       just before the stage play a part.
-     - run t25; the next global route of the top
+       t26 on s14's views, which went on to a clean detailed route. The
+       cause in the router was not looked into, nor whether the idle
+       repeaters removed just before the stage play a part.
+     - runs t25 and t26
    * - 109
      - The repaired slice routes at 54.8% on the released outline, under
        the floorplan check's floor of 55.5% and the specification's 56%,
@@ -1230,3 +1229,19 @@ settle name the stage check, whose run on A0's routed top is owed.
      - Open. A narrower outline changes the slice's abstract and the top's
        die, so it waits for the next slice run.
      - run s14; ``scripts/check_floorplan.tcl`` on the final database
+   * - 110
+     - The slices' Liberty views give their input pins no max_transition,
+       and their setup and hold constraints are scalar. A long top net into
+       a slice pin can then have any slew without a repair or a sign-off
+       slew miss, and the views time it with the constraint of a sharp
+       edge. On t26, 287 slice input pins are over 320 ps at SS (worst
+       1207 ps at ``u_slice0/pwc_rsp_data[18]``, a 69 fF net driven by a
+       BUFx4), and flat timing reads -131.8 ps of setup on that pin's
+       register where the views read +69.7 ps.
+     - major
+     - Open. A limit of 320 ps on the slice inputs, in the views or in the
+       top's constraints, would let the flow's repair buffer these nets
+       and sign-off's slew check see them. It changes the top from its
+       placement on, and no top has been built with it.
+     - project flat timing on t26; a slew limit on the slice inputs in the
+       next top run

@@ -134,6 +134,11 @@ A1        ``make views-a1-unit``  ``build/tlb_unit_a1/views``   ``build/tlb_unit
                                                                 ``build/tlb_slice_a1/views``
 ========  ======================  ============================  ==========================================
 
+A0's folder is delivered, built from the routed top of run t26, and passes
+its check. A1's folder is not delivered: the top's A1 change misses setup
+through its patch and stops before it writes a database (run a09), so no
+A1 view of the top exists yet.
+
 The GDS, netlist, SPEF and DEF are copies of the revision's final files. The
 abstract is written by ``write_abstract_lef``, and its obstructions are then
 replaced by the whole outline on every routing layer, as for the slice, so
@@ -149,6 +154,13 @@ ports. The clock is propagated from the port with no source latency, so the
 arcs include the top's insertion delay. The input drivers are left out,
 because ``write_timing_model`` would add the clock port's driver to every
 arc.
+
+The models give the inputs no max_transition, and their setup and hold
+constraints are scalar, so they are right only for inputs with a sharp
+edge. The chip must keep the slew at the unit's input pins under the
+kit's 320 ps itself. Inside the unit the same holds for the slices'
+views, which is how a slice input at 1207 ps went unseen by the flow and
+by sign-off (review row 110).
 
 The SDC of each mode is the block's constraints read as sign-off reads them,
 with the mode set and the clock tree built, in a session with all three

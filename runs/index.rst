@@ -428,13 +428,13 @@ area). A dash means the stage did not produce the figure.
      - tree stage 0.0 / +15.0, 4,100 hold buffers, every cell within 22.3 um of a spare cluster
    * - `t26 <t26_top_on_s14.rst>`_
      - top
-     - global route, on s14's views (not routed)
-     - -114.4
-     - -17,798.8
-     - -16.2
+     - final, on s14's views; sign-off fails the slew limit on 3 pins at SS, flat timing -131.8 ps
+     - +5.0
+     - 0.0
+     - +3.6 (FF)
      - 0 (first route)
-     - --
-     - tree stage -42.4 / +15.0, 3,890 hold buffers
+     - 0 (router)
+     - router clean in 2 h 12 min; ECO 528 swaps; every cell within 22.2 um of a spare cluster; SLVT 6.8%
    * - `a05 <a05_unit_metal_change_rehearsal.rst>`_
      - top A1
      - metal change rehearsed on t15's tree stage, placement estimates, not routed
@@ -462,6 +462,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - 25 spare gates and 1 spare flop; worst path the decoder's read select into a reply slot
+   * - `a09 <a09_unit_metal_change_on_t26.rst>`_
+     - top A1
+     - metal change on t26e's routed top (failed: setup on estimates, then no room for an M2 patch)
+     - -77.2 through the patch (-327.4 before the spare exchange)
+     - --
+     - +31.5 through the patch at FF
+     - --
+     - --
+     - 25 spare gates and 1 spare flop; worst path the flag's set path from a response pin register through six spare gates
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

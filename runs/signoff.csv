@@ -35,22 +35,22 @@ tlb_slice_a1,setup_slack_ns,0.007143
 tlb_slice_a1,synth_cells,25320
 tlb_slice_a1,timed_endpoints,21888
 tlb_slice_a1,wire_length_um,239309
-tlb_unit,bench_cycles,17056
+tlb_unit,bench_cycles,15063
 tlb_unit,bench_hit_latency_cycles,8
 tlb_unit,bench_lookups_per_kcycle,4000
-tlb_unit,bench_shootdown_sweep_cycles,520
-tlb_unit,bench_window_end_ns,17014
-tlb_unit,bench_window_start_ns,13014
-tlb_unit,cell_area_um2,6996.05
+tlb_unit,bench_shootdown_sweep_cycles,522
+tlb_unit,bench_window_end_ns,15021
+tlb_unit,bench_window_start_ns,11021
+tlb_unit,cell_area_um2,7035.3
 tlb_unit,core_area_um2,75134.8
 tlb_unit,die_area_um2,76403.9
 tlb_unit,excepted_endpoints,80
 tlb_unit,exceptions,7
-tlb_unit,hold_slack_ns,0.001613
+tlb_unit,hold_slack_ns,0.003642
 tlb_unit,multicycles,19
 tlb_unit,period_ns,1
-tlb_unit,power_mw,216.91
-tlb_unit,setup_slack_ns,0.00514
+tlb_unit,power_mw,216.687
+tlb_unit,setup_slack_ns,0.005015
 tlb_unit,synth_cells,34572
-tlb_unit,timed_endpoints,39116
-tlb_unit,wire_length_um,553192
+tlb_unit,timed_endpoints,39140
+tlb_unit,wire_length_um,559736

@@ -178,14 +178,36 @@ parasitics, and the check passes::
 Sign-off
 --------
 
-A recorded sign-off of t26e was stopped after every check but drc and
-mutants had reported, once t26 was built; its failures were the slew
-misses above at SS in both modes, the hold miss above at FF in both modes,
-and pending rows that nothing fails under any more (the clock slew at TT,
-now met with the far sinks buffered, and the slew rows at TT and FF).
-Lock, placement, size, grid, structure, design, equiv, crossings, macros,
-parasitics, corners, routing, lvs, power, coverage, rtl, bench, ir,
-exceptions, constrained, sdc and gatesim passed.
+The recorded sign-off of t26 (started at commit 03fe0eb, eight cores, 50 min)
+ends::
+
+    SIGNOFF FAIL tlb_unit (not signed off): 27 passed; failed: clocks, electrical
+
+=====================  ===============================================================
+check                  t26
+=====================  ===============================================================
+slack                  passes: setup +5.0 ps at SS, hold +3.6 ps at FF, both modes
+electrical             fails the slew limit at SS in both modes on 3 pins, worst
+                       ``place10924/Y`` 329.5 ps
+clocks                 the clock slew passes (57.6 ps at TT against 60 ps) and port
+                       skew too (36.9 ps at SS); fails only on the two pending rows
+                       of t19's clock slew, which nothing fails under any more
+ir                     1.26% on VDD and 1.24% on VSS at 216.7 mW
+drc, lvs, levels       pass
+equiv, gatesim         pass
+mutants, bench         pass
+=====================  ===============================================================
+
+The run read the pending list as it stood before this record, whose rows
+for the clock slew and for the slew at TT and FF failed as rows that
+nothing fails under. They are removed. A run of only the clocks and
+electrical checks on the same top, with the list as it now stands, is
+given below.
+
+A first recorded sign-off, of t26e, was stopped after every check but drc
+and mutants had reported, once t26 was built; its failures were the slew
+misses above, the hold miss of t26e at FF in both modes, and the same
+pending rows.
 
 Not checked
 -----------

@@ -11,43 +11,37 @@ built in ASAP7 at 1.0 GHz as two levels: the hardened slice `tlb_slice`, placed
 four times, and the top `tlb_unit`.
 
 **Status: on the present RTL the slice `tlb_slice` is signed off in
-both revisions, A0 and A1; the top `tlb_unit` has not been laid out on
-it.** The RTL was repaired after both levels had signed off: a fill's victim
-in the lookup array could repeat the way that a fill one or two cycles ahead
+both revisions, A0 and A1. The top `tlb_unit` is routed on it and misses
+sign-off on the slew limit of 3 pins; revision A1 of the top is not made.**
+The RTL was repaired after both levels had signed off: a fill's victim in
+the lookup array could repeat the way that a fill one or two cycles ahead
 of it had taken, and lose that line (review row 100). The victim now takes
 the replacement updates still in the lookup pipeline, and a fill behind a
-lookup of its set waits one cycle. The bench's new run `fill_pairs` fails on
-the RTL before the repair and passes after it, and all twelve runs pass on
-both revisions. The repaired slice, s14, ends its recorded sign-off
+lookup of its set waits one cycle. The bench's run `fill_pairs` fails on the
+RTL before the repair and passes after it, and all twelve runs pass on both
+revisions. The repaired slice, s14, ends its recorded sign-off
 `SIGNOFF PASS` with 28 checks passed (setup +7.1 ps at SS, hold +10.4 ps,
 port skew 28.1 ps, clock slew 37.6 ps, IR drop 0.91%, mutants 26 of 30 and
 19 of 20), and its routed views are the top's released views. It routes at
 54.8% on the released outline, under the project check's floor of 55.5%
-(review row 109). Revision A1's change on s14 takes the same two spare
-gates, is equivalent to the resynthesised A1 netlist, keeps +29.2 ps of
-setup through the patch at SS, and its XOR against A0 through M1 is empty
-(a08), and its recorded sign-off ends `SIGNOFF PASS` with 29 checks
-passed, among them the frozen check on V0 and M1.
+(review row 109). Revision A1's change on s14 takes two spare gates, is
+equivalent to the resynthesised A1 netlist, keeps +29.2 ps of setup
+through the patch at SS, its XOR against A0 through M1 is empty, and its
+recorded sign-off ends `SIGNOFF PASS` with 29 checks passed (a08).
 
-The last routed top, t19, sits on the slice before the repair (s13). Its
-recorded sign-off ended `SIGNOFF OPEN` with 27 checks passed, among them
-DRC, LVS, levels, equivalence, gate simulation, mutants and slack in both
-modes at every corner (setup +5.1 ps at SS, hold +1.6 ps at FF); open were
-the slew limit on 19 pins of eight long nets at SS (worst 0.448 ns) and the
-clock slew at TT on 10 spare-flop clock pins (85.1 ps against 60 ps). From
-commit 2736a1c the flow holds the fixes aimed at those misses and at A1's
-timing: 150 ps kept in hand in the flow's own mode on the configuration
-decoder's paths that A1 patches, spare clusters in the east end strip, a
-buffer beside every flop far from its clock leaf's driver, idle repeaters
-removed ahead of the global route, and a last slew repair at its end. On
-s13's views (t25) the flow gives t24's tree-stage figures again (setup
-0.0 ps, hold +15.0 ps, every cell within 22.3 um of a spare cluster), but
-its global route stopped in the setup repair with GRT-0229 (review row
-108). The top's first run on the repaired slice's views, t26, ends its
-tree stage at -42.4 ps of setup after the hold repair (+0.0 ps before it,
-placement estimates); its global route passed the setup repair without
-GRT-0229 and ends at -114.4 ps of setup, -16.2 ps of hold and five slew
-misses, too far from closure for a detailed route. Figures come from the runs named in the last column,
+The top on s14's views, t26, routed with no router violation and ends its
+routed ECO at +5.0 ps of setup at SS and +3.6 ps of hold at FF in func
+mode. Its recorded sign-off fails only the slew limit at SS, on the
+outputs of three BUFx2 that drive broadcast nets into the slice pins
+(worst 329.5 ps against 320 ps); every other check that has reported
+passes, among them slack in both modes at every corner, clock slew, LVS,
+equivalence and IR drop. The project's flat timing of t26 with the slices'
+netlists fails by 131.8 ps of setup into slice 0 and 2.6 ps of hold into
+the page-walk cache: the slices' Liberty views give their inputs no slew
+limit and scalar constraints, so 287 slice input pins over 320 ps went
+unseen by both the flow and sign-off (review row 110). The top's A1
+change misses setup through its patch by 77.2 ps on placement estimates
+and stops (a09). Figures come from the runs named in the last column,
 whose records in `runs/` give their commits.
 
 ![The routed slice, run s14](runs/s14_tlb_slice_routed.png)
@@ -56,19 +50,19 @@ whose records in `runs/` give their commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +7.1 ps; top +5.1 ps on the slice before the repair | s14, t19 |
-| hold | SS and FF, 8 ps uncertainty | slice +10.4 ps; top +1.6 ps at FF, +23.7 ps at SS | s14, t19 |
-| port skew | at most 50 ps about the mean | slice 28.1 ps; top 24.7 ps at SS | s14, t19 |
-| slew | 320 ps on data, 60 ps on register clock pins at TT | slice passes (clock 37.6 ps); top misses on 19 data pins at SS (worst 448 ps) and on 10 spare-flop clock pins (85.1 ps) | s14, t19 |
+| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +7.1 ps; top +5.0 ps on its views, -131.8 ps in the project's flat timing (review row 110) | s14, t26 |
+| hold | SS and FF, 8 ps uncertainty | slice +10.4 ps; top +3.6 ps at FF, +16.6 ps at SS on its views, -2.6 ps at FF in flat timing | s14, t26 |
+| port skew | at most 50 ps about the mean | slice 28.1 ps; top 36.9 ps at SS | s14, t26 |
+| slew | 320 ps on data, 60 ps on register clock pins at TT | slice passes (clock 37.6 ps); top misses on 3 data pins at SS (worst 329.5 ps) as sign-off counts them, and 287 slice input pins are over 320 ps (worst 1207 ps) where the slice views set no limit; clock 57.6 ps | s14, t26 |
 | hit latency at the pins | at most 9 cycles | 8 cycles, checked exactly by the bench | bench `workload` |
 | lookups per 1,000 cycles | at least 3,800 | 4,000 | bench `workload`, b01 |
 | placed cells | about 113,000 | over: 29,640 standard cells per routed slice as the SLVT check counts them, 52,308 in the top (t09) | s14, t09 |
 | slice utilization | 56% routed, spares included | 54.8% routed, under the floorplan check's 55.5 to 56% (55.6% in s12) | s14 |
 | channels between slices | at most 10 um | 7.992 um each | t19, t25 |
-| SLVT share | at most 32% of cells | slice 19.0%, top 7.0% | s14, t19 |
-| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.38% of instances (783 cells); top 2.37% with 12 repair buffers beyond 25 um (t19), 2.55% with every cell within 22.3 um at the tree stage (t25) | s14, t19, t25 |
-| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.91% at 49.0 mW; top 1.26% at 216.9 mW, 204.9 mW of it in the macros | s14, t19 |
-| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 91.368 x 141.21 um (12,902 um2); die 397.44 x 192.24 um (76,404 um2) | s14, t19 |
+| SLVT share | at most 32% of cells | slice 19.0%, top 6.8% | s14, t26 |
+| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.38% of instances (783 cells); top every cell within 22.2 um of a spare cluster, 300 spare flops | s14, t26 |
+| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.91% at 49.0 mW; top 1.26% at 216.7 mW | s14, t26 |
+| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 91.368 x 141.21 um (12,902 um2); die 397.44 x 192.24 um (76,404 um2) | s14, t26 |
 
 The kit's SRAMs have typical timing views only, so every slack on a path
 through an SRAM, the SRAM power and the IR drop that follows from it are
@@ -79,7 +73,7 @@ estimates.
 Closed at this commit:
 
 - Interface specification, plan, integration notes, floorplans and the design
-  review table (`doc/`), with closure rows 27 to 109 from the runs, the
+  review table (`doc/`), with closure rows 27 to 110 from the runs, the
   changed plans, the A1 rehearsals and the review of the replacement repair.
 - RTL of both levels at full size, with the SRAMs and clock gates behind
   wrappers and the project's own SRAM models. After RTL freeze two changes
@@ -115,50 +109,51 @@ Closed at this commit:
   checks passed. A0 carries an
   M1-to-M2 via and M2 stub on every spare output, and the A1 change keeps
   A0's vias and routes only between kept pieces (a04).
-- The top's flow holds, from commit 2736a1c, the A1 read reserve in the
-  flow's own mode (on the decoder's command register and the reply slots'
-  bit 0 data pins, checked to find all 26 by the constraints themselves),
-  the constraints read again after the floorplan's scan swap, the
-  spare-reach grid on the core's far edges, buffers beside far clock sinks,
-  idle repeaters removed ahead of the global route and a last slew repair at
-  its end. On s13's views its tree stage matches t24's figures, and the top
-  check passes on that database with every cell within 22.3 um of a spare
-  cluster (t25).
-- Hand-off views of the top: `make views-unit` and `make views-a1-unit` build
-  the LEF, the SS, TT and FF Liberty models and a self-contained SDC for each
-  of `func` and `shift`, beside the GDS, netlist and parasitics, and
-  `make check-views-unit` checks them; the rejects case fails on six edited
-  views. They were rehearsed on a placed top only (v01).
+- The top on the repaired slice (t26): routed with no router violation;
+  after its routed ECO, setup +5.0 ps at SS and hold +3.6 ps at FF in func
+  mode; sign-off passes slack at every corner in both modes, clock slew,
+  LVS, equivalence and IR drop, and fails only the slew limit on 3 pins at
+  SS. The top check passes with every cell within 22.2 um of a spare
+  cluster, and SLVT is 6.8%. The flow that made it holds the A1 read
+  reserve in the flow's own mode, the constraints read again after the
+  floorplan's scan swap, the spare-reach grid on the core's far edges,
+  buffers beside far clock sinks, idle repeaters removed ahead of the
+  global route, a last slew repair at its end, and a routed ECO that reads
+  the parasitics into each corner and repairs setup until it is met.
+- Hand-off views of A0's top: `make views-unit` builds the LEF, the SS, TT
+  and FF Liberty models and a self-contained SDC for each of `func` and
+  `shift`, beside the GDS, netlist and parasitics, from t26's final
+  database, and `make check-views-unit` passes on them; its rejects case
+  fails on six edited views (v01).
 - Earlier closure changes, each with its run: chains restitched by clock
   leaf, the top's register tree kept in the band, one slice abstract for
   every top stage, spare clusters over the free core, a fanout limit of 24,
   hold margins of 15 ps, clock nets on the upper layers, the top's repair on
   its global routes and its hold mend (s07 to s13, t07 to t19).
-- The top's last routed layout (t19, on the slice before the repair) passed
-  DRC, LVS, levels, equivalence, gate simulation, mutants and slack at every
-  corner in its recorded sign-off.
 
 Open:
 
-- The top on the repaired slice: not laid out past the global route, which
-  ends at -114.4 ps of setup on the configuration read into the reply slots
-  (t26). Its global route
-  can stop in the setup repair with GRT-0229 (t25, review row 108); the
-  cause was not looked into.
-- The top's slew and clock-slew misses of t19 (19 data pins at SS, 10
-  spare-flop clock pins at TT) are not shown to be closed: the flow's fixes
-  for them have not reached a routed top. A routed ECO that buffers those
-  nets stopped in the detailed router on scan pins (t21, review row 95), so
-  the routed ECO keeps to threshold-voltage swaps.
-- Flat timing: -1.6 ps of hold at FF on one endpoint into u_slice2 (t19);
-  no stage adds slice-input delay buffers.
+- The top's sign-off: the slew limit on 3 pins at SS (t26, worst 329.5 ps),
+  the outputs of three BUFx2 already at SLVT. They need a larger driver or
+  a buffer, and the routed ECO keeps to threshold-voltage swaps because a
+  detailed route of the written database stopped on scan pins without
+  access point (t21).
+- Slew at the slice inputs and flat timing (review row 110): the slices'
+  views give their inputs no slew limit and scalar setup and hold, so 287
+  slice input pins of t26 are over 320 ps at SS (worst 1207 ps), and flat
+  timing fails by 131.8 ps of setup into slice 0 and by 2.6 ps of hold on
+  13 endpoints into the page-walk cache. A slew limit on the slice inputs
+  is not yet in the views or the constraints, and it changes the top from
+  its placement on.
+- Revision A1 of the top: its change misses setup by 77.2 ps through the
+  patch on the flag's set path, which gathers the response pin registers
+  of all eight ports through six spare gates along the band, and the
+  stage stops before it writes a database (a09, as a07 on t19). So A1's
+  top has no layout, sign-off, XOR or hand-off views (`make views-a1-unit`
+  has no database to read), and release 1.0 waits on it.
 - Slice utilization 54.8% routed, under the check's floor (review row 109).
-- Revision A1 of the top: its change is a make stage (`make eco-a1-unit`),
-  rehearsed on t24's tree stage at +35.8 ps of setup at SS with the reserve;
-  on t19's routed top it had missed by 221.6 ps (a07). It has not run on a
-  routed top with the reserve. The unit's sign-off in either revision, the
-  unit XOR, the top's hand-off views from a routed database and release 1.0
-  wait on the top.
+- The top's global route can stop in the setup repair with GRT-0229 (t25,
+  review row 108); t26 did not, and the cause was not looked into.
 - The ECO's report after its swaps leaves out the swapped cells' nets, so
   its post-swap figures are not the layout's (review row 91).
 - 87% of the top's first global-route overflow (t19) lay on edges of no
@@ -170,9 +165,9 @@ Open:
 - The placed total is well above the planned 113,000 cells, because the
   top's port queues, reply slots and response queues make its own logic
   twice the estimate.
-- Review rows 102 and 104: no run counts the fills that wait behind a
-  lookup under misses, and no case puts a shootdown's marking in a fill's
-  wait cycle.
+- The A1 stages' RTL copy (`build/a1/rtl.stamp`) and netlists follow file
+  dates, not content, so a fresh checkout runs the A1 slice stage again;
+  it gave a08's spare gates and slack again here.
 
 No script or patch of an ECO or a metal change became unneeded with the
 repaired slice: the slice's A1 change and the top's A1 stage run on it as

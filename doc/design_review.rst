@@ -1239,9 +1239,10 @@ settle name the stage check, whose run on A0's routed top is owed.
        BUFx4), and flat timing reads -131.8 ps of setup on that pin's
        register where the views read +69.7 ps.
      - major
-     - Open. A limit of 320 ps on the slice inputs, in the views or in the
-       top's constraints, would let the flow's repair buffer these nets
-       and sign-off's slew check see them. It changes the top from its
-       placement on, and no top has been built with it.
-     - project flat timing on t26; a slew limit on the slice inputs in the
-       next top run
+     - Open. The views now give every input ``max_transition : 320``, and
+       the released slice views of s14 carry it, so the flow's repair can
+       buffer these nets and sign-off's slew check sees them: on t26 with
+       those views, sign-off's slew check lists the slice pins too. No top
+       has been laid out on them yet.
+     - project flat timing on t26; sign-off slew on t26 with the limited
+       views; the next top run

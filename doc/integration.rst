@@ -155,12 +155,12 @@ arcs include the top's insertion delay. The input drivers are left out,
 because ``write_timing_model`` would add the clock port's driver to every
 arc.
 
-The models give the inputs no max_transition, and their setup and hold
-constraints are scalar, so they are right only for inputs with a sharp
-edge. The chip must keep the slew at the unit's input pins under the
-kit's 320 ps itself. Inside the unit the same holds for the slices'
-views, which is how a slice input at 1207 ps went unseen by the flow and
-by sign-off (review row 110).
+The setup and hold constraints of the models are scalar, so they hold
+only for inputs with a sharp edge. Every input pin therefore carries the
+kit's data slew limit (``max_transition : 320``), which the chip's repair
+and slew checks must keep. Without it a slice input at 1207 ps went unseen
+by the top's flow and sign-off (review row 110). The slices' released
+views carry the limit, and no top has been laid out on them yet.
 
 The SDC of each mode is the block's constraints read as sign-off reads them,
 with the mode set and the clock tree built, in a session with all three

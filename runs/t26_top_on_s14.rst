@@ -204,6 +204,18 @@ nothing fails under. They are removed. A run of only the clocks and
 electrical checks on the same top, with the list as it now stands, is
 given below.
 
+With the slice views that now give every input 320 ps
+(``flow/lib/views.tcl``, released for s14 afterwards), a run of only the
+electrical check on t26 lists the slice pins too::
+
+    fail slew/func/SS: 290 pins over; worst u_slice0/pwc_rsp_data[18] 1.207 ns (at most 0.32), u_slice0/scan_in[3] 0.9532 ns
+    fail slew/func/TT: 241 pins over; worst u_slice0/pwc_rsp_data[18] 1.155 ns
+    fail slew/func/FF: 231 pins over; worst u_slice0/pwc_rsp_data[18] 1.128 ns
+
+and a run of only the clocks and electrical checks with the pending list
+as it stands and the old views passes clocks and leaves electrical open on
+the 3 pins.
+
 A first recorded sign-off, of t26e, was stopped after every check but drc
 and mutants had reported, once t26 was built; its failures were the slew
 misses above, the hold miss of t26e at FF in both modes, and the same

@@ -66,6 +66,25 @@ set corner_name [dict get {SS slow FF fast TT typical} $::env(VIEW_CORNER)]
 write_timing_model -library_name ${design}_$corner_name -cell_name $design $::env(VIEW_LIB)
 puts "views: $::env(VIEW_LIB) at $::env(VIEW_CORNER)"
 
+# Every input gets the kit's data slew limit of 320 ps. The model gives none
+# and its setup and hold are scalar, so a top could drive a block pin at any
+# slew, unseen by its repair and by sign-off (t26: 1207 ps at a slice pin,
+# -131.8 ps in flat timing).
+proc limit_input_slew {lib limit} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set count [regsub -all {\n(\s*)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : $limit;" text]
+  if {$count == 0} {
+    error "views: no input pin in $lib"
+  }
+  set file [open $lib w]
+  puts -nonewline $file $text
+  close $file
+  puts "views: max_transition $limit on $count inputs of $lib"
+}
+limit_input_slew $::env(VIEW_LIB) 320
+
 # The abstract's obstructions cover the whole outline on every routing layer.
 # Written from the tree stage, they stopped at the core edge, and the routed
 # slice's wires reached 0.167 um past it, where the top laid wires that shorted

@@ -37,9 +37,12 @@ outputs of three BUFx2 that drive broadcast nets into the slice pins
 passes, among them slack in both modes at every corner, clock slew, LVS,
 equivalence and IR drop. The project's flat timing of t26 with the slices'
 netlists fails by 131.8 ps of setup into slice 0 and 2.6 ps of hold into
-the page-walk cache: the slices' Liberty views give their inputs no slew
-limit and scalar constraints, so 287 slice input pins over 320 ps went
-unseen by both the flow and sign-off (review row 110). The top's A1
+the page-walk cache. t26 was laid out on slice views that gave their
+inputs no slew limit and scalar constraints, so 287 slice input pins over
+320 ps went unseen by both the flow and sign-off (review row 110). The
+views now carry the 320 ps limit, and sign-off's slew check on t26 with
+them lists 290 pins at SS (worst 1.207 ns); no top is laid out on them
+yet. The top's A1
 change misses setup through its patch by 77.2 ps on placement estimates
 and stops (a09). Figures come from the runs named in the last column,
 whose records in `runs/` give their commits.
@@ -53,7 +56,7 @@ whose records in `runs/` give their commits.
 | setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +7.1 ps; top +5.0 ps on its views, -131.8 ps in the project's flat timing (review row 110) | s14, t26 |
 | hold | SS and FF, 8 ps uncertainty | slice +10.4 ps; top +3.6 ps at FF, +16.6 ps at SS on its views, -2.6 ps at FF in flat timing | s14, t26 |
 | port skew | at most 50 ps about the mean | slice 28.1 ps; top 36.9 ps at SS | s14, t26 |
-| slew | 320 ps on data, 60 ps on register clock pins at TT | slice passes (clock 37.6 ps); top misses on 3 data pins at SS (worst 329.5 ps) as sign-off counts them, and 287 slice input pins are over 320 ps (worst 1207 ps) where the slice views set no limit; clock 57.6 ps | s14, t26 |
+| slew | 320 ps on data, 60 ps on register clock pins at TT | slice passes (clock 37.6 ps); top misses on 3 data pins at SS (worst 329.5 ps) in its recorded sign-off on views without a limit at the slice inputs, and on 290 (worst 1.207 ns) with the limit; clock 57.6 ps | s14, t26 |
 | hit latency at the pins | at most 9 cycles | 8 cycles, checked exactly by the bench | bench `workload` |
 | lookups per 1,000 cycles | at least 3,800 | 4,000 | bench `workload`, b01 |
 | placed cells | about 113,000 | over: 29,640 standard cells per routed slice as the SLVT check counts them, 52,308 in the top (t09) | s14, t09 |
@@ -138,13 +141,14 @@ Open:
   a buffer, and the routed ECO keeps to threshold-voltage swaps because a
   detailed route of the written database stopped on scan pins without
   access point (t21).
-- Slew at the slice inputs and flat timing (review row 110): the slices'
-  views give their inputs no slew limit and scalar setup and hold, so 287
-  slice input pins of t26 are over 320 ps at SS (worst 1207 ps), and flat
-  timing fails by 131.8 ps of setup into slice 0 and by 2.6 ps of hold on
-  13 endpoints into the page-walk cache. A slew limit on the slice inputs
-  is not yet in the views or the constraints, and it changes the top from
-  its placement on.
+- Slew at the slice inputs and flat timing (review row 110): t26 was laid
+  out on slice views that gave their inputs no slew limit and scalar setup
+  and hold, so 287 slice input pins are over 320 ps at SS (worst 1207 ps),
+  and flat timing fails by 131.8 ps of setup into slice 0 and by 2.6 ps of
+  hold on 13 endpoints into the page-walk cache. The views now give every
+  input 320 ps (`flow/lib/views.tcl`), the released slice views of s14
+  carry it, and sign-off's slew check on t26 with them fails 290 pins at
+  SS. The next top run must be laid out on them, from its placement on.
 - Revision A1 of the top: its change misses setup by 77.2 ps through the
   patch on the flag's set path, which gathers the response pin registers
   of all eight ports through six spare gates along the band, and the

@@ -12,7 +12,8 @@ four times, and the top `tlb_unit`.
 
 **Status: on the present RTL the slice `tlb_slice` is signed off in
 both revisions, A0 and A1. The top `tlb_unit` is routed on it and misses
-sign-off on the slew limit of 3 pins; revision A1 of the top is not made.**
+sign-off on the slew limit, at the slice inputs above all; revision A1 of
+the top is not made.**
 The RTL was repaired after both levels had signed off: a fill's victim in
 the lookup array could repeat the way that a fill one or two cycles ahead
 of it had taken, and lose that line (review row 100). The victim now takes
@@ -31,9 +32,10 @@ recorded sign-off ends `SIGNOFF PASS` with 29 checks passed (a08).
 
 The top on s14's views, t26, routed with no router violation and ends its
 routed ECO at +5.0 ps of setup at SS and +3.6 ps of hold at FF in func
-mode. Its recorded sign-off fails only the slew limit at SS, on the
+mode. Its recorded sign-off fails the slew limit at SS on the
 outputs of three BUFx2 that drive broadcast nets into the slice pins
-(worst 329.5 ps against 320 ps); every other check that has reported
+(worst 329.5 ps against 320 ps), and two pending rows of t19's clock slew
+that nothing failed under any more (removed since); every other check
 passes, among them slack in both modes at every corner, clock slew, LVS,
 equivalence and IR drop. The project's flat timing of t26 with the slices'
 netlists fails by 131.8 ps of setup into slice 0 and 2.6 ps of hold into
@@ -48,6 +50,8 @@ and stops (a09). Figures come from the runs named in the last column,
 whose records in `runs/` give their commits.
 
 ![The routed slice, run s14](runs/s14_tlb_slice_routed.png)
+
+![The routed top, run t26](runs/t26_tlb_unit_routed.png)
 
 ## Targets and results
 
@@ -177,9 +181,8 @@ No script or patch of an ECO or a metal change became unneeded with the
 repaired slice: the slice's A1 change and the top's A1 stage run on it as
 they are, at this commit.
 
-CI (`make ci`) passed from a clean clone of commit 16b2dee, seven steps in
-about 16 minutes beside a top run. The later commits change only run
-records, the design review table, the pending list and this file.
+CI (`make ci`) passed from a clean clone of commit bcb77e6, seven steps in
+about 21 minutes. The later commits change only this file.
 
 ## Tools
 

@@ -112,8 +112,11 @@ build/tlb_unit/routed.odb: build/tlb_unit/grt.odb build/tlb_unit/detail.hash
 # swaps for setup, then hold buffers on the nets that still miss; last, as in
 # the slice, a VIA12 and an M2 stub on every spare and unloaded output, so that
 # revision A1 needs no change on M1 or V0
+# The slice instances' early derate, 0.95 less 6.8%, covers the largest gap
+# between the slice views and flat timing that t26 showed at either corner
+# (23.7 ps of a 350 ps arc at SS, 12.4 ps of 209 ps at FF).
 UNIT_ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_GUARD=25 ECO_HOLD_MARGIN=3 ECO_HOLD_BUFFERS=0 \
-	ECO_SPEF_BY_CORNER=1 ECO_HOLD_SWAP_MARGIN=3
+	ECO_SPEF_BY_CORNER=1 ECO_HOLD_SWAP_MARGIN=3 ECO_SLICE_EARLY_DERATE=0.885
 build/tlb_unit/eco.hash: flow-force
 	@for view in $(UNIT_FINAL_VIEWS); do \
 		test -s $$view || { echo "$$view: no routed slice view; build the slice's views first"; exit 1; }; \

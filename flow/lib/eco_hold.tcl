@@ -13,6 +13,15 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# slice outputs judged early, as in eco_timing.tcl
+if {[info exists ::env(ECO_SLICE_EARLY_DERATE)]} {
+  set slices [get_cells -quiet -filter "ref_name == tlb_slice" *]
+  if {![llength $slices]} {
+    error "eco hold: ECO_SLICE_EARLY_DERATE is set and there is no tlb_slice instance"
+  }
+  set_timing_derate -early -cell_delay $::env(ECO_SLICE_EARLY_DERATE) $slices
+}
+
 puts "eco hold: routed, extracted"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

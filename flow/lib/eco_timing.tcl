@@ -6,6 +6,24 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
+# The slice's Liberty view gives each output one clock-to-output arc, the
+# late arrival of the slice's own analysis, and the constraints' early derate
+# is applied to that. In flat timing the slice outputs arrive 8 to 12 ps
+# sooner at FF and 15 to 24 ps sooner at SS (t26), so hold from them is judged
+# with ECO_SLICE_EARLY_DERATE on the slice instances. The hold swaps below then
+# slow the cells on those paths, the clock buffers ahead of a slice included.
+# An empty object list would derate every cell, so a missing slice is an error.
+proc slice_early_derate {} {
+  if {![info exists ::env(ECO_SLICE_EARLY_DERATE)]} {
+    return
+  }
+  set slices [get_cells -quiet -filter "ref_name == tlb_slice" *]
+  if {![llength $slices]} {
+    error "eco: ECO_SLICE_EARLY_DERATE is set and there is no tlb_slice instance"
+  }
+  set_timing_derate -early -cell_delay $::env(ECO_SLICE_EARLY_DERATE) $slices
+}
+
 # The extracted parasitics go through a SPEF file, so that every corner
 # reads them, as in the flow's final report.
 proc extracted_slack {stage} {
@@ -29,6 +47,7 @@ proc extracted_slack {stage} {
   set ::clock_tree_built 1
   source $::env(ECO_SDC)
   set_propagated_clock [all_clocks]
+  slice_early_derate
 
   puts "eco: $stage"
   report_tns -digits 1

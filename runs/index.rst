@@ -507,3 +507,12 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - 1,702 signal pins; three models and two SDCs pass the views check, GDS and SPEF absent
+   * - `e01 <e01_top_eco_slice_output_hold.rst>`_
+     - top
+     - routed ECO and final again on t26's route, slice outputs judged as flat timing reads them; flat timing passes hold
+     - +4.0 (on the final's parasitics; t26 +3.9 so read)
+     - 0.0
+     - +3.6 (FF; flat timing +3.6)
+     - --
+     - --
+     - 530 swaps, two of them the H-tree buffers of slices 0 and 1; setup from slice 1 at SS +38.6 to +14.9

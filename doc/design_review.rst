@@ -1246,3 +1246,19 @@ settle name the stage check, whose run on A0's routed top is owed.
        has been laid out on them yet.
      - project flat timing on t26; sign-off slew on t26 with the limited
        views; the next top run
+   * - 111
+     - The slices' Liberty views give each output one clock-to-output arc,
+       the late arrival of the slice's own analysis, and the top applies its
+       early derate to that figure. In flat timing the slice outputs arrive
+       8 to 12 ps sooner at FF and 15 to 24 ps sooner at SS, since early
+       analysis takes the low end of each pin's capacitance range, so the
+       top's flow and sign-off read hold from the slices that much better
+       than the layout has it. On t26 flat timing missed hold at FF by
+       2.6 ps on 13 endpoints from slice 1's ``pwc_req_data``.
+     - major
+     - Mended in the top's routed ECO, which judges hold with an early
+       cell derate of 0.885 on the slice instances (0.95 less the largest
+       gap, 6.8% of the arc); on t26's route flat hold at FF goes to
+       +3.6 ps. The views still carry the late arc only, since
+       ``write_timing_model`` writes no early model.
+     - run e01; project flat timing on the next routed top

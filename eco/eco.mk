@@ -112,15 +112,15 @@ A1_UNIT_SPARE_FLOPS = 1
 $(A1_UNIT_DIR)/base.hash: flow-force $(if $(wildcard $(A1_UNIT_BASE)),,$(A1_UNIT_BASE))
 	$(call stage_hash,$(A1_UNIT_BASE))
 
-A1_UNIT_SCRIPTS = eco/a1/unit.tcl eco/a1/metal.tcl eco/a1/cone.py eco/a1/map.tcl eco/a1/unit_route_held.tcl \
-	eco/a1/check_route.tcl flow/lib/spares.tcl flow/lib/wire_rc.tcl $(A1_UNIT_SDC)
+A1_UNIT_SCRIPTS = eco/a1/unit.tcl eco/a1/metal.tcl eco/a1/cone.py eco/a1/map.tcl eco/a1/unit_plan.tcl \
+	eco/a1/spare_plan.py eco/a1/unit_route_held.tcl eco/a1/check_route.tcl flow/lib/spares.tcl flow/lib/wire_rc.tcl $(A1_UNIT_SDC)
 a1_unit_stage = mkdir -p $(2)/logs && ECO_ODB=$(A1_UNIT_BASE) ECO_A1_NETLIST=$(A1_UNIT_DIR)/a1.v ECO_DIR=$(2)/work \
 	ECO_RESULTS=$(2) ECO_SDC="$(A1_UNIT_SDC)" ECO_SLICE_LEF=$(A1_UNIT_SLICE_VIEWS)/tlb_slice.lef \
 	ECO_SLICE_LIB_SLOW=$(A1_UNIT_SLICE_VIEWS)/tlb_slice_slow.lib ECO_SLICE_LIB_FAST=$(A1_UNIT_SLICE_VIEWS)/tlb_slice_fast.lib \
 	ECO_SPARE_LIMIT=$(A1_SPARE_LIMIT) ECO_SPARE_FLOPS=$(A1_UNIT_SPARE_FLOPS) ECO_THREADS=$(A1_THREADS) ECO_ESTIMATE=$(1) PLATFORM_DIR=$(A1_PLATFORM_DIR) \
 	FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(A1_THREADS) -exit eco/a1/unit.tcl \
 	> $(2)/logs/unit.log 2>&1; status=$$?; \
-	grep -E '^eco: (bounce|  |register|spare|clock of|patch input|_[0-9]+_ |placement estimate|check|route round|[0-9]+ (nets|touched|loads|instances))|^compare:' \
+	grep -E '^eco: (bounce|  |register|spare|clock of|patch input|_[0-9]+_ |placement estimate|check|route round|[0-9]+ (nets|touched|loads|instances))|^compare:|^plan: (model|groups)' \
 	$(2)/logs/unit.log; [ $$status -eq 0 ] || { tail -20 $(2)/logs/unit.log; exit 1; }
 $(A1_UNIT_DIR)/final.odb: $(A1_UNIT_DIR)/base.hash $(A1_UNIT_DIR)/a1.v $(A1_UNIT_SCRIPTS) $(A1_UNIT_SLICE_FILES)
 	$(call a1_unit_stage,0,$(A1_UNIT_DIR))

@@ -6,6 +6,7 @@
 
 source flow/lib/spares.tcl
 source eco/a1/metal.tcl
+source eco/a1/unit_plan.tcl
 set_thread_count $::env(ECO_THREADS)
 set change bounce
 
@@ -96,33 +97,22 @@ foreach inst [$block getInsts] {
 # spares and the netlist edit
 eco_assign_spares $change
 
-# The flag must take every edge, so its flop's clock must come from clk_mem
-# through tree buffers alone. A clock gate above it would drop bounces and
-# clears while off, and the frozen tree can't be changed in metal.
+# Spare assignment by a search on a delay model, from the unpatched top's
+# timing. The flag ORs the eight ports' compares, so the ports' register nets
+# may trade places in the tree, and the search pairs them by location.
+estimate_parasitics -placement
+eco_run python3 eco/a1/spare_plan.py nets --plan $eco_dir/patch.json --out $eco_dir/plan_nets.txt
+eco_plan_dump $eco_dir/plan_in.json $eco_dir/plan_nets.txt
+eco_run python3 eco/a1/spare_plan.py place --data $eco_dir/plan_in.json --plan $eco_dir/patch.json \
+  --liberty {*}$slow_libraries --out-tcl $eco_dir/plan.tcl --symmetric {xbar_rsp(\d+)_data\[(\d+)\]}
+eco_plan_apply $eco_dir/plan.tcl
+
 dict for {register flop} $::eco_flops {
-  set net [[$flop findITerm CLK] getNet]
-  set stages {}
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength $stages] < 64} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      error "eco: the clock of [$flop getName] has no driver on [$net getName]"
-    }
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(BUF|HB|INV)} $master]} {
-      error "eco: [$flop getName] for $register is clocked through $master [$driver getName], not from clk_mem through buffers"
-    }
-    lappend stages [$driver getName]
-    set net [[$driver findITerm A] getNet]
+  set fault [eco_flop_clock_fault $flop]
+  if {$fault ne ""} {
+    error "eco: [$flop getName] for $register: $fault"
   }
-  if {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk_mem] < 0} {
-    error "eco: the clock of [$flop getName] does not reach clk_mem"
-  }
-  puts "eco: clock of [$flop getName] from clk_mem through [llength $stages] buffers, no clock gate"
+  puts "eco: clock of [$flop getName] from clk_mem through tree buffers, no clock gate"
 }
 eco_input_nets
 eco_connect_patch $change

@@ -1,7 +1,8 @@
 """Spare assignment of the top's metal change, by a search on a delay model
 
   spare_plan.py nets  --plan DIR/patch.json --out NETS.txt
-  spare_plan.py place --data PLAN_IN.json --plan DIR/patch.json --liberty LIB... --out-tcl PLAN.tcl [--symmetric REGEX]
+  spare_plan.py place --data PLAN_IN.json --plan DIR/patch.json --liberty LIB... --out-tcl PLAN.tcl
+                      --def A0.def --tech-lef LEF --cell-lef LEF... [--symmetric REGEX]
 """
 
 import argparse
@@ -9,8 +10,13 @@ import bisect
 import gzip
 import json
 import math
+import os
 import random
 import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cone  # noqa: E402
 
 
 # The constraints' late derating and setup uncertainty, and the spare flop's
@@ -276,6 +282,53 @@ class Model:
         return worst, wire_total, slacks
 
 
+# A spare's input pins keep their VIA12s, and each pad that leaves the tie
+# net needs M2 of its own. Where two pins' pads sit on one M2 track closer than
+# the end-to-end spacing, the two pins can only take one net, so a gate that
+# puts two nets on them can't use that spare.
+def crowded_pins(args, spare_names):
+    text = open(args.def_file).read()
+    dbu = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    widths = {layer: int(round(width * dbu)) for layer, width in cone.tech_widths(args.tech_lef).items()}
+    directions = {name: direction for name, kind, direction in cone.tech_layers(args.tech_lef) if kind == 'ROUTING'}
+    vias = cone.lef_vias(args.tech_lef, dbu)
+    macros = cone.lef_macros(args.cell_lef, dbu)
+    places = {}
+    components = text[text.index('\nCOMPONENTS '):text.index('\nEND COMPONENTS')]
+    for name, master, x, y, orient in re.findall(r'\n\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)',
+                                                 components):
+        if name in spare_names:
+            places[name] = (int(x), int(y), orient, master)
+    before, records, after = cone.def_sections(text)
+    pads = {}
+    for record in records:
+        header, statements = cone.routing_split(record)
+        instances = {instance for instance, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', header) if instance in places}
+        if not instances or not statements:
+            continue
+        pins = {}
+        for instance in instances:
+            x, y, orient, master = places[instance]
+            for pin, rects in macros[master]['pins'].items():
+                pins[(instance, pin)] = [cone.placed_rect(rect[1:], (x, y, orient), macros[master]['size'])
+                                         for rect in rects if rect[0] == 'M1']
+        for shape in cone.wire_shapes(statements, widths, directions, vias):
+            if shape['kind'] != 'via' or 'M1' not in [rect[0] for rect in shape['rects']]:
+                continue
+            x, y = shape['point']
+            for key, rects in pins.items():
+                if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in rects):
+                    pads.setdefault(key[0], []).append((key[1], [rect for rect in shape['rects'] if rect[0] == 'M2']))
+    crowded = {}
+    for instance, entries in pads.items():
+        for i in range(len(entries)):
+            for j in range(i + 1, len(entries)):
+                (pin_a, rects_a), (pin_b, rects_b) = entries[i], entries[j]
+                if pin_a != pin_b and any(cone.too_close(a, b, directions, 31) for a in rects_a for b in rects_b):
+                    crowded.setdefault(instance, set()).add((pin_a, pin_b))
+    return crowded
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -337,6 +390,16 @@ def place(args):
 
     spares = {master: [(entry['name'], (entry['x'], entry['y'])) for entry in entries]
               for master, entries in data['spares'].items()}
+    crowded = crowded_pins(args, {name for entries in spares.values() for name, point in entries})
+    masters = {gate['name']: gate['master'] for gate in data['gates']}
+    allowed = {}
+    for gate in data['gates']:
+        sources = gate['pins']
+        allowed[gate['name']] = {point for name, point in spares[gate['master']]
+                                 if not any(sources.get(a) != sources.get(b) for a, b in crowded.get(name, ()))}
+    excluded = sum(len(spares[masters[name]]) - len(points) for name, points in allowed.items())
+    print('plan: %d spares with pads too close for two nets; %d gate and spare pairs left out'
+          % (len(crowded), excluded))
     flops = data['flops']
 
     def candidates_of(port, mapping):
@@ -359,7 +422,14 @@ def place(args):
         return worst + 0.05 * total - args.wire_weight * wire, worst, wire
 
     current = data['current']
-    place_map = {gate['name']: tuple(dict(spares[gate['master']])[current[gate['name']]]) for gate in data['gates']}
+    place_map = {}
+    for gate in data['gates']:
+        name = gate['name']
+        point = tuple(dict(spares[gate['master']])[current[name]])
+        if point not in allowed[name]:
+            taken = {place_map[other] for other in place_map if masters[other] == gate['master']}
+            point = min((p for p in allowed[name] if p not in taken), key=lambda p: distance(p, point))
+        place_map[name] = point
     flop = next(entry for entry in flops if entry['name'] == current['flop'])
     identity = {group: group for group in groups}
     choice = {}
@@ -373,7 +443,6 @@ def place(args):
     # groups an exchange, until a round gains nothing. Random kicks of a few
     # gates then start the descent again from the best found.
     gate_names = [gate['name'] for gate in data['gates']]
-    masters = {gate['name']: gate['master'] for gate in data['gates']}
     free_ports = sorted(port for port, info in data['inputs'].items()
                         if not info['new'] and len(candidates_of(port, identity)) > 1 or port in input_role)
 
@@ -389,9 +458,11 @@ def place(args):
         for name in gate_names:
             here = place_now[name]
             for spare_name, point in spares[masters[name]]:
-                if point == here:
+                if point == here or point not in allowed[name]:
                     continue
                 other = next((n for n in gate_names if masters[n] == masters[name] and place_now[n] == point), None)
+                if other is not None and here not in allowed[other]:
+                    continue
                 moved = dict(place_now, **{name: point})
                 if other is not None:
                     moved[other] = here
@@ -416,9 +487,9 @@ def place(args):
     generator = random.Random(1)
     for kick in range(args.kicks):
         place_kick = dict(best_state[0])
-        for name in generator.sample(gate_names, 3):
+        for name in generator.sample(gate_names, generator.randint(2, 5)):
             taken = {place_kick[n] for n in gate_names if masters[n] == masters[name]}
-            near = sorted((point for spare_name, point in spares[masters[name]] if point not in taken),
+            near = sorted((point for point in allowed[name] if point not in taken),
                           key=lambda point: distance(point, place_kick[name]))[:8]
             place_kick[name] = generator.choice(near)
         kicked = (place_kick,) + best_state[1:]
@@ -472,8 +543,11 @@ def main():
     parser.add_argument('--out-tcl')
     parser.add_argument('--liberty', nargs='+')
     parser.add_argument('--symmetric')
+    parser.add_argument('--def', dest='def_file', help='A0 layout, for the pads of the spares\' pins')
+    parser.add_argument('--tech-lef')
+    parser.add_argument('--cell-lef', nargs='*', default=[])
     parser.add_argument('--sweeps', type=int, default=6)
-    parser.add_argument('--kicks', type=int, default=4)
+    parser.add_argument('--kicks', type=int, default=8)
     parser.add_argument('--wire-weight', type=float, default=0.003, help='ps of score per um of new wire')
     args = parser.parse_args()
     {'nets': nets, 'place': place}[args.command](args)

@@ -103,8 +103,13 @@ eco_assign_spares $change
 estimate_parasitics -placement
 eco_run python3 eco/a1/spare_plan.py nets --plan $eco_dir/patch.json --out $eco_dir/plan_nets.txt
 eco_plan_dump $eco_dir/plan_in.json $eco_dir/plan_nets.txt
+write_def $eco_dir/a0.def
+set lefs [concat [list $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef] \
+  [lmap flavour {R L SL} {set file $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef}] \
+  [list $::env(PLATFORM_DIR)/lef/fakeram7_128x64.lef $::env(ECO_SLICE_LEF)]]
 eco_run python3 eco/a1/spare_plan.py place --data $eco_dir/plan_in.json --plan $eco_dir/patch.json \
-  --liberty {*}$slow_libraries --out-tcl $eco_dir/plan.tcl --symmetric {xbar_rsp(\d+)_data\[(\d+)\]}
+  --liberty {*}$slow_libraries --out-tcl $eco_dir/plan.tcl --symmetric {xbar_rsp(\d+)_data\[(\d+)\]} \
+  --def $eco_dir/a0.def --tech-lef [lindex $lefs 0] --cell-lef {*}[lrange $lefs 1 3]
 eco_plan_apply $eco_dir/plan.tcl
 
 dict for {register flop} $::eco_flops {
@@ -303,9 +308,6 @@ set file [open $eco_dir/touched.txt w]
 puts $file [join $touched_names "\n"]
 close $file
 write_def $eco_dir/patched.def
-set lefs [concat [list $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef] \
-  [lmap flavour {R L SL} {set file $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef}] \
-  [list $::env(PLATFORM_DIR)/lef/fakeram7_128x64.lef $::env(ECO_SLICE_LEF)]]
 eco_run python3 eco/a1/cone.py held --a0 $eco_dir/patched.def --touched $eco_dir/touched.txt \
   --tech-lef [lindex $lefs 0] --cell-lef {*}[lrange $lefs 1 end] --kept $eco_dir/kept.json \
   --out-def $eco_dir/held.def

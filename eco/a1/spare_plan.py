@@ -283,9 +283,9 @@ class Model:
 
 
 # A spare's input pins keep their VIA12s, and each pad that leaves the tie
-# net needs M2 of its own. Where two pins' pads sit on one M2 track closer than
-# the end-to-end spacing, the two pins can only take one net, so a gate that
-# puts two nets on them can't use that spare.
+# net needs M2 of its own. Two pads closer than the held route's spacing (its
+# check of kept VIA12s) can only carry one net, so the plan never puts two
+# nets on them, whether the pins are of one spare or of two in a cluster.
 def crowded_pins(args, spare_names):
     text = open(args.def_file).read()
     dbu = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
@@ -297,14 +297,14 @@ def crowded_pins(args, spare_names):
     components = text[text.index('\nCOMPONENTS '):text.index('\nEND COMPONENTS')]
     for name, master, x, y, orient in re.findall(r'\n\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)',
                                                  components):
-        if name in spare_names:
+        if name.startswith('spare_'):
             places[name] = (int(x), int(y), orient, master)
     before, records, after = cone.def_sections(text)
-    pads = {}
+    crowded = {}
     for record in records:
         header, statements = cone.routing_split(record)
         instances = {instance for instance, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', header) if instance in places}
-        if not instances or not statements:
+        if not instances & spare_names or not statements:
             continue
         pins = {}
         for instance in instances:
@@ -312,20 +312,20 @@ def crowded_pins(args, spare_names):
             for pin, rects in macros[master]['pins'].items():
                 pins[(instance, pin)] = [cone.placed_rect(rect[1:], (x, y, orient), macros[master]['size'])
                                          for rect in rects if rect[0] == 'M1']
+        pads = []
         for shape in cone.wire_shapes(statements, widths, directions, vias):
             if shape['kind'] != 'via' or 'M1' not in [rect[0] for rect in shape['rects']]:
                 continue
             x, y = shape['point']
             for key, rects in pins.items():
                 if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in rects):
-                    pads.setdefault(key[0], []).append((key[1], [rect for rect in shape['rects'] if rect[0] == 'M2']))
-    crowded = {}
-    for instance, entries in pads.items():
-        for i in range(len(entries)):
-            for j in range(i + 1, len(entries)):
-                (pin_a, rects_a), (pin_b, rects_b) = entries[i], entries[j]
-                if pin_a != pin_b and any(cone.too_close(a, b, directions, 31) for a in rects_a for b in rects_b):
-                    crowded.setdefault(instance, set()).add((pin_a, pin_b))
+                    pads.append((key, [rect for rect in shape['rects'] if rect[0] == 'M2']))
+        for i in range(len(pads)):
+            for j in range(i + 1, len(pads)):
+                (key_a, rects_a), (key_b, rects_b) = pads[i], pads[j]
+                if key_a != key_b and any(cone.too_close(a, b, directions) for a in rects_a for b in rects_b):
+                    crowded.setdefault(key_a[0], []).append((key_a[1], key_b))
+                    crowded.setdefault(key_b[0], []).append((key_b[1], key_a))
     return crowded
 
 
@@ -394,9 +394,11 @@ def place(args):
     masters = {gate['name']: gate['master'] for gate in data['gates']}
     allowed = {}
     for gate in data['gates']:
-        sources = gate['pins']
+        def net_of(instance, pin, spare, sources=gate['pins']):
+            return sources.get(pin, 'tie') if instance == spare else 'tie'
         allowed[gate['name']] = {point for name, point in spares[gate['master']]
-                                 if not any(sources.get(a) != sources.get(b) for a, b in crowded.get(name, ()))}
+                                 if not any(net_of(name, pin, name) != net_of(other, other_pin, name)
+                                            for pin, (other, other_pin) in crowded.get(name, ()))}
     excluded = sum(len(spares[masters[name]]) - len(points) for name, points in allowed.items())
     print('plan: %d spares with pads too close for two nets; %d gate and spare pairs left out'
           % (len(crowded), excluded))

@@ -99,7 +99,7 @@ eco_assign_spares $change
 
 # Spare assignment by a search on a delay model, from the unpatched top's
 # timing. The flag ORs the eight ports' compares, so the ports' register nets
-# may trade places in the tree, and the search pairs them by location.
+# may trade places in the tree.
 estimate_parasitics -placement
 eco_run python3 eco/a1/spare_plan.py nets --plan $eco_dir/patch.json --out $eco_dir/plan_nets.txt
 eco_plan_dump $eco_dir/plan_in.json $eco_dir/plan_nets.txt

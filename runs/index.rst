@@ -471,6 +471,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - 25 spare gates and 1 spare flop; worst path the flag's set path from a response pin register through six spare gates
+   * - `a10 <a10_unit_metal_change_bounce_tree.rst>`_
+     - top A1
+     - metal change on t26's routed top with planned spares (held route made, detailed route ended from outside twice)
+     - +56.7 through the patch on estimates
+     - --
+     - +60.7 through the patch at FF on estimates
+     - --
+     - --
+     - 25 spare gates and 1 spare flop; worst path the read mux; held route past the M2 patches
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

@@ -133,7 +133,8 @@ netlist with the A1 netlist was proved on the estimate database of 8148485::
 
 The held route's four stubborn violations are the next work. The new pad
 rule of 4cc8cd9 counts pads of two spares in one cluster, which 84ee741 did
-not, and may or may not remove them. ``make eco-a1-slice`` would now rebuild
-the slice's A1 stage, since ``eco/a1/cone.py`` changed; a patch of exactly
-its need is still tried first, so its result should not change, but that was
-not run.
+not, and may or may not remove them. ``make eco-a1-slice`` rebuilds the
+slice's A1 stage, since ``eco/a1/cone.py`` changed. Run at f4f7e67 on s14 in
+a build of its own (10 minutes), it wrote a final DEF, netlist and GDS
+identical in every byte to a08's, with the same +29.2 ps of setup at SS and
++75.3 ps of hold at FF through the patch.

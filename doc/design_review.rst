@@ -1239,13 +1239,12 @@ settle name the stage check, whose run on A0's routed top is owed.
        BUFx4), and flat timing reads -131.8 ps of setup on that pin's
        register where the views read +69.7 ps.
      - major
-     - Open. The views now give every input ``max_transition : 320``, and
-       the released slice views of s14 carry it, so the flow's repair can
-       buffer these nets and sign-off's slew check sees them: on t26 with
-       those views, sign-off's slew check lists the slice pins too. No top
-       has been laid out on them yet.
-     - project flat timing on t26; sign-off slew on t26 with the limited
-       views; the next top run
+     - Closed. The views give every input ``max_transition : 320``, and
+       the released slice views of s14 carry it. t27, laid out on them, has
+       no slice input over the limit in sign-off, and flat timing passes
+       (setup +0.3 ps at SS).
+     - project flat timing on t26 and t27; sign-off slew on t26 with the
+       limited views and on t27
    * - 111
      - The slices' Liberty views give each output one clock-to-output arc,
        the late arrival of the slice's own analysis, and the top applies its
@@ -1261,4 +1260,4 @@ settle name the stage check, whose run on A0's routed top is owed.
        gap, 6.8% of the arc); on t26's route flat hold at FF goes to
        +3.6 ps. The views still carry the late arc only, since
        ``write_timing_model`` writes no early model.
-     - run e01; project flat timing on the next routed top
+     - run e01; project flat timing on t27 (hold +4.0 ps at FF)

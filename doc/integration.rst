@@ -134,10 +134,10 @@ A1        ``make views-a1-unit``  ``build/tlb_unit_a1/views``   ``build/tlb_unit
                                                                 ``build/tlb_slice_a1/views``
 ========  ======================  ============================  ==========================================
 
-A0's folder is delivered, built from the routed top of run t26, and passes
-its check. A1's folder is not delivered: the top's A1 change misses setup
-through its patch and stops before it writes a database (run a09), so no
-A1 view of the top exists yet.
+A0's folder is delivered, built from the routed top of run t27, and passes
+its check. A1's folder is not delivered: the top's A1 change meets setup
+through its patch on placement estimates (run a10), but its routed stage
+has not written a database, so no A1 view of the top exists yet.
 
 The GDS, netlist, SPEF and DEF are copies of the revision's final files. The
 abstract is written by ``write_abstract_lef``, and its obstructions are then

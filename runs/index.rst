@@ -435,6 +435,15 @@ area). A dash means the stage did not produce the figure.
      - 0 (first route)
      - 0 (router)
      - router clean in 2 h 12 min; ECO 528 swaps; every cell within 22.2 um of a spare cluster; SLVT 6.8%
+   * - `t27 <t27_top_on_limited_views.rst>`_
+     - top
+     - final, on s14's views with the input slew limit; flat timing passes; sign-off fails clock slew on 11 spare flops, data slew open on 5 pins at SS
+     - +2.8
+     - 0.0
+     - +4.0 (FF)
+     - 0 (first route)
+     - 0 (router)
+     - router clean in 1 h 55 min; ECO 353 swaps; every cell within 21.7 um of a spare cluster; SLVT 6.8%
    * - `a05 <a05_unit_metal_change_rehearsal.rst>`_
      - top A1
      - metal change rehearsed on t15's tree stage, placement estimates, not routed
@@ -480,6 +489,15 @@ area). A dash means the stage did not produce the figure.
      - --
      - --
      - 25 spare gates and 1 spare flop; worst path the read mux; held route past the M2 patches
+   * - `a11 <a11_unit_metal_change_on_t27.rst>`_
+     - top A1
+     - metal change on t27's routed top with planned spares (detailed route stuck at 5 violations, stopped)
+     - +78.2 through the patch on estimates
+     - --
+     - +62.9 through the patch at FF on estimates
+     - --
+     - 5 (stopped)
+     - 25 spare gates and 1 spare flop; 91 min-area patches in the held route
    * - `b01 <b01_throughput.rst>`_
      - unit RTL
      - bench

@@ -41,16 +41,16 @@ tlb_unit,bench_lookups_per_kcycle,4000
 tlb_unit,bench_shootdown_sweep_cycles,522
 tlb_unit,bench_window_end_ns,15021
 tlb_unit,bench_window_start_ns,11021
-tlb_unit,cell_area_um2,7035.3
+tlb_unit,cell_area_um2,6980.83
 tlb_unit,core_area_um2,75134.8
 tlb_unit,die_area_um2,76403.9
 tlb_unit,excepted_endpoints,80
 tlb_unit,exceptions,7
-tlb_unit,hold_slack_ns,0.003642
+tlb_unit,hold_slack_ns,0.004012
 tlb_unit,multicycles,19
 tlb_unit,period_ns,1
-tlb_unit,power_mw,216.687
-tlb_unit,setup_slack_ns,0.005015
+tlb_unit,power_mw,216.635
+tlb_unit,setup_slack_ns,0.002751
 tlb_unit,synth_cells,34572
 tlb_unit,timed_endpoints,39140
-tlb_unit,wire_length_um,559736
+tlb_unit,wire_length_um,555268

@@ -12,8 +12,8 @@ four times, and the top `tlb_unit`.
 
 **Status: on the present RTL the slice `tlb_slice` is signed off in
 both revisions, A0 and A1. The top `tlb_unit` is routed on it and misses
-sign-off on the slew limit, at the slice inputs above all; revision A1 of
-the top is not made.**
+sign-off on the clock slew limit at 11 spare flops and the data slew limit
+on the five loads of one net; revision A1 of the top is not made.**
 The RTL was repaired after both levels had signed off: a fill's victim in
 the lookup array could repeat the way that a fill one or two cycles ahead
 of it had taken, and lose that line (review row 100). The victim now takes
@@ -30,46 +30,45 @@ equivalent to the resynthesised A1 netlist, keeps +29.2 ps of setup
 through the patch at SS, its XOR against A0 through M1 is empty, and its
 recorded sign-off ends `SIGNOFF PASS` with 29 checks passed (a08).
 
-The top on s14's views, t26, routed with no router violation and ends its
-routed ECO at +5.0 ps of setup at SS and +3.6 ps of hold at FF in func
-mode. Its recorded sign-off fails the slew limit at SS on the
-outputs of three BUFx2 that drive broadcast nets into the slice pins
-(worst 329.5 ps against 320 ps), and two pending rows of t19's clock slew
-that nothing failed under any more (removed since); every other check
-passes, among them slack in both modes at every corner, clock slew, LVS,
-equivalence and IR drop. The project's flat timing of t26 with the slices'
-netlists fails by 131.8 ps of setup into slice 0 and 2.6 ps of hold into
-the page-walk cache. t26 was laid out on slice views that gave their
-inputs no slew limit and scalar constraints, so 287 slice input pins over
-320 ps went unseen by both the flow and sign-off (review row 110). The
-views now carry the 320 ps limit, and sign-off's slew check on t26 with
-them lists 290 pins at SS (worst 1.207 ns); no top is laid out on them
-yet. The top's A1
-change misses setup through its patch by 77.2 ps on placement estimates
-and stops (a09). Figures come from the runs named in the last column,
-whose records in `runs/` give their commits.
+The top of record is t27, laid out on s14's views with a 320 ps slew limit
+on every slice input. It routed with no router violation and ends its
+routed ECO at +2.8 ps of setup at SS and +4.0 ps of hold at FF in func
+mode. The project's flat timing, with the slices' netlists and
+parasitics, passes in both modes (setup +0.3 ps at SS, hold +4.0 ps at FF);
+the routed ECO now judges hold from the slice outputs with an early derate
+on the slices (e01, review row 111). Its recorded sign-off ends
+`SIGNOFF FAIL` with 27 checks passed (slack in both modes at every corner,
+port skew 24.8 ps, IR drop 1.26% at 216.6 mW, DRC, LVS, equivalence,
+mutants); it fails the clock slew limit at TT on 11 spare flops (84.1 ps
+against 60 ps) and holds open the data slew limit at SS on the five loads
+of one net (335.7 ps against 320 ps). No slice input is over the limit.
+The top's A1 change now meets setup through its patch on placement
+estimates (+78.2 ps at SS on t27, a spare search in place of a greedy
+exchange, a10); its detailed route stayed at five violations and was
+stopped (a11), so A1 of the top has no database, sign-off, XOR or views. Figures come from the runs named in the
+last column, whose records in `runs/` give their commits.
 
 ![The routed slice, run s14](runs/s14_tlb_slice_routed.png)
 
-![The routed top, run t26](runs/t26_tlb_unit_routed.png)
+![The routed top, run t27](runs/t27_tlb_unit_routed.png)
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +7.1 ps; top +5.0 ps on its views, -131.8 ps in the project's flat timing (review row 110) | s14, t26 |
-| hold | SS and FF, 8 ps uncertainty | slice +10.4 ps; top +3.6 ps at FF, +16.6 ps at SS on its views, -2.6 ps at FF in flat timing | s14, t26 |
-| port skew | at most 50 ps about the mean | slice 28.1 ps; top 36.9 ps at SS | s14, t26 |
-| slew | 320 ps on data, 60 ps on register clock pins at TT | slice passes (clock 37.6 ps); top misses on 3 data pins at SS (worst 329.5 ps) in its recorded sign-off on views without a limit at the slice inputs, and on 290 (worst 1.207 ns) with the limit; clock 57.6 ps | s14, t26 |
+| setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slice +7.1 ps; top +2.8 ps on its views, +0.3 ps in the project's flat timing | s14, t27 |
+| hold | SS and FF, 8 ps uncertainty | slice +10.4 ps; top +4.0 ps at FF, +20.0 ps at SS on its views, +4.0 ps at FF in flat timing | s14, t27 |
+| port skew | at most 50 ps about the mean | slice 28.1 ps; top 24.8 ps | s14, t27 |
+| slew | 320 ps on data, 60 ps on register clock pins at TT | slice passes (clock 37.6 ps); top misses on 5 data pins at SS (worst 335.7 ps, the loads of one net) and on the clock pins of 11 spare flops (worst 84.1 ps) | s14, t27 |
 | hit latency at the pins | at most 9 cycles | 8 cycles, checked exactly by the bench | bench `workload` |
 | lookups per 1,000 cycles | at least 3,800 | 4,000 | bench `workload`, b01 |
 | placed cells | about 113,000 | over: 29,640 standard cells per routed slice as the SLVT check counts them, 52,308 in the top (t09) | s14, t09 |
 | slice utilization | 56% routed, spares included | 54.8% routed, under the floorplan check's 55.5 to 56% (55.6% in s12) | s14 |
 | channels between slices | at most 10 um | 7.992 um each | t19, t25 |
-| SLVT share | at most 32% of cells | slice 19.0%, top 6.8% | s14, t26 |
-| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.38% of instances (783 cells); top every cell within 22.2 um of a spare cluster, 300 spare flops | s14, t26 |
-| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.91% at 49.0 mW; top 1.26% at 216.7 mW | s14, t26 |
-| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 91.368 x 141.21 um (12,902 um2); die 397.44 x 192.24 um (76,404 um2) | s14, t26 |
+| SLVT share | at most 32% of cells | slice 19.0%, top 6.8% | s14, t27 |
+| spare cells | 2 to 3% of instances, within 25 um of every cell | slice 2.38% of instances (783 cells); top 2.49% of instances, every cell within 21.7 um of a spare cluster, 300 spare flops | s14, t27 |
+| static IR drop | 1.5% per rail in the slice, 1.5% at the top | slice 0.91% at 49.0 mW; top 1.26% on VDD, 1.24% on VSS at 216.6 mW | s14, t27 |
+| outline | at most 13,130 um2 (slice) and 77,700 um2 (unit) | slice 91.368 x 141.21 um (12,902 um2); die 397.44 x 192.24 um (76,404 um2) | s14, t27 |
 
 The kit's SRAMs have typical timing views only, so every slack on a path
 through an SRAM, the SRAM power and the IR drop that follows from it are
@@ -116,20 +115,25 @@ Closed at this commit:
   checks passed. A0 carries an
   M1-to-M2 via and M2 stub on every spare output, and the A1 change keeps
   A0's vias and routes only between kept pieces (a04).
-- The top on the repaired slice (t26): routed with no router violation;
-  after its routed ECO, setup +5.0 ps at SS and hold +3.6 ps at FF in func
-  mode; sign-off passes slack at every corner in both modes, clock slew,
-  LVS, equivalence and IR drop, and fails only the slew limit on 3 pins at
-  SS. The top check passes with every cell within 22.2 um of a spare
-  cluster, and SLVT is 6.8%. The flow that made it holds the A1 read
-  reserve in the flow's own mode, the constraints read again after the
-  floorplan's scan swap, the spare-reach grid on the core's far edges,
-  buffers beside far clock sinks, idle repeaters removed ahead of the
-  global route, a last slew repair at its end, and a routed ECO that reads
-  the parasitics into each corner and repairs setup until it is met.
+- The top on the repaired slice's limited views (t27): routed with no
+  router violation; after its routed ECO, setup +2.8 ps at SS and hold
+  +4.0 ps at FF in func mode. Sign-off passes 27 checks, slack at every
+  corner in both modes, port skew, LVS, DRC, equivalence and IR drop among
+  them (SIGNOFF FAIL on clock slew, data slew open). The project's flat timing
+  passes in both modes at both corners, and the top check passes with every
+  cell within 21.7 um of a spare cluster and SLVT at 6.8%. The flow that
+  made it holds the A1 read reserve in the flow's own mode, the
+  constraints read again after the floorplan's scan swap, the spare-reach
+  grid on the core's far edges, buffers beside far clock sinks, idle
+  repeaters removed ahead of the global route, a last slew repair at its
+  end, and a routed ECO that reads the parasitics into each corner,
+  repairs setup until it is met, and judges hold from the slice outputs
+  with an early derate of 0.885 on the slices (e01, review row 111).
+- The slice views give every input a 320 ps slew limit, so the top's
+  repair buffers long nets into the slices (review row 110).
 - Hand-off views of A0's top: `make views-unit` builds the LEF, the SS, TT
   and FF Liberty models and a self-contained SDC for each of `func` and
-  `shift`, beside the GDS, netlist and parasitics, from t26's final
+  `shift`, beside the GDS, netlist and parasitics, from t27's final
   database, and `make check-views-unit` passes on them; its rejects case
   fails on six edited views (v01).
 - Earlier closure changes, each with its run: chains restitched by clock
@@ -140,28 +144,26 @@ Closed at this commit:
 
 Open:
 
-- The top's sign-off: the slew limit on 3 pins at SS (t26, worst 329.5 ps),
-  the outputs of three BUFx2 already at SLVT. They need a larger driver or
-  a buffer, and the routed ECO keeps to threshold-voltage swaps because a
-  detailed route of the written database stopped on scan pins without
-  access point (t21).
-- Slew at the slice inputs and flat timing (review row 110): t26 was laid
-  out on slice views that gave their inputs no slew limit and scalar setup
-  and hold, so 287 slice input pins are over 320 ps at SS (worst 1207 ps),
-  and flat timing fails by 131.8 ps of setup into slice 0 and by 2.6 ps of
-  hold on 13 endpoints into the page-walk cache. The views now give every
-  input 320 ps (`flow/lib/views.tcl`), the released slice views of s14
-  carry it, and sign-off's slew check on t26 with them fails 290 pins at
-  SS. The next top run must be laid out on them, from its placement on.
-- Revision A1 of the top: its change misses setup by 77.2 ps through the
-  patch on the flag's set path, which gathers the response pin registers
-  of all eight ports through six spare gates along the band, and the
-  stage stops before it writes a database (a09, as a07 on t19). So A1's
-  top has no layout, sign-off, XOR or hand-off views (`make views-a1-unit`
-  has no database to read), and release 1.0 waits on it.
+- The top's sign-off (t27): the clock slew limit at TT on the clock pins
+  of 11 spare flops (worst 84.1 ps at `spare_130_flop1`, against 60 ps;
+  clusters 130 and 137 at 83 to 84 ps, clusters 6 to 9 at 60.6 to 63.0
+  ps), which the buffers beside far clock sinks do not cover in this
+  placement, and the data slew limit at SS on the five loads of one net
+  (335.7 ps, `net11090` from a BUFx3 already at SLVT). Both need changes
+  before the detailed route, since the routed ECO keeps to
+  threshold-voltage swaps because a detailed route of the written
+  database stopped on scan pins without access point (t21).
+- Revision A1 of the top: with the spare search of a10 the change meets
+  setup through its patch on t27's placement estimates (+78.2 ps at SS,
+  +62.9 ps of hold at FF), and the held route gets past the M2 patches
+  that stopped a09. On t27 its detailed route stayed at five violations through 28 passes and was stopped (a11). So A1's top has no sign-off, XOR or
+  hand-off views yet, and release 1.0 waits on it.
+- The slice views carry only the late clock-to-output arc, so the top's
+  flow and sign-off read hold from the slices 8 to 12 ps better at FF than
+  flat timing; only the routed ECO allows for it (review row 111).
 - Slice utilization 54.8% routed, under the check's floor (review row 109).
 - The top's global route can stop in the setup repair with GRT-0229 (t25,
-  review row 108); t26 did not, and the cause was not looked into.
+  review row 108); t26 and t27 did not, and the cause was not looked into.
 - The ECO's report after its swaps leaves out the swapped cells' nets, so
   its post-swap figures are not the layout's (review row 91).
 - 87% of the top's first global-route overflow (t19) lay on edges of no
@@ -181,8 +183,10 @@ No script or patch of an ECO or a metal change became unneeded with the
 repaired slice: the slice's A1 change and the top's A1 stage run on it as
 they are, at this commit.
 
-CI (`make ci`) passed from a clean clone of commit bcb77e6, seven steps in
-about 21 minutes. The later commits change only this file.
+CI (`make ci`) passed from a clean clone of commit 52c2582, seven steps in
+about 24 minutes on a loaded machine. The later commits change only the
+records, the review table, the integration notes, the pending list and
+this file.
 
 ## Tools
 
